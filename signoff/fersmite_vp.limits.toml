@@ -1,0 +1,83 @@
+kind = "block"
+kit = "asap7"
+cells = 152000
+
+[limits]
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_256x34 = 2.5
+macro_mw.fakeram7_256x32 = 2.5
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 0.893
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rn_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "vf_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "tr_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "pd_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "mm_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[goal]]
+figure = "bench_uops_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_predictions_per_cycle"
+min = 4.0
