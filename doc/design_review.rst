@@ -1,0 +1,172 @@
+Fersmite-VP design review
+=========================
+
+The plan of Fersmite-VP was reviewed twice against its requirements. Each
+fault is given with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their
++test argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A distance of 0 (no producer) predicts a load from itself.
+     - serious
+     - Predictions need a distance of at least 1, and the in-group bypass
+       only 1 <= d <= rank. A distance-0 record leaves the entry unconfirmed
+       with its counter cleared.
+     - +test=review_faults: loads trained with distance 0, then looked up,
+       get no prediction
+   * - 2
+     - A reset cannot clear the window's valid bits behind their clock gates.
+     - serious
+     - The valid bits are on the ungated clock, and a valid entry is a
+       prediction condition.
+     - +test=reset_core: a full window, a core reset alone, then a lookup
+       that reaches a slot written before the reset gets no prediction. The
+       four-state reset check on the netlist.
+   * - 3
+     - Lookups always win their banks, so training starves and counters never
+       rise.
+     - serious
+     - The banks are interleaved on the low PC bits. Training reads share a lookup's
+       read of the same word, unchanged words are not written, an access that
+       has waited 16 cycles takes its bank, and a record updates both its
+       words or neither.
+     - +test=cold_loop: a one-group loop from a cold start reaches four
+       predictions a cycle; +test=workload with its warm-up
+   * - 4
+     - The control word lives in two reset domains and its copies disagree.
+     - serious
+     - A control write completes on the core side's acknowledge, accesses
+       to core-side registers complete with PSLVERR while the core side is in
+       reset, and the whole word is sent again after core initialization and
+       after every APB reset.
+     - +test=reset_core, +test=reset_apb, +test=reset_both: readback and
+       behaviour after each reset, and a write during the other side's reset
+   * - 5
+     - The window region is too small for the window at the planned density.
+     - serious
+     - The SRAM block stands flush against the west edge, its neighbouring
+       logic moves into the band between the macro rows, and the window
+       region is sized from the window's synthesized area.
+     - trial placement: region density from the floorplan check, layout
+       picture
+   * - 6
+     - S2 had no budget, and the macro hold buffers would land on it.
+     - serious
+     - The row hashes move ahead of the S1 flops, S2 has a budget of about
+       770 ps, and macro hold is repaired on the BIST and training branches
+       only.
+     - trial placement: worst S2 path at the slow corner; hold at the fast
+       corner after the clock tree
+   * - 7
+     - The macro rows, not only the window, are an IR hot spot (about
+       6 W/mm2 at 1.25 times the virus power).
+     - serious
+     - The grid is far stronger than the stock grid, with M5 straps densest
+       over the macro rows and the window. An IR estimate on the placed design
+       sizes it before routing, and the bump array is centred on the die.
+     - placed-design IR estimate, then the first full-power IR run with the
+       activity of +test=workload and its hot-spot list
+   * - 8
+     - Setting D to come near 76,000 cells would add logic to reach a size.
+     - rejected
+     - D is the sizing parameter of the requirements, within its accepted
+       range. A deeper window is a longer reach, so D stays as planned and
+       the floorplan is resized with it.
+     - first synthesis: cell count and chosen D in Fersmite-VP plan, Sizing
+       of D
+   * - 9
+     - A core sized on the area before the scan swap misses 63% at placement.
+     - minor
+     - Starting utilization is counted after the scan swap.
+     - floorplan check in CI
+   * - 10
+     - Scan chains of two clock domains cannot be balanced to within 10%.
+     - minor
+     - Only the 16 core_clk chains are balanced. Chain 16 takes the length of
+       its domain.
+     - chain check in CI, scan shift simulation
+   * - 11
+     - Counter clears that are dropped defeat the confirmed bit.
+     - minor
+     - Covered by fix 3, since a record updates both words or neither.
+     - +test=review_faults: a producer distance alternating in pairs under
+       full lookup load
+   * - 12
+     - A group with more than six memory ops shifts the distances of later
+       loads.
+     - minor
+     - Distances count recorded memory ops only, in the predictor and in the
+       training source.
+     - +test=over_six: a group of eight memory ops followed by a trained load
+
+The skew plan of 40 ps, with 192 gated branches and 20 macro clock pins, was
+noted as a risk and not as a fault. The macros hang on the register tree and
+the window's gates are balanced as one level. The first clock tree shows
+whether the plan holds.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - Window entries stay valid after their producer is flushed or retired,
+       so loads are renamed onto reused registers. Flush case: a right-path
+       load names the wrong-path load of ROB 139. Retirement case: the ROB
+       index repeats after 512.
+     - serious
+     - Fixed. Window entries are retired by ROB index when rename hands the
+       index out again, and a producer must be older than the load by ROB
+       age (Fersmite-VP interface, Window entry retirement and Predictions).
+     - +test=review_faults: both cases; +test=random
+   * - 2
+     - A mispredicted load can be predicted wrongly again after every flush,
+       without end, when training is disabled or its records are dropped.
+     - serious
+     - Fixed. The flush's ROB index is held, and the load that carries it
+       again gets no prediction (Fersmite-VP interface, Flush retry).
+     - +test=flush_retry
+   * - 3
+     - A core reset during a counter read returns corrupt data without an
+       error, because the snapshot register is cleared while apb_clk samples
+       it.
+     - serious
+     - Fixed. The snapshot register is outside the core reset.
+     - +test=reset_core: a core reset in each cycle of a counter read
+   * - 4
+     - The logic on both sides of the SRAMs is tested by neither scan nor
+       MBIST. ce_in is held low in scan_mode, and none of the 872 macro input
+       pins is observed, nor any of the 672 read-data bits controlled.
+     - serious
+     - Fixed. Each SRAM wrapper has a scan bypass register that observes the
+       macro's inputs and drives its read data in scan_mode.
+     - scan simulation on the netlist: shift through every chain and a
+       capture through the bypass registers; +test=mbist
+   * - 5
+     - The confidence banks cannot carry the training traffic of the power
+       virus (9 accesses a cycle on four single-port banks).
+     - serious
+     - Fixed. Records that share a confidence word share one
+       read-modify-write, and the virus's training records use the confidence
+       banks that lookups leave free, in rotation.
+     - +test=workload: four predictions a cycle with every training lane
+       busy

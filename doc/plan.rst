@@ -1,0 +1,574 @@
+Fersmite-VP plan
+================
+
+Fersmite-VP is the load value predictor of the server core. For each rename
+group it looks up up to four load PCs in a distance table and a confidence
+table, turns a trained distance into the position of an earlier in-flight
+load or store, and names that producer's physical register and ROB index so
+that rename can map the load onto it. Four verify lanes compare each predicted
+load's result with its producer's value and request a flush on a mismatch. A
+training queue writes distances and counters back.
+
+The block is one flat ASAP7 level of about 76,000 cells (estimate) and 20 SRAM
+macros. The predictor runs on core_clk at 893 ps (1.12 GHz) and the APB slave
+on apb_clk at 10 ns, asynchronous to core_clk. What is seen at the ports and
+registers is specified in Fersmite-VP interface. This document specifies the
+implementation.
+
+Units
+-----
+
+Every unit is a module of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - fv_rename_capture
+     - registers the rename ports and the two row hashes of each slot (S1)
+   * - fv_group_decode
+     - compacts the memory ops of a group, ranks them, selects the first four
+       loads onto lanes and forms each lane's tag, banks, rows and counter index
+   * - fv_retry_hold
+     - holds the retry index of the last flush and marks the lane whose ROB
+       index equals it
+   * - fv_bank_arbiter
+     - decides every bank's access between lookups and training, and drives
+       the macros' enable, write enable, address and write data
+   * - fv_train_queue
+     - holds 16 training records and offers the oldest four for issue
+   * - fv_train_update
+     - selects the training read data, computes the new distance and
+       confidence words and holds them in the write buffers
+   * - fv_table_banks
+     - the 16 distance banks (fv_sram_dist) and 4 confidence banks
+       (fv_sram_conf), each a wrapper around one macro
+   * - fv_lookup_check
+     - bank-to-lane select of the read data and every table-side prediction
+       condition (S3)
+   * - fv_dist_parity
+     - the parity of a distance word, used by both the lookup check and the
+       training update
+   * - fv_alloc_pointer
+     - the window's allocation pointer and the slot of each recorded op
+   * - fv_window
+     - the in-flight window, its write ports, clock gates and retirement
+   * - fv_aligner
+     - producer slot, reach test and in-group bypass decision (S4)
+   * - fv_crossbar
+     - the two-level read of the window, the bypass select and the final
+       checks (S5, S6)
+   * - fv_mbist
+     - the BIST engine, for MBIST runs and for the fill after core reset
+   * - fv_core_control
+     - core copy of the control word and the running state
+   * - fv_clock_gate, fv_reset_sync, fv_sync, fv_select_buffer
+     - wrappers around the kit's clock gate, the reset synchronizer, the
+       two-flop data synchronizer and the buffer that carries the BIST select
+
+The verify lanes, the event counters with their snapshot, and the APB slave
+with its side of the crossings complete the block.
+
+Pipeline
+--------
+
+A group presented on the rename ports in cycle t gives its predictions on pd_*
+in cycle t+6. Each stage ends in the registers named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 56 28
+
+   * - Stage
+     - Cycle
+     - Work
+     - Registers at the end
+   * - S1
+     - t
+     - row hashes of every slot's PC, one two-input XOR a bit
+     - rename fields and row hashes
+   * - S2
+     - t+1
+     - memory-op compaction and ranks, allocation pointer and op slots, load
+       selection, retry check, bank arbitration with training, macro address,
+       enable and write data
+     - macro inputs, the group's ops and base, lane fields
+   * - S3
+     - t+2
+     - macro read, bank-to-lane select, tag, confirmed, distance, parity,
+       counter and threshold checks, window write and retirement of the group
+     - lookup result (lk_hit, lk_dist, lk_kind), window entries
+   * - S4
+     - t+3
+     - producer slot, reach test, in-group bypass decision
+     - read slot of each lane, bypass select
+   * - S5
+     - t+4
+     - crossbar level 1
+     - one entry of each group of 16, for each read port
+   * - S6
+     - t+5
+     - crossbar level 2 or in-group bypass, kind check, ROB-age check
+     - pd_* (seen in cycle t+6)
+
+The allocation pointer advances by the group's recorded-op count (0 to 6)
+every cycle, modulo D. This loop closes in one cycle, so fv_alloc_pointer
+forms the pointer plus every count from 0 to 6 from the registered pointer,
+each already wrapped at D, and the count selects one of them. The same sums
+give the slot of each rank.
+
+The aligner computes a window load's producer slot as
+(base + rank - d) mod D. A load with 1 <= d <= rank takes its producer from
+its own group instead. The group's first five recorded ops are carried from
+S2 to S6 for that, so the window read never depends on the cycle in which the group's
+own write lands.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - fakeram7_256x34
+     - 16
+     - 8.93 x 42.0
+     - distance table, one bank each
+   * - fakeram7_256x32
+     - 4
+     - 8.36 x 42.0
+     - confidence table, eight 4-bit counters a word
+
+The 20 macros cover 7,405 um2. The banks, rows, tags, word layout and parity
+are those of Fersmite-VP interface, Tables. The distance bank is PC bits [3:0],
+so the loads of a sequential group always use different distance banks, and a
+sequential group needs at most two confidence words, which lie in different
+banks. The access order of a cycle is that of Fersmite-VP interface, Bank
+access, and the read-modify-write rules are those of Fersmite-VP interface,
+Training.
+
+A training record issues its two reads in S2 beside the lookups.
+fv_train_update selects the read data and computes the new words in the next
+cycle, and each changed word waits in the write buffer of its macro until the
+bank is free or the word is aged. Records for different counters of one
+confidence word share one read-modify-write, so the records of one aligned
+block cost one confidence read and at most one write. In the power virus the training
+records are placed on the confidence banks that the lookups of the same cycle
+leave free, in rotation.
+
+The macros have one port and no write mask. Their views are typical only, with
+a 218 ps read, 50 ps setup and 50 ps hold, so their timing carries a 10%
+derate and every figure below that rests on them is an estimate.
+
+Each macro sits behind a wrapper (fv_sram_dist, fv_sram_conf) that contains:
+
+- the BIST select, which gives the macro's inputs to the BIST engine while
+  bist_active is set;
+- the hold of ce_in low in scan_mode;
+- the scan bypass register, as wide as the read data and clocked through a
+  gate enabled by scan_mode. It captures an XOR fold of the macro's inputs
+  (ce_in, we_in, addr_in and wd_in), and in scan_mode the wrapper returns it in
+  place of the macro's read data.
+
+The bypass register makes the logic on both sides of the macros testable by
+scan. The 872 macro input pins are observed and the 672 read-data bits are
+controlled.
+
+Window
+------
+
+The window holds D entries (planned D = 192), each of kind, register and ROB
+index (19 bits) and a valid bit. Recorded ops take the next entries in
+allocation order and overwrite the oldest.
+
+Six write ports write a group's recorded ops in S3, at the slots formed in S2.
+Entry e always takes its data from rank lane e mod 6 of the group rotated by
+its base, so that each entry has one data source instead of a six-way select.
+Where D is not a multiple of 6, entries 0 to 4, which a group can reach
+across the wrap, select their rank directly.
+
+Each entry's 19 data bits have their own clock gate (fv_clock_gate), enabled by
+the OR of the entry's six write decodes, so only written entries clock. This
+also takes most of the window's power out of the virus. The valid bits are on
+the ungated clock, so a core reset clears them whatever the gates do. The data
+bits have no reset.
+
+In the same cycle as the write, every entry whose ROB index bits [7:0] lie in
+the range handed out by the group (from the first valid slot's index, as many
+as the group has valid slots, modulo 256) is made invalid, as specified in
+Fersmite-VP interface, Window entry retirement. A write wins over the
+retirement of the same entry.
+
+Reach
+~~~~~
+
+The window is written at the end of S3 and read in S5, so the read sees the
+load's own group and the next group. The reach test in S4 passes when
+d - rank + n0 + n1 <= D, with n0 and n1 the recorded-op counts of the load's
+group and the next one. The test adds the distance to the counts instead of
+comparing slots, because a distance of up to 255 can exceed D.
+
+Every distance up to D - 12 is therefore always within reach (both groups full,
+rank 0), and no distance above D - 1 ever is (a load alone, followed by an
+empty group). At D = 192 these are 180 and 191.
+
+Crossbar
+~~~~~~~~
+
+Each of the four read ports reads in two levels. The window is divided into
+groups of 16 consecutive entries.
+
+- Level 1 (S5): in every group, a 16-way select of the 20 bits by slot[3:0].
+  The D/16 results of each port are registered.
+- Level 2 (S6): a D/16-way select by the slot's upper bits, 12-way at D = 192.
+  The in-group bypass select follows. Together with lk_hit and the reach test,
+  the entry's valid bit, the kind check against the stored kind and the
+  ROB-age check ((load ROB - producer ROB) mod 512 in 1 to 255) decide
+  pd_valid.
+
+When pd_valid is 0 the lane's other fields are forced to 0 ahead of the pd_*
+flops. D is a multiple of 16 so that the groups are whole.
+
+Verify lanes
+------------
+
+The four verify lanes are independent of the prediction path. Each registers
+its inputs in the cycle they arrive, compares the two 64-bit values in the next
+cycle and registers the result on mm_mismatch, seen in cycle t+2 for a lane
+valid in cycle t. In the following cycle the oldest mismatching lane by ROB
+age is selected and registered on mm_flush and mm_flush_rob, seen in cycle
+t+3. The lanes run whenever the core side is out of reset.
+
+The flush is a request to the core. The block holds only the retry index
+(Fersmite-VP interface, Flush retry), which fv_retry_hold compares with every
+valid slot in S2.
+
+Control, crossings and resets
+-----------------------------
+
+The APB slave holds the ID, STATUS and the APB copy of CTRL. The core side
+holds the core copy of CTRL in fv_core_control, the eight 32-bit event
+counters, the MBIST results and the snapshot register. The register map is
+that of Fersmite-VP interface, Registers.
+
+Two four-phase handshakes and one level cross the clocks. Each request,
+acknowledge and level passes through a two-flop synchronizer (fv_sync) in the
+receiving domain. The word that a handshake carries is held stable by its
+sender from before the signal that announces it until the other side has
+taken it.
+
+- Control word. The APB side holds the whole word and raises its request. The
+  core side loads its copy and acknowledges. The APB side completes the write
+  on the acknowledge, then drops the request. A resend after core
+  initialization and after APB reset uses the same handshake.
+- Snapshot. A read of a core-side register raises a snapshot request. The core
+  side copies every counter and the MBIST results into the snapshot register
+  and acknowledges, and the APB side returns the addressed word from it.
+- Core state. The core side's reset and initialization state reaches the APB
+  side as a synchronized level, which sets STATUS.core_ready, makes accesses
+  to core-side registers complete with PSLVERR, and aborts a pending
+  handshake.
+
+The snapshot register is not reset by the core reset. It changes only when a
+snapshot is taken, so a core reset that arrives while apb_clk samples it
+cannot corrupt the read.
+
+Every crossing path is bounded to one core_clk period, so that held data
+settles before its request is seen, and has no hold check.
+
+Each reset is asserted asynchronously into its two-flop synchronizer
+(fv_reset_sync) and released on its own clock. Every other register with a reset
+resets synchronously from the synchronizer's output, so all registers except the
+reset synchronizers can be scan flops. Both clocks must run during either reset.
+
+The minimum length of each reset is 30 ns, three apb_clk cycles, as given in
+Fersmite-VP interface, Resets. For core_rst_n this lets the APB side's
+synchronizer see the reset and abort a pending handshake, and it spans about 33
+core_clk cycles, more than the synchronizer and the six pipeline stages
+need. For apb_rst_n it covers the APB synchronizer and the core side's drop of
+a pending acknowledge.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - core_clk
+     - apb_clk
+     - Case analysis
+   * - func
+     - 893 ps
+     - 10 ns
+     - scan_en 0, scan_mode 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - scan_en 1, scan_mode 1
+   * - mbist
+     - 893 ps
+     - 10 ns
+     - scan_en 0, scan_mode 0, output Y of the buffer u_select_buf at 1
+
+In mbist mode the BIST engine owns the macro inputs, so only its address and
+data paths reach the macros and are timed there. The layout is timed in func
+with scan_en left free, so that the shift paths receive hold repair.
+
+Scan
+----
+
+Scan uses 16 chains on core_clk, balanced to within 10% of each other, and one
+chain (16) on apb_clk, whose length is that of its domain. Chains are stitched
+in placement order after the first global placement. Shift runs at 100 MHz on
+both clocks.
+
+Chain lengths from scan insertion: to be entered.
+
+Flops are swapped to SDFH, which has only the QN output, so every chain
+inverts at each flop. In scan_mode:
+
+- the reset synchronizers are bypassed, so the reset pins drive the resets
+  directly;
+- every macro's ce_in is held low;
+- the wrappers' bypass registers clock, observe the macro inputs and drive the
+  read data (see Memories).
+
+Every clock gate takes scan_en on its test enable. The reset synchronizers are
+not scan flops, and no chain ends on the first stage of a synchronizer.
+
+MBIST
+-----
+
+fv_mbist runs March C- on all 20 macros in parallel at core_clk, first with a
+solid background and then with a checkerboard, and ends by writing zeros. It
+drives one common enable, write enable, address and write data to every
+wrapper and compares each macro's read data on its own, so each macro has one
+sticky fail bit. A run takes 5,376 cycles of macro accesses (10 operations a
+word, two backgrounds, and the final zero write). APB starts the run and reads
+the fail bits and the done bit (Fersmite-VP interface, MBIST).
+
+After every core reset the same engine writes zeros to all 20 macros in 256
+cycles. No lookup or training takes place until it ends.
+
+The register that drives bist_active feeds the kit buffer u_select_buf, whose
+output holds the mbist mode's case analysis. Hold on the macro inputs (50 ps,
+estimate) is repaired on the BIST and training branches ahead of the select,
+never on the lookup path.
+
+Timing budgets
+--------------
+
+The budgets apply at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Hold is
+met at the fast corner too, with 8 ps of uncertainty.
+
+A stage of 893 ps loses 27 ps of setup uncertainty, about 45 ps of OCV and
+about 90 ps of flop overhead (clock-to-output, setup and the scan mux), which
+leaves about 730 ps of logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Path
+     - Budget
+   * - S2
+     - from the S1 flops to the macro pins: 893 ps less 27 ps, 45 ps of OCV and
+       55 ps of derated macro setup leaves about 770 ps (estimate) for the
+       S1 clock-to-output, load selection, bank arbitration, address select
+       and the wire to the farthest channel
+   * - S3
+     - from the macro clock pins: 893 ps less 27 ps, 45 ps of OCV, the 240 ps
+       derated macro read and 90 ps of flop overhead leaves about 490 ps
+       (estimate) for the bypass-register mux, bank-to-lane select and the
+       checks
+   * - S4
+     - a subtract and a wrap at D, and the reach sum, within 730 ps
+   * - S5, S6
+     - the window read is split into a 16-way select in S5 and a D/16-way
+       select with the bypass and checks in S6, each within 730 ps
+   * - pointer
+     - the carry-select loop of fv_alloc_pointer closes within 730 ps
+
+Port delays count from the mean clock arrival at the registers, so the
+insertion delay drops out of the port budgets. Registers on port paths are
+placed so that their clock arrival stays close to that mean. Only the row
+hashes stand ahead of the input flops, and every output comes straight from a
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside
+     - Left inside, before setup or clock-to-output and derate
+   * - rn_* in
+     - 400 ps
+     - 466 ps for the input wire and one XOR (rn_pc)
+   * - vf_*, tr_* in
+     - 355 ps
+     - 511 ps for the input wire
+   * - pd_* out
+     - 445 ps
+     - 421 ps for the flop and the output wire
+   * - mm_* out
+     - 400 ps
+     - 466 ps for the flop and the output wire
+   * - apb_p* in and out
+     - 4 ns
+     - 5,973 ps
+
+The placed design must be within 5% of the period (-45 ps) at the slow corner
+before the trial netlist is accepted.
+
+Clocking
+--------
+
+Clock insertion delay is at most 380 ps and skew at most 60 ps, with a plan of
+300 ps and 40 ps. core_clk enters on the north edge at the boundary between the
+SRAM block and the window, near the centre of its sinks. The macros' clock
+pins hang on the register tree. The window's 192 clock gates are balanced as
+one level of the tree, and each gate drives only its entry's 19 flops, so the
+gated flops reach the same latency as the ungated registers. The gates of the 20
+bypass registers are off whenever scan_mode is 0.
+
+apb_clk enters on the west edge and serves only the APB slave and its side of
+the crossings, in the band between the macro rows. Clock pin slew at the
+typical corner is at most 60 ps.
+
+Floorplan
+---------
+
+The core is sized as (standard-cell area after the scan swap + 7,405 um2 of
+macros) / 0.63, at an aspect ratio of 1.8:1, and 63% is the starting
+utilization. The planning estimate is 76,000 cells of about 0.1 um2, which
+gives about 24,500 um2, or 210 by 117 um. The first synthesis fixes the
+figure.
+
+Standard-cell area after the scan swap, from the first synthesis: to be entered.
+
+Core and die size from that area: to be entered.
+
+The regions follow the data flow, from west to east:
+
+- The SRAM block, about 125 um wide, stands flush against the west edge and
+  holds two rows of ten macros. Each row is five facing pairs, the west macro
+  mirrored (MY) and the east one in R0, so that both pin edges face a channel
+  of about 7 um. The channel holds the pair's address, write-data and BIST
+  multiplexers and room for about five hold buffers an input. Distance banks
+  0 to 7 form the north row and 8 to 15 the south row, and the confidence
+  banks are the eastern pair of each row, nearest the aligner.
+- A band of about 15 um between the macro rows, open to the west edge, holds
+  the training ports and queue, the APB slave, the crossings, the BIST engine
+  and the reset synchronizers.
+- A strip of about 8 um between the north edge and the SRAM block holds the
+  rename PC flops, the hashes and the bank arbitration.
+- The bank-to-lane select and the aligner sit on the east side of the SRAM
+  block.
+- The window and crossbar fill the east region of about 80 um by the full
+  height, below the north pins that they use. Its width follows from the
+  window's synthesized area at no more than the block's average density.
+- A strip of about 8 um along the south edge holds the verify lanes across the
+  full width.
+
+The row width checks against the macros: eight distance macros and two
+confidence macros (88.2 um) and five channels (35 um) make 123 um. The height
+is two rows of 42 um, the 15 um band and the two 8 um strips, 115 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, above the hash
+     - rn_pc
+   * - north, above the window
+     - rn_valid, rn_load, rn_store, rn_preg, rn_rob, pd_*
+   * - north, SRAM block and window boundary
+     - core_clk
+   * - south
+     - vf_* spread along the edge, mm_* at its centre
+   * - west, at the band
+     - tr_*, apb_*, apb_clk, core_rst_n, apb_rst_n, scan_en, scan_mode,
+       scan_in, scan_out
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+Power grid and bumps
+--------------------
+
+Rails are on M1 and M2. Vertical M5 straps tie the rails and the macros' M4
+supply pins. Horizontal M8 and vertical M9 straps, drawn wide, carry the
+current from the bumps and join M5 through via stacks on M6 and M7.
+
+The block draws about 5 W/mm2 at the virus power (estimate), about 0.12 W or
+0.19 A in each rail over the planned core. Each macro adds 2.5 mW, accessed
+every cycle, on top of its Liberty power, about 6.7 W/mm2 over the macro
+(estimate). The macro rows are therefore as dense as the window, and the grid
+is far stronger than the kit's stock grid. The M5 straps are densest over the
+macro rows and over the window, where they must leave the crossbar its
+tracks. An IR estimate on the placed design, with this grid, the bump feeds
+and estimated power, sets the strap widths and pitches before the first
+routing. The first full-power IR run then finds the hot spots, each recorded
+with its drop before and after its fix.
+
+Bumps form a 50 um array centred on the die, with VDD and VSS alternating in a
+checkerboard. Their centres lie at 25 + 50i um either side of the die's centre
+lines in x and in y, and the bump just below and to the left of the centre is
+VDD. Each bump is a 20 um square pad that feeds every M9 strap of its rail
+running under it, and these pads are the power sources of the IR analysis. At
+the planned size the array is two rows of four bumps, four on each rail.
+
+The limit is 3% of the supply per rail at 1.25 times the virus power. Static
+drop scales with current, so the budget is 2.4% of 0.63 V, 15.1 mV per rail,
+at the virus power at the slow corner. The block is one level, and the whole
+budget is counted from its bumps.
+
+Sizing of D
+-----------
+
+The window depth D is planned at 192 and accepted from 96 to 256, in steps of
+16 so that the crossbar groups are whole. The first synthesis counts cells,
+and D is then set within its range to the value that comes nearest 76,000
+cells. A deeper window reaches farther producers and does not change
+throughput. The floorplan is resized with D, and the reach follows from it
+(D - 12 always, never above D - 1).
+
+Cell count of the first synthesis at D = 192: to be entered.
+
+Chosen D: to be entered.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - level
+     - fersmite_vp
+   * - clocks (SDC names and ports)
+     - core_clk, apb_clk
+   * - modes
+     - func, shift, mbist
+   * - bench run of the power virus
+     - +test=workload
+
+The run +test=workload lasts at most 50,000 cycles. It prints
+FIGURE uops_per_cycle and FIGURE predictions_per_cycle over its steady state,
+with goals of 8 and 4, and its activity drives the IR analysis. In the virus
+every group carries six memory ops, every prediction, verify and training
+port is busy, data alternates, and every lookup and training write reaches a
+different distance bank. Its training records use the confidence banks that
+the lookups leave free (see Memories).
+
+The project's own scripts measure utilization, the SLVT share (at most 28% of
+cells), insertion delay and skew at each corner and mode, the scan shift
+through every chain, the four-state reset check, the floorplan, scan and
+routing-layer rules, and the rename-to-prediction latency.
