@@ -304,7 +304,9 @@ A training record presented in cycle t is queued at the end of cycle t+1, when
 training is enabled (CTRL.train_enable), the core side has finished its
 initialization and no MBIST run is active. Otherwise it is ignored and not
 counted. The queue holds 16 records. Records of one cycle are queued in lane
-order, and a record that finds the queue full is dropped and counted.
+order, and a record that finds the queue full is dropped and counted. The
+space counted is that at the start of the cycle, before the records that issue
+in the same cycle leave.
 
 Each record is one read-modify-write of its distance word and its confidence
 word. Records leave the queue in order, up to four a cycle. In each cycle the
@@ -315,9 +317,9 @@ only if every older record of the four issues, and if:
 - no earlier record of this cycle uses its confidence bank for another word,
   or the same counter of the same word (records for different counters of one
   word share one read-modify-write);
-- no read-modify-write issued in an earlier cycle is still in flight in either
-  of its banks (a read-modify-write is in flight from the cycle after its reads
-  until its writes are done or skipped);
+- neither of its banks is busy with a read-modify-write issued in an earlier
+  cycle (a bank is busy from the cycle after the read until its own word is
+  written or its write is skipped);
 - each of its banks is free of lookups, or a lookup reads the same word in that
   bank, or the record is aged.
 
