@@ -478,6 +478,9 @@ checkerboard (0x5...5 on even rows, 0xA...A on odd rows). It then writes
 zeros to every word, sets MBIST.done and records a fail bit for each macro that
 read a wrong value. Lookups and training resume after it. MBIST.done stays set
 until CTRL.mbist_run is cleared, so a new run needs a write of 0 and then 1.
+A core reset clears MBIST.done, so if the control word still has mbist_run set,
+the resend after initialization starts a new run. Fail bits are cleared at the
+start of a run and by a core reset.
 A run makes 5,376 cycles of macro accesses.
 
 Resets
