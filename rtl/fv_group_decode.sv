@@ -7,8 +7,6 @@ module fv_group_decode
   input  logic [159:0] s1_pc,
   input  logic [71:0]  s1_preg,
   input  logic [71:0]  s1_rob,
-  input  logic [63:0]  s1_drow,
-  input  logic [63:0]  s1_crow,
   input  logic [7:0]   slot_retry,
 
   // recorded ops by rank
@@ -31,9 +29,7 @@ module fv_group_decode
   output logic [35:0]  lane_rob,
   output logic [63:0]  lane_tag,
   output logic [15:0]  lane_dbank,
-  output logic [31:0]  lane_drow,
   output logic [7:0]   lane_cbank,
-  output logic [31:0]  lane_crow,
   output logic [11:0]  lane_cidx,
   output logic [3:0]   lane_retry,
 
@@ -120,9 +116,7 @@ module fv_group_decode
     lane_rob = '0;
     lane_tag = '0;
     lane_dbank = '0;
-    lane_drow = '0;
     lane_cbank = '0;
-    lane_crow = '0;
     lane_cidx = '0;
     lane_retry = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -137,9 +131,7 @@ module fv_group_decode
           lane_rob[l*ROB_BITS +: ROB_BITS] |= s1_rob[s*ROB_BITS +: ROB_BITS];
           lane_tag[l*TAG_BITS +: TAG_BITS] |= pc[s][19:4];
           lane_dbank[l*4 +: 4] |= pc[s][3:0];
-          lane_drow[l*ROW_BITS +: ROW_BITS] |= s1_drow[s*ROW_BITS +: ROW_BITS];
           lane_cbank[l*2 +: 2] |= pc[s][4:3];
-          lane_crow[l*ROW_BITS +: ROW_BITS] |= s1_crow[s*ROW_BITS +: ROW_BITS];
           lane_cidx[l*3 +: 3] |= pc[s][2:0];
           lane_retry[l] |= slot_retry[s];
         end
