@@ -207,12 +207,12 @@ A load is predicted when every condition below holds:
 Window reach
 ~~~~~~~~~~~~
 
-The window has D entries (D = 192). Each recorded op takes the next entry in
+The window has D entries (D = 256). Each recorded op takes the next entry in
 allocation order and overwrites the oldest. A load of rank r in a group of n0
 recorded ops, followed by a group of n1 recorded ops (the group presented in the
 next cycle, possibly empty), is predicted from the window only if
-d - r + n0 + n1 <= D. Every distance up to D - 12 (180) is therefore always
-within reach, and no distance above D - 1 (191) ever is.
+d - r + n0 + n1 <= D. Every distance up to D - 12 (244) is therefore always
+within reach, and no distance above D - 1 (255) ever is.
 
 Window entry retirement
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,8 @@ that rename can map the load onto it. Four verify lanes compare each predicted
 load's result with its producer's value and request a flush on a mismatch. A
 training queue writes distances and counters back.
 
-The block is one flat ASAP7 level of about 76,000 cells (estimate) and 20 SRAM
+The block is one flat ASAP7 level of about 62,000 synthesized cells (76,000 in
+the first estimate, see Sizing of D) and 20 SRAM
 macros. The predictor runs on core_clk at 893 ps (1.12 GHz) and the APB slave
 on apb_clk at 10 ns, asynchronous to core_clk. What is seen at the ports and
 registers is specified in Fersmite-VP interface. This document specifies the
@@ -182,7 +183,7 @@ controlled.
 Window
 ------
 
-The window holds D entries (planned D = 192), each of kind, register and ROB
+The window holds D entries (D = 256, see Sizing of D), each of kind, register and ROB
 index (19 bits) and a valid bit. Recorded ops take the next entries in
 allocation order and overwrite the oldest.
 
@@ -215,7 +216,7 @@ comparing slots, because a distance of up to 255 can exceed D.
 
 Every distance up to D - 12 is therefore always within reach (both groups full,
 rank 0), and no distance above D - 1 ever is (a load alone, followed by an
-empty group). At D = 192 these are 180 and 191.
+empty group). At D = 256 these are 244 and 255.
 
 Crossbar
 ~~~~~~~~
@@ -225,7 +226,7 @@ groups of 16 consecutive entries.
 
 - Level 1 (S5): in every group, a 16-way select of the 20 bits by slot[3:0].
   The D/16 results of each port are registered.
-- Level 2 (S6): a D/16-way select by the slot's upper bits, 12-way at D = 192.
+- Level 2 (S6): a D/16-way select by the slot's upper bits, 16-way at D = 256.
   The in-group bypass select follows. Together with lk_hit and the reach test,
   the entry's valid bit, the kind check against the stored kind and the
   ROB-age check ((load ROB - producer ROB) mod 512 in 1 to 255) decide
@@ -432,7 +433,7 @@ Clocking
 Clock insertion delay is at most 380 ps and skew at most 60 ps, with a plan of
 300 ps and 40 ps. core_clk enters on the north edge at the boundary between the
 SRAM block and the window, near the centre of its sinks. The macros' clock
-pins hang on the register tree. The window's 192 clock gates are balanced as
+pins hang on the register tree. The window's 256 clock gates are balanced as
 one level of the tree, and each gate drives only its entry's 19 flops, so the
 gated flops reach the same latency as the ungated registers. The gates of the 20
 bypass registers are off whenever scan_mode is 0.
@@ -539,9 +540,12 @@ cells. A deeper window reaches farther producers and does not change
 throughput. The floorplan is resized with D, and the reach follows from it
 (D - 12 always, never above D - 1).
 
-Cell count of the first synthesis at D = 192: to be entered.
-
-Chosen D: to be entered.
+The first synthesis of the whole block, before scan and layout, gave 55,263
+cells at D = 192 and 62,047 cells (12,182 registers, 16,529 um2) at D = 256.
+The top of the range is therefore the nearest to 76,000, and D is set to 256.
+The count stays about 18% under the planned figure, so the planned size is
+corrected to about 62,000 synthesized cells. The window at D = 256 reaches
+every producer up to 244 recorded ops back, and some up to 255.
 
 Sign-off names
 --------------

@@ -1,7 +1,7 @@
 package fv_pkg;
 
   // window depth, accepted range 96 to 256
-  localparam int WINDOW_DEPTH = 192;
+  localparam int WINDOW_DEPTH = 256;
   localparam int SLOT_BITS = 8;
 
   // rename group
