@@ -1,0 +1,114 @@
+BUILD ?= build/fersmite_vp
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC ?= constraints/fersmite_vp.sdc
+PNR ?= laypnr -exit -no_splash
+PYTHON ?= python3
+TOP ?= fersmite_vp
+
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_DB ?= $(BUILD)/final.odb
+FINAL_SPEF ?= $(BUILD)/final.spef
+SCAN_CHAINS ?= $(BUILD)/scan_chains.json
+BENCH_LOGS ?= build/bench/*.log
+SIGNOFF_REPORT ?= build/signoff/fersmite_vp/report.json
+CHECKS ?= build/checks
+
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 3600
+SIM = timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+NETLIST_SIM = $(SIM) -nospecify
+
+MACRO_MODELS = tb/models/fakeram7_256x34.sv tb/models/fakeram7_256x32.sv
+STUCK_MODELS = tests/models/fakeram7_256x34_stuck.sv tests/models/fakeram7_256x32_stuck.sv
+MBIST_STUCK ?= confidence:2
+
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MODES ?= func shift mbist
+CLOCK_MAX_INSERTION_PS ?= 380
+CLOCK_MAX_SKEW_PS ?= 60
+SLVT_MAX_PCT ?= 28
+LATENCY_CYCLES ?= 6
+
+.PHONY: checks check-scan check-reset check-mbist check-clock check-vt check-latency check-cases
+
+checks: check-scan check-reset check-mbist check-clock check-vt check-latency
+
+# kit cell models, with the LVT and SLVT names mapped onto them
+$(CHECKS)/cells/cells.f: $(FINAL_NETLIST) scripts/cell_models.py scripts/netlist.py
+	$(PYTHON) scripts/cell_models.py --netlist $(FINAL_NETLIST) --top $(TOP) \
+	  --macro fakeram7_256x34 --macro fakeram7_256x32 --out $(CHECKS)/cells
+$(CHECKS)/kit_cells/cells.f: scripts/cell_models.py scripts/netlist.py
+	$(PYTHON) scripts/cell_models.py --out $(CHECKS)/kit_cells
+
+# scan shift through every chain
+check-scan: $(CHECKS)/cells/cells.f
+	$(PYTHON) scripts/scan_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS)/scan \
+	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS),--clock core_clk:0-15 --clock apb_clk:16)
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) $(CHECKS)/scan/scan_tb.sv $(FINAL_NETLIST) \
+	  --top scan_tb > $(CHECKS)/scan/scan.log 2>&1 || (tail -30 $(CHECKS)/scan/scan.log; exit 1)
+	@grep -q "^SCAN PASS" $(CHECKS)/scan/scan.log
+	@grep "^chain" $(CHECKS)/scan/scan.log; echo "scan: every chain shifts"
+
+# no unknown control output after both resets, on the netlist and on the RTL
+check-reset: $(CHECKS)/cells/cells.f $(CHECKS)/kit_cells/cells.f
+	@mkdir -p $(CHECKS)/reset
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) tests/reset_tb.sv $(FINAL_NETLIST) \
+	  --top reset_tb > $(CHECKS)/reset/netlist.log 2>&1 || (tail -30 $(CHECKS)/reset/netlist.log; exit 1)
+	@grep -q "^RESET PASS" $(CHECKS)/reset/netlist.log
+	$(SIM) -f $(CHECKS)/kit_cells/cells.f $(RTL) $(MACRO_MODELS) tests/reset_tb.sv \
+	  --top reset_tb > $(CHECKS)/reset/rtl.log 2>&1 || (tail -30 $(CHECKS)/reset/rtl.log; exit 1)
+	@grep -q "^RESET PASS" $(CHECKS)/reset/rtl.log
+	@echo "reset: no unknown control output on the netlist or the RTL"
+
+# memory BIST over all 20 macros, clean and with one stuck bit
+check-mbist: $(CHECKS)/cells/cells.f
+	$(PYTHON) scripts/mbist_macros.py --netlist $(FINAL_NETLIST) --top $(TOP) --stuck $(MBIST_STUCK) --out $(CHECKS)/mbist
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
+	  -f $(CHECKS)/mbist/clean.args --top mbist_tb > $(CHECKS)/mbist/clean.log 2>&1 || (tail -30 $(CHECKS)/mbist/clean.log; exit 1)
+	@grep -q "^MBIST PASS" $(CHECKS)/mbist/clean.log
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(STUCK_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
+	  -f $(CHECKS)/mbist/stuck.args --top mbist_tb > $(CHECKS)/mbist/stuck.log 2>&1 || (tail -30 $(CHECKS)/mbist/stuck.log; exit 1)
+	@grep -q "^MBIST PASS" $(CHECKS)/mbist/stuck.log
+	@grep -h "^MBIST [0-9a-f]" $(CHECKS)/mbist/clean.log $(CHECKS)/mbist/stuck.log
+
+# insertion delay, skew and clock pin slew at each corner and mode
+check-clock:
+	@mkdir -p $(CHECKS)/clock
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  SIGNOFF_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=$(SDC) CLOCK_SPEF=$(FINAL_SPEF) \
+	  CLOCK_REPORT=$(CHECKS)/clock/$${mode}_$$corner.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl \
+	  > $(CHECKS)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(clock tree|$$mode $$corner)" $(CHECKS)/clock/$${mode}_$$corner.log || { status=1; tail -5 $(CHECKS)/clock/$${mode}_$$corner.log; }; \
+	done; done; exit $$status
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST) --top $(TOP) --max-slvt-pct $(SLVT_MAX_PCT)
+
+check-latency:
+	$(PYTHON) scripts/bench_latency.py --log '$(BENCH_LOGS)' --report $(SIGNOFF_REPORT) --cycles $(LATENCY_CYCLES)
+
+# each check seen to fail on a bad input of its own
+check-cases: $(CHECKS)/kit_cells/cells.f
+	@mkdir -p $(CHECKS)/cases/scan
+	$(PYTHON) scripts/cell_models.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) --out $(CHECKS)/cases/cells
+	$(PYTHON) scripts/scan_bench.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) \
+	  --clock core_clk:0-15 --clock apb_clk:16 --out $(CHECKS)/cases/scan
+	scripts/expect_fail.sh $(CHECKS)/cases/scan.log "SCAN FAIL" $(NETLIST_SIM) \
+	  -f $(CHECKS)/cases/cells/cells.f $(CHECKS)/cases/scan/scan_tb.sv tests/cases/scan_lost_enable.v --top scan_tb
+	@grep -q "^ERROR chain 9 " $(CHECKS)/cases/scan.log
+	@! grep "^ERROR chain" $(CHECKS)/cases/scan.log | grep -v "^ERROR chain 9 "
+	scripts/expect_fail.sh $(CHECKS)/cases/reset.log "ERROR .*pd_valid" $(SIM) \
+	  -f $(CHECKS)/kit_cells/cells.f tests/cases/reset_unknown.sv tests/reset_tb.sv --top reset_tb
+	scripts/expect_fail.sh $(CHECKS)/cases/mbist.log "fail bits 40000, expected 00000" $(SIM) \
+	  -f $(CHECKS)/kit_cells/cells.f $(RTL) $(STUCK_MODELS) tests/mbist_tb.sv \
+	  -f tests/cases/mbist_expect_clean.args --top mbist_tb
+	scripts/expect_fail.sh $(CHECKS)/cases/vt.log "SLVT 66.67% of cells, above" \
+	  $(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v --top $(TOP) --max-slvt-pct $(SLVT_MAX_PCT)
+	scripts/expect_fail.sh $(CHECKS)/cases/latency.log "7 cycles from rename to prediction" \
+	  $(PYTHON) scripts/bench_latency.py --log tests/cases/latency_seven.log --cycles $(LATENCY_CYCLES)
+	scripts/expect_fail.sh $(CHECKS)/cases/clock.log "above the SDC's clock-path transition" env SIGNOFF_MODE=func \
+	  CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=tests/cases/clock_slew_limit.sdc CLOCK_SPEF=$(FINAL_SPEF) \
+	  CLOCK_REPORT=$(CHECKS)/cases/clock.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
+	@echo "cases: every check failed on its bad input"
