@@ -1,0 +1,101 @@
+# Every stage is keyed by a hash of its scripts and of the previous stage's key, so a stage is redone when the
+# content of its inputs changes, whatever the file dates say.
+
+include tools/tools.mk
+
+BUILD := build/fersmite_vp
+export BUILD_DIR := $(BUILD)
+export PYTHON_EXE ?= python3
+export TMPDIR := /tmp
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/fersmite_vp.sdc
+SETTINGS := flow/settings.tcl
+CONFIG := signoff/fersmite_vp.toml
+
+.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff clean FORCE
+all: gds
+
+define key
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.key: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(key)
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	@rm -rf $(BUILD)/stages
+	$(SYNTH) $(BUILD) $(SYNTH_THREADS) $(SDC) fersmite_vp $(RTL) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	@grep -E "^cells|^registers|^area|^wns|^tns" $(BUILD)/synth.log
+synth: $(BUILD)/synth.v
+
+# layout stages, each reading the one before
+$(BUILD)/floorplan.key: $(BUILD)/synth.key flow/floorplan.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/pdn.key: $(BUILD)/floorplan.key flow/pdn.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/scan.key: $(BUILD)/pdn.key flow/scan.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/place.key: $(BUILD)/scan.key flow/place.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/cts.key: $(BUILD)/place.key flow/cts.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/route.key: $(BUILD)/cts.key flow/route.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/final.key: $(BUILD)/route.key flow/finish.tcl flow/merge_gds.py $(SETTINGS) FORCE
+	$(key)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/synth.v
+$(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.key $(BUILD)/pdn.odb
+$(BUILD)/place.odb: $(BUILD)/place.key $(BUILD)/scan.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/place.odb
+$(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/cts.odb
+$(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/scan.odb $(BUILD)/place.odb $(BUILD)/cts.odb $(BUILD)/route.odb:
+	$(PNR) flow/$(basename $(notdir $@)).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
+$(BUILD)/final.gds: $(BUILD)/final.key $(BUILD)/route.odb
+	$(PNR) flow/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish gds: $(BUILD)/final.gds
+
+# checks
+early: $(BUILD)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/signoff-early
+
+check: $(BUILD)/place.odb
+	$(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep "^check" $(BUILD)/check_floorplan.log; exit $$status
+
+# equivalence of the newest layout netlist with the RTL
+LAST_NETLIST = $(lastword $(wildcard $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/route.v $(BUILD)/final.v))
+equivalence:
+	@test -n "$(LAST_NETLIST)" || (echo "no layout netlist in $(BUILD)"; exit 1)
+	$(PROVE_EQUAL) $(LAST_NETLIST) $(BUILD)/stages $(BUILD)/equivalence $(RTL)
+
+# bump feed points for the drop analysis, from the grid as built
+bumps: $(BUILD)/pdn.odb
+	python3 scripts/bump_sources.py $(BUILD)/pdn.def signoff/fersmite_vp.bumps.toml
+
+# the check must fail on each kept bad input
+check-cases: $(BUILD)/place.odb
+	@for case in tests/cases/settings_*.tcl; do \
+	  if CHECK_SETTINGS=$$case $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; then \
+	    echo "check passed $$case, which it must fail"; exit 1; \
+	  fi; \
+	  grep "^check FAIL" $(BUILD)/check_case.log; \
+	done
+
+signoff: $(BUILD)/final.gds bumps
+	signoff run $(CONFIG)
+	$(MAKE) check
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

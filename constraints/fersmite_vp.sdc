@@ -1,0 +1,153 @@
+# units: ps and fF
+# SIGNOFF_MODE picks func, shift or mbist; the layout runs in mode flow, which is func with scan_en left free
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+  set mode func
+}
+if {$mode ni {func shift mbist flow}} {
+  error "unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 893
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+switch $mode {
+  func {
+    # functional use: no shift, resets through their synchronizers, macros enabled
+    set_case_analysis 0 [get_ports scan_en]
+    # functional use holds test mode off
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+  shift {
+    # shift: every scan flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
+    # shift runs in test mode, with the reset synchronizers bypassed and the macros disabled
+    set_case_analysis 1 [get_ports scan_mode]
+  }
+  mbist {
+    # the BIST engine runs in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+    # test mode is off while the BIST engine runs
+    set_case_analysis 0 [get_ports scan_mode]
+    # the BIST engine owns the macro inputs, so only its address and data paths reach them
+    set_case_analysis 1 [get_pins -hierarchical *u_select_buf/Y]
+  }
+  flow {
+    # layout holds test mode off but leaves scan_en free, so that shift paths get hold repair
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the macros have a typical view only, so they carry twice the cells' derate
+set macro_cells [get_lib_cells {*/fakeram7_256x34 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_check $macro_cells
+
+# port budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set apb_scan_in [get_ports {scan_in[16]}]
+set apb_scan_out [get_ports {scan_out[16]}]
+
+if {$mode eq "shift"} {
+  set rename_in 4000
+  set verify_in 4000
+  set prediction_out 4000
+  set mismatch_out 4000
+  set scan_port 4000
+} else {
+  set rename_in 400
+  set verify_in 355
+  set prediction_out 445
+  set mismatch_out 400
+  set scan_port 400
+}
+
+# rename
+set_input_delay {*}$core_outside -max $rename_in [get_ports rn_*]
+set_input_delay {*}$core_outside -min 0 [get_ports rn_*]
+
+# verify and training
+set_input_delay {*}$core_outside -max $verify_in [get_ports {vf_* tr_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {vf_* tr_*}]
+
+# prediction and mismatch
+set_output_delay {*}$core_outside -max $prediction_out [get_ports pd_*]
+set_output_delay {*}$core_outside -min 0 [get_ports pd_*]
+set_output_delay {*}$core_outside -max $mismatch_out [get_ports mm_*]
+set_output_delay {*}$core_outside -min 0 [get_ports mm_*]
+
+# apb
+set_input_delay {*}$apb_outside -max 4000 [get_ports apb_p* -filter "direction == input"]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_p* -filter "direction == input"]
+set_output_delay {*}$apb_outside -max 4000 [get_ports apb_p* -filter "direction == output"]
+set_output_delay {*}$apb_outside -min 0 [get_ports apb_p* -filter "direction == output"]
+
+# scan chains, 0 to 15 on core_clk and 16 on apb_clk
+set_input_delay {*}$core_outside -max $scan_port $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_port $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 4000 $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max 4000 $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
+# resets
+# both resets are asserted asynchronously; the bound covers the wire to the synchronizers, and in shift the test-mode bypass
+# to every register, which is why it follows the shift period there
+if {$mode eq "shift"} {
+  set reset_bound 4000
+} else {
+  set reset_bound 400
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# the synchronizers release the resets, so no hold relation with the pins exists
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# clock crossings
+# core_clk and apb_clk are asynchronous; every crossing goes through a two-flop synchronizer or is held by a request
+# and acknowledge handshake, so the bound is one core_clk period, which keeps the held word ahead of its request
+set_max_delay 893 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 893 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# the receiving synchronizer resolves any hold miss in one cycle, so the asynchronous crossings have no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# as above, in the other direction
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -1,0 +1,68 @@
+set platform $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set sdc_file constraints/fersmite_vp.sdc
+set mode flow
+set top fersmite_vp
+set_thread_count $::env(PNR_THREADS)
+
+# libraries by corner, LVT first; the macros have a typical view only, which serves both corners
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2\[12\]*.lib*]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x34.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x34.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+
+# cells
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+
+# floorplan
+set utilization 0.63
+set aspect 1.8
+set sram_channel 7.0
+set sram_band 15.0
+set row_halo 1.0
+set window_width 80.0
+
+# scan
+set core_chains 16
+
+# routing: signals on M2 to M7, M8 and M9 for power alone
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+proc load_stage {db_file} {
+  global sdc_file platform
+  read_db $db_file
+  uplevel #0 [list source $sdc_file]
+  source $platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  write_verilog $build_dir/$name.v
+}
