@@ -54,9 +54,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fersmite_vp_tb",
+    "files": [
+      "tb/models/fakeram7_256x34.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/fersmite_vp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=coldstart",
+      "+test=random",
+      "+test=random_mixed",
+      "+test=faults",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=mbist",
+      "+test=scan"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/fersmite_vp_model.py",
   "macros": [
     "fakeram7_256x34",
     "fakeram7_256x32"

@@ -186,7 +186,7 @@ class Rmw:
         self.conf_row = conf_row
         self.records = records
         self.stage = 0
-        self.writes = {}
+        self.pending = set()
 
 
 class Model:
@@ -196,6 +196,7 @@ class Model:
         self.distance_table = [[0] * ROWS for _ in range(DIST_BANKS)]
         self.confidence_table = [[0] * ROWS for _ in range(CONF_BANKS)]
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.events = dict.fromkeys(("aged_write", "aged_read", "shared_read", "waited_read", "issued_3", "issued_4"), 0)
         self.reset_core_state()
 
     # core reset, tables keep their contents until initialization clears them
@@ -213,6 +214,12 @@ class Model:
         self.retry = None
         self.outputs_pd = {}
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+
+    def quiet(self):
+        """True when no record, write, prediction or flush is under way."""
+        predicting = any(entry is not None for result in self.outputs_pd.values() for entry in result)
+        return not (self.queue or self.incoming or self.rmws or self.write_buffer or predicting
+                    or self.verify_pipe[0] or self.verify_pipe[1] or self.flush_pipe is not None)
 
     def clear_tables(self):
         for bank in self.distance_table:
@@ -333,6 +340,7 @@ class Model:
             if pending.cycle == self.cycle - LOOKUP_STAGE and pending.active:
                 lookup_group = pending
         dist_owner, conf_owner, lost = ({}, {}, []) if lookup_group is None else self.lookup_banks(lookup_group)
+        queued_at_start = len(self.queue)
         self.training_cycle(dist_owner, conf_owner, lost)
         if lookup_group is not None:
             self.finish_lookup(lookup_group, lost)
@@ -343,11 +351,13 @@ class Model:
             if self.retry is None or rob_older(outputs.mm_flush_rob, self.retry):
                 self.retry = outputs.mm_flush_rob
 
-        # training intake
+        # training intake against the space at the start of the cycle
         if control.training_on():
+            space = QUEUE_DEPTH - queued_at_start
             for record in self.incoming:
-                if len(self.queue) < QUEUE_DEPTH:
+                if space > 0:
                     self.queue.append(record)
+                    space -= 1
                 else:
                     self.counters["train_drops"] += 1
         self.incoming = [TrainRecord(r.pc & 0xFFFFF, r.distance & 0xFF, r.kind & 1) for r in records if r.valid]
@@ -397,13 +407,12 @@ class Model:
 
     # training queue, read-modify-writes and write buffers
     def training_cycle(self, dist_owner, conf_owner, lost):
-        busy_dist = set()
-        busy_conf = set()
+        # a bank stays busy until its own word is written or skipped
+        busy = set()
         for rmw in self.rmws:
-            busy_dist.add(rmw.dist_bank)
-            busy_conf.add(rmw.conf_bank)
+            busy |= rmw.pending
 
-        # aged write buffers take their bank
+        # write buffers, aged ones take their bank
         written = []
         for key, entry in list(self.write_buffer.items()):
             table, bank = key
@@ -414,33 +423,42 @@ class Model:
                 continue
             if bank in owner:
                 self.take_bank(table, bank, dist_owner, conf_owner, lost)
+                self.events["aged_write"] += 1
             written.append(key)
         for key in written:
             entry = self.write_buffer.pop(key)
             table, bank = key
             target = self.distance_table if table == "dist" else self.confidence_table
             target[bank][entry["row"]] = entry["word"]
-        for rmw in self.rmws:
-            rmw.writes = {key: True for key in rmw.writes if key in self.write_buffer}
-        for rmw in list(self.rmws):
-            if rmw.stage == 2 and not rmw.writes:
-                self.rmws.remove(rmw)
+            for rmw in self.rmws:
+                rmw.pending.discard(key)
 
         # read-modify-writes that read last cycle compute their words
         for rmw in self.rmws:
             if rmw.stage == 1:
                 self.compute(rmw)
+        for rmw in self.rmws:
+            if rmw.stage == 1:
                 rmw.stage = 2
-        for rmw in list(self.rmws):
-            if rmw.stage == 2 and not rmw.writes:
-                self.rmws.remove(rmw)
+                rmw.pending = {key for key in rmw.pending if key in self.write_buffer}
+        self.rmws = [rmw for rmw in self.rmws if rmw.stage == 1 or rmw.pending]
 
-        # reads of the oldest four records
-        aged_head = bool(self.queue) and self.head_wait >= AGE_LIMIT
+        # an aged head takes its banks before the other records are considered
+        head_takes = False
+        if self.queue and self.head_wait >= AGE_LIMIT:
+            record = self.queue[0]
+            head_takes = (("dist", distance_bank(record.pc)) not in busy
+                          and ("conf", confidence_bank(record.pc)) not in busy)
+            if head_takes:
+                self.events["aged_read"] += 1
+                self.take_bank("dist", distance_bank(record.pc), dist_owner, conf_owner, lost)
+                self.take_bank("conf", confidence_bank(record.pc), dist_owner, conf_owner, lost)
+
+        # reads of the oldest four records, in order
         issued = []
         conf_groups = {}
         used_dist = set()
-        for position, record in enumerate(self.queue[:LANES]):
+        for record in self.queue[:LANES]:
             d_bank, d_row = distance_bank(record.pc), distance_row(record.pc)
             c_bank, c_row = confidence_bank(record.pc), confidence_row(record.pc)
             counter = counter_index(record.pc)
@@ -450,26 +468,28 @@ class Model:
                 row, counters = conf_groups[c_bank]
                 if row != c_row or counter in counters:
                     break
-            if d_bank in busy_dist or c_bank in busy_conf:
+            if ("dist", d_bank) in busy or ("conf", c_bank) in busy:
                 break
-            aged = aged_head and position == 0
-            if not aged:
-                if d_bank in dist_owner and dist_owner[d_bank] != d_row:
-                    break
-                if c_bank in conf_owner and conf_owner[c_bank] != c_row:
-                    break
+            if d_bank in dist_owner and dist_owner[d_bank] != d_row:
+                self.events["waited_read"] += 1
+                break
+            if c_bank in conf_owner and conf_owner[c_bank] != c_row:
+                self.events["waited_read"] += 1
+                break
+            if d_bank in dist_owner or c_bank in conf_owner:
+                self.events["shared_read"] += 1
             used_dist.add(d_bank)
             conf_groups.setdefault(c_bank, (c_row, set()))[1].add(counter)
-            issued.append((record, aged))
+            issued.append(record)
+        if len(issued) >= 3:
+            self.events[f"issued_{len(issued)}"] += 1
         if issued:
             self.head_wait = 0
         elif self.queue:
             self.head_wait += 1
+
         shared_conf = {}
-        for record, aged in issued:
-            if aged:
-                self.take_bank("dist", distance_bank(record.pc), dist_owner, conf_owner, lost)
-                self.take_bank("conf", confidence_bank(record.pc), dist_owner, conf_owner, lost)
+        for record in issued:
             rmw = Rmw(distance_bank(record.pc), distance_row(record.pc),
                       confidence_bank(record.pc), confidence_row(record.pc), [record])
             rmw.old_dist = self.distance_table[rmw.dist_bank][rmw.dist_row]
@@ -480,6 +500,7 @@ class Model:
             shared_conf[c_bank]["updates"].append(rmw)
             rmw.conf_share = shared_conf[c_bank]
             rmw.stage = 1
+            rmw.pending = {("dist", rmw.dist_bank), ("conf", rmw.conf_bank)}
             self.rmws.append(rmw)
         self.queue = self.queue[len(issued):]
 
@@ -510,8 +531,7 @@ class Model:
         kind = record.kind if record.distance else 0
         new = make_distance_word(tag_of(record.pc), record.distance, kind, int(same))
         if new != old:
-            rmw.writes[("dist", rmw.dist_bank)] = True
-            self.write_buffer[("dist", rmw.dist_bank)] = dict(row=rmw.dist_row, word=new, wait=0, rmw=rmw)
+            self.write_buffer[("dist", rmw.dist_bank)] = dict(row=rmw.dist_row, word=new, wait=0)
 
         share = rmw.conf_share
         if share["owner"] is rmw:
@@ -530,15 +550,7 @@ class Model:
                     value = 0
                 word = (word & ~(0xF << shift)) | (value << shift)
             if word != share["old"]:
-                rmw.writes[("conf", rmw.conf_bank)] = True
-                self.write_buffer[("conf", rmw.conf_bank)] = dict(row=rmw.conf_row, word=word, wait=0, rmw=rmw)
-                for member in share["updates"]:
-                    if member is not rmw:
-                        member.writes[("conf", rmw.conf_bank)] = True
-        else:
-            owner_writes = share["owner"].writes
-            if ("conf", rmw.conf_bank) in owner_writes:
-                rmw.writes[("conf", rmw.conf_bank)] = True
+                self.write_buffer[("conf", rmw.conf_bank)] = dict(row=rmw.conf_row, word=word, wait=0)
 
     @staticmethod
     def same_producer(rmw):

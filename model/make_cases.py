@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the random-traffic vectors in tests/cases/ from the reference model.
 
-Usage: python3 model/make_cases.py [--seed N] [--out DIR]
+Usage: python3 model/make_cases.py [--seed N] [--mixed-seed N] [--out DIR]
 """
 
 import argparse
@@ -19,6 +19,16 @@ TAIL_CYCLES = 40
 TRAIN_START = 12
 TRAIN_STOP = 240
 POOL_SIZE = 32
+PC_COUNT = 64
+
+# mixed traffic, in phases of one kind each
+MIXED_PHASE_CYCLES = 200
+MIXED_PHASES = ("hot", "shared", "wide", "sparse", "hot", "shared", "flood", "hot", "wide", "hot", "shared", "sparse",
+                "hot", "flood", "hot", "shared", "hot") * 2
+HOT_SIZE = 16
+# banks 2 and 3 differ in bit 0 only, 8 and 13 are read by many lanes
+HOT_BANKS = (2, 3, 8, 13)
+CHECKPOINT_IDLE = 24
 
 STIMULUS_FIELDS = (
     ("rn_valid", 8), ("rn_load", 8), ("rn_store", 8), ("rn_pc_index", 48), ("rn_preg", 72),
@@ -60,7 +70,32 @@ def make_pcs(rng):
     return pcs
 
 
-def make_behaviours(rng, pcs):
+def make_mixed_pcs(rng):
+    pcs = []
+    # hot set, four to a bank, with a shared confidence word and a second row in each bank
+    for bank in HOT_BANKS:
+        first = rng.getrandbits(16) << 4 | bank
+        flip = rng.randrange(1, 256)
+        other_row = first ^ (flip << 4) ^ (flip << 12)
+        same_word = first & ~0x7 | (first + rng.randrange(1, 8)) & 0x7
+        pcs.extend([first, other_row, same_word if same_word not in (first, other_row) else first ^ 0x10000,
+                    rng.getrandbits(16) << 4 | bank])
+    while len(pcs) < PC_COUNT:
+        if len(pcs) % 6 == 5:
+            other = pcs[rng.randrange(len(pcs))]
+            flip = rng.randrange(1, 256)
+            pc = other ^ (flip << 4) ^ (flip << 12)
+        elif len(pcs) % 6 == 4:
+            other = pcs[rng.randrange(len(pcs))]
+            pc = (other & ~0x7) | rng.randrange(8)
+        else:
+            pc = rng.getrandbits(20)
+        if pc not in pcs:
+            pcs.append(pc)
+    return pcs
+
+
+def make_behaviours(rng, pcs, wide=False):
     behaviours = []
     for _ in pcs:
         roll = rng.random()
@@ -71,7 +106,8 @@ def make_behaviours(rng, pcs):
         elif roll < 0.75:
             distances = (rng.randrange(6, 61),)
         elif roll < 0.90:
-            distances = (rng.randrange(150, 201),)
+            # distances with bit 6 set only in the mixed set, to leave the first set as it was
+            distances = (rng.randrange(64, 128) if wide and roll < 0.82 else rng.randrange(150, 201),)
         else:
             distances = (rng.randrange(1, 40), rng.randrange(1, 40))
         behaviours.append(dict(distances=distances, kind=rng.randrange(2), count=0))
@@ -102,9 +138,9 @@ def lanes_won_per_bank(pcs):
     return won
 
 
-def build_group(rng, pcs, pool, next_rob, bubble):
+def build_group(rng, pcs, pick_load, next_rob, bubble):
     values = dict(rn_valid=0, rn_load=0, rn_store=0, rn_pc_index=0, rn_preg=0, rn_rob_base=next_rob)
-    slot_pc_index = [rng.randrange(64) for _ in range(8)]
+    slot_pc_index = [rng.randrange(PC_COUNT) for _ in range(8)]
     loads = rng.getrandbits(8)
     stores = rng.getrandbits(8)
     pregs = [rng.getrandbits(9) for _ in range(8)]
@@ -121,7 +157,7 @@ def build_group(rng, pcs, pool, next_rob, bubble):
             loads = loads & ~(1 << slot) | (load << slot)
             stores = stores & ~(1 << slot) | (store << slot)
             if load and not store:
-                slot_pc_index[slot] = pool * POOL_SIZE + rng.randrange(POOL_SIZE)
+                slot_pc_index[slot] = pick_load()
 
     # redraw the looked-up PCs where the two readings of lane arbitration differ
     for _ in range(20):
@@ -136,7 +172,7 @@ def build_group(rng, pcs, pool, next_rob, bubble):
         if lanes_won_strict(lane_pcs) == lanes_won_per_bank(lane_pcs):
             break
         for slot in looked:
-            slot_pc_index[slot] = pool * POOL_SIZE + rng.randrange(POOL_SIZE)
+            slot_pc_index[slot] = pick_load()
     else:
         for slot in looked:
             slot_pc_index[slot] = slot_pc_index[looked[0]]
@@ -155,46 +191,52 @@ def build_group(rng, pcs, pool, next_rob, bubble):
     return values, group, position
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    args = parser.parse_args()
-    rng = random.Random(args.seed)
+class Traffic:
+    """Rename, verify and training stimulus run through the model one cycle at a time."""
 
-    pcs = make_pcs(rng)
-    behaviours = make_behaviours(rng, pcs)
-    model = vp.Model(vp.Control.from_word(CONTROL_WORD))
-    cycles = PHASE_CYCLES * PHASES + TAIL_CYCLES
-    stimulus = []
-    expected = []
-    next_rob = rng.getrandbits(9)
-    recent = []
-    bubble = 0
-    quiet = 0
-    restart = None
+    def __init__(self, rng, pcs, behaviours, control_word):
+        self.rng = rng
+        self.pcs = pcs
+        self.behaviours = behaviours
+        self.model = vp.Model(vp.Control.from_word(control_word))
+        self.stimulus = []
+        self.expected = []
+        self.next_rob = rng.getrandbits(9)
+        self.recent = []
+        self.bubble = 0
+        self.quiet = 0
+        self.restart = None
+        self.checkpoints = []
 
-    for cycle in range(cycles):
-        phase = cycle // PHASE_CYCLES
-        in_phase = cycle % PHASE_CYCLES
-        tail = phase >= PHASES
-        lookup_pool = phase % 2
+    def checkpoint(self):
+        # idle until the model is quiet, so the bench can pause here and read the counters
+        for count in range(400):
+            if count >= CHECKPOINT_IDLE and self.model.quiet():
+                break
+            self.cycle(lambda: 0, 0, lambda: 0, True)
+        else:
+            raise SystemExit("the model never drains")
+        self.checkpoints.append([len(self.stimulus)] + [self.model.counters[name] for name in vp.COUNTER_NAMES])
+
+    def cycle(self, pick_load, train_count, pick_train, tail):
+        rng = self.rng
 
         # rename
-        if restart is not None and bubble == 0:
-            next_rob = restart
-            restart = None
-        values, group, count = build_group(rng, pcs, lookup_pool, next_rob, bubble > 0 or tail)
-        bubble = max(0, bubble - 1)
+        if self.restart is not None and self.bubble == 0:
+            self.next_rob = self.restart
+            self.restart = None
+        values, group, count = build_group(rng, self.pcs, pick_load, self.next_rob, self.bubble > 0 or tail)
+        self.bubble = max(0, self.bubble - 1)
         for slot in group.slots:
             if slot.valid:
-                recent.append(slot.rob)
-        recent = recent[-400:]
-        next_rob = (next_rob + count) & vp.ROB_MASK
+                self.recent.append(slot.rob)
+        self.recent = self.recent[-400:]
+        self.next_rob = (self.next_rob + count) & vp.ROB_MASK
 
         # verify lanes
+        recent = self.recent
         verifies = []
-        event = not tail and quiet == 0 and len(recent) > 120 and rng.random() < 0.04
+        event = not tail and self.quiet == 0 and len(recent) > 120 and rng.random() < 0.04
         vf_valid = vf_rob = vf_base = vf_diff = vf_half = 0
         for lane in range(vp.LANES):
             valid = 0 if tail else int(rng.random() < 0.7)
@@ -204,7 +246,7 @@ def main():
             if valid and event and (lane == 0 or rng.random() < 0.4):
                 diff = rng.getrandbits(32) or 1
             if valid and event and lane > 0 and rng.random() < 0.2:
-                rob = (vf_rob >> 0) & 0x1FF
+                rob = vf_rob & 0x1FF
             half = rng.getrandbits(1)
             load_data = ((base ^ 0xA5A5A5A5) << 32) | base
             prod_data = load_data ^ (diff << 32 if half else diff)
@@ -215,68 +257,157 @@ def main():
             vf_diff |= diff << (32 * lane)
             vf_half |= half << lane
         if event and vf_diff:
-            quiet = 12
-        quiet = max(0, quiet - 1)
+            self.quiet = 12
+        self.quiet = max(0, self.quiet - 1)
         values.update(vf_valid=vf_valid, vf_rob=vf_rob, vf_base=vf_base, vf_diff=vf_diff, vf_half=vf_half)
 
-        # training lanes, throttled so the queue never fills
+        # training lanes
         records = []
         tr_valid = tr_pc_index = tr_dist = tr_kind = 0
-        training = not tail and TRAIN_START <= in_phase < TRAIN_STOP
-        backlog = len(model.queue) + len(model.incoming) + 2 * len(model.rmws)
-        wanted = rng.randrange(1, 5) if training and rng.random() < 0.35 and backlog <= 4 else 0
         for lane in range(vp.LANES):
-            index = rng.randrange(64)
+            index = rng.randrange(PC_COUNT)
             distance = rng.getrandbits(8)
             kind = rng.getrandbits(1)
-            valid = int(lane < wanted)
+            valid = int(lane < train_count)
             if valid:
-                index = (1 - lookup_pool) * POOL_SIZE + rng.randrange(POOL_SIZE)
-                behaviour = behaviours[index]
+                index = pick_train()
+                behaviour = self.behaviours[index]
                 distance = behaviour["distances"][behaviour["count"] % len(behaviour["distances"])]
                 behaviour["count"] += 1
                 kind = behaviour["kind"]
                 if rng.random() < 0.05:
                     distance = rng.randrange(1, 60)
-            records.append(vp.TrainRecord(pcs[index], distance, kind, valid))
+            records.append(vp.TrainRecord(self.pcs[index], distance, kind, valid))
             tr_valid |= valid << lane
             tr_pc_index |= index << (6 * lane)
             tr_dist |= distance << (8 * lane)
             tr_kind |= kind << lane
         values.update(tr_valid=tr_valid, tr_pc_index=tr_pc_index, tr_dist=tr_dist, tr_kind=tr_kind)
 
-        outputs = model.step(group, verifies, records)
+        outputs = self.model.step(group, verifies, records)
         if outputs.mm_flush:
-            bubble = rng.randrange(3, 7)
-            restart = outputs.mm_flush_rob
-        stimulus.append(pack(values))
-        expected.append(outputs.pack())
+            self.bubble = rng.randrange(3, 7)
+            self.restart = outputs.mm_flush_rob
+        self.stimulus.append(pack(values))
+        self.expected.append(outputs.pack())
 
+    def write(self, out, prefix, control_word):
+        os.makedirs(out, exist_ok=True)
+        with open(os.path.join(out, f"{prefix}_pc.hex"), "w") as handle:
+            handle.write(BANNER)
+            for pc in self.pcs:
+                handle.write(f"{pc:05x}\n")
+        with open(os.path.join(out, f"{prefix}_stimulus.hex"), "w") as handle:
+            handle.write(BANNER)
+            digits = (STIMULUS_BITS + 3) // 4
+            for word in self.stimulus:
+                handle.write(f"{word:0{digits}x}\n")
+        with open(os.path.join(out, f"{prefix}_expected.hex"), "w") as handle:
+            handle.write(BANNER)
+            digits = (vp.OUTPUT_BITS + 3) // 4
+            for word in self.expected:
+                handle.write(f"{word:0{digits}x}\n")
+        with open(os.path.join(out, f"{prefix}_checkpoints.hex"), "w") as handle:
+            handle.write(BANNER)
+            for values in self.checkpoints:
+                handle.write("".join(f"{value & 0xFFFFFFFF:08x}" for value in values) + "\n")
+        with open(os.path.join(out, f"{prefix}_summary.hex"), "w") as handle:
+            handle.write(BANNER)
+            handle.write(f"{len(self.stimulus):08x}\n{control_word:08x}\n")
+            for name in vp.COUNTER_NAMES:
+                handle.write(f"{self.model.counters[name] & 0xFFFFFFFF:08x}\n")
+        counts = ", ".join(f"{k} {v}" for k, v in list(self.model.counters.items()) + list(self.model.events.items()))
+        print(f"{prefix}: {len(self.stimulus)} cycles, {counts}")
+
+
+def write_random(seed, out):
+    rng = random.Random(seed)
+    pcs = make_pcs(rng)
+    traffic = Traffic(rng, pcs, make_behaviours(rng, pcs), CONTROL_WORD)
+    model = traffic.model
+    for cycle in range(PHASE_CYCLES * PHASES + TAIL_CYCLES):
+        phase = cycle // PHASE_CYCLES
+        in_phase = cycle % PHASE_CYCLES
+        tail = phase >= PHASES
+        lookup_pool = phase % 2
+
+        # training throttled so the queue never fills, in the other pool's banks
+        training = not tail and TRAIN_START <= in_phase < TRAIN_STOP
+        backlog = len(model.queue) + len(model.incoming) + 2 * len(model.rmws)
+        wanted = rng.randrange(1, 5) if training and rng.random() < 0.35 and backlog <= 4 else 0
+        traffic.cycle(lambda: lookup_pool * POOL_SIZE + rng.randrange(POOL_SIZE), wanted,
+                      lambda: (1 - lookup_pool) * POOL_SIZE + rng.randrange(POOL_SIZE), tail)
     if model.counters["train_drops"]:
         raise SystemExit("training queue overflowed, change the throttle")
+    traffic.write(out, "random", CONTROL_WORD)
 
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "random_pc.hex"), "w") as handle:
-        handle.write(BANNER)
-        for pc in pcs:
-            handle.write(f"{pc:05x}\n")
-    with open(os.path.join(args.out, "random_stimulus.hex"), "w") as handle:
-        handle.write(BANNER)
-        digits = (STIMULUS_BITS + 3) // 4
-        for word in stimulus:
-            handle.write(f"{word:0{digits}x}\n")
-    with open(os.path.join(args.out, "random_expected.hex"), "w") as handle:
-        handle.write(BANNER)
-        digits = (vp.OUTPUT_BITS + 3) // 4
-        for word in expected:
-            handle.write(f"{word:0{digits}x}\n")
-    with open(os.path.join(args.out, "random_summary.hex"), "w") as handle:
-        handle.write(BANNER)
-        handle.write(f"{cycles:08x}\n{CONTROL_WORD:08x}\n")
-        for name in vp.COUNTER_NAMES:
-            handle.write(f"{model.counters[name] & 0xFFFFFFFF:08x}\n")
 
-    print(f"{cycles} cycles, seed {args.seed}: " + ", ".join(f"{k} {v}" for k, v in model.counters.items()))
+def write_mixed(seed, out):
+    rng = random.Random(seed)
+    pcs = make_mixed_pcs(rng)
+    behaviours = make_behaviours(rng, pcs, wide=True)
+    # every hot bank gets a load whose distance sets bit 6 of the stored word
+    for bank in range(len(HOT_BANKS)):
+        behaviours[4 * bank + 1]["distances"] = (rng.randrange(64, 128),)
+    traffic = Traffic(rng, pcs, behaviours, CONTROL_WORD)
+    for kind in MIXED_PHASES + ("tail",):
+        cycles = TAIL_CYCLES if kind == "tail" else MIXED_PHASE_CYCLES
+        # a hot phase looks up two loads of one bank in every group and trains their bank
+        hot_bank = rng.randrange(len(HOT_BANKS)) * 4
+        hot = [hot_bank + index for index in rng.sample(range(4), 2)]
+        burst = 0
+        for cycle in range(cycles):
+            tail = kind == "tail"
+            if kind == "hot":
+                pick_load = lambda: rng.choice(hot) if rng.random() < 0.85 else rng.randrange(HOT_SIZE)
+                pick_train = lambda: (rng.choice(hot) if rng.random() < 0.5 else
+                                      hot_bank + rng.randrange(4) if rng.random() < 0.6 else rng.randrange(HOT_SIZE))
+                count = rng.randrange(5) if cycle < cycles - 30 else 0
+            elif kind == "shared":
+                pick_load = lambda: rng.randrange(HOT_SIZE)
+                pick_train = lambda: rng.randrange(HOT_SIZE)
+                count = 4 if cycle % 60 < 40 else 0
+            elif kind == "flood":
+                pick_load = lambda: rng.randrange(PC_COUNT)
+                pick_train = lambda: rng.randrange(PC_COUNT)
+                count = 4 if cycle < cycles - 30 else 0
+            elif kind == "sparse":
+                # training bursts while rename is mostly idle, so reads issue several a cycle
+                if rng.random() < 0.05:
+                    burst = rng.randrange(4, 12)
+                traffic.bubble = max(traffic.bubble, 0 if burst or rng.random() < 0.3 else 1)
+                pick_load = lambda: rng.randrange(PC_COUNT)
+                pick_train = lambda: rng.randrange(PC_COUNT)
+                count = 4 if burst else rng.randrange(2)
+                burst = max(0, burst - 1)
+            elif kind == "wide":
+                pick_load = lambda: rng.randrange(PC_COUNT)
+                pick_train = lambda: rng.randrange(PC_COUNT)
+                count = rng.randrange(5)
+            else:
+                pick_load = pick_train = lambda: 0
+                count = 0
+            traffic.cycle(pick_load, count, pick_train, tail)
+        if kind != "tail":
+            traffic.checkpoint()
+    model = traffic.model
+    for name in ("train_drops", "counter_drops", "conflicts", "predictions"):
+        if not model.counters[name]:
+            raise SystemExit(f"mixed traffic left {name} at 0")
+    for name, value in model.events.items():
+        if not value:
+            raise SystemExit(f"mixed traffic never reached {name}")
+    traffic.write(out, "random_mixed", CONTROL_WORD)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--mixed-seed", type=int, default=11)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    args = parser.parse_args()
+    write_random(args.seed, args.out)
+    write_mixed(args.mixed_seed, args.out)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,8 @@ module fersmite_vp_tb;
   localparam int WINDOW = 256;
   localparam int HISTORY = 1024;
   localparam int RING = 16;
-  localparam int RANDOM_MAX = 4096;
+  localparam int RANDOM_MAX = 8192;
+  localparam int MBIST_CYCLES = 5376;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -672,19 +673,22 @@ module fersmite_vp_tb;
   logic [107:0] random_expected [RANDOM_MAX];
   logic [19:0] random_pc [64];
   logic [31:0] random_summary [10];
+  logic [287:0] random_checkpoints [64];
 
-  task automatic run_random();
+  task automatic run_random(input string set);
     int cycles;
     int bad;
+    int checkpoint;
     logic [519:0] word;
     logic [105:0] seen;
     logic [105:0] wanted;
     logic [31:0] value;
     string names [8] = '{"LOOKUPS", "PREDICTIONS", "CONFLICTS", "PARITY", "MISMATCHES", "FLUSHES", "TRAIN_DROPS", "COUNTER_DROPS"};
-    $readmemh("tests/cases/random_pc.hex", random_pc);
-    $readmemh("tests/cases/random_stimulus.hex", random_stimulus);
-    $readmemh("tests/cases/random_expected.hex", random_expected);
-    $readmemh("tests/cases/random_summary.hex", random_summary);
+    $readmemh({"tests/cases/", set, "_pc.hex"}, random_pc);
+    $readmemh({"tests/cases/", set, "_stimulus.hex"}, random_stimulus);
+    $readmemh({"tests/cases/", set, "_expected.hex"}, random_expected);
+    $readmemh({"tests/cases/", set, "_summary.hex"}, random_summary);
+    $readmemh({"tests/cases/", set, "_checkpoints.hex"}, random_checkpoints);
     cycles = int'(random_summary[0]);
     if (cycles <= 0 || cycles > RANDOM_MAX || $isunknown(random_expected[cycles - 1])) begin
       fail("random vectors missing");
@@ -694,6 +698,7 @@ module fersmite_vp_tb;
     soundness_enable = 1'b0;
     applied_steps++;
     bad = 0;
+    checkpoint = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       word = random_stimulus[cycle];
       @(negedge core_clk);
@@ -702,6 +707,20 @@ module fersmite_vp_tb;
       if (seen !== wanted) begin
         bad++;
         if (bad <= 20) fail($sformatf("random vector %0d: expected %h seen %h", cycle, wanted, seen));
+      end
+
+      // the model is quiet at a checkpoint, so idle cycles spent reading the counters change nothing
+      if (checkpoint < 64 && !$isunknown(random_checkpoints[checkpoint]) && cycle == int'(random_checkpoints[checkpoint][287:256])) begin
+        rn_valid = '0;
+        tr_valid = '0;
+        vf_valid = '0;
+        for (int i = 0; i < 8; i++) begin
+          read_counter(ADDR_LOOKUPS + 12'(4 * i), value);
+          if (value != random_checkpoints[checkpoint][224 - 32 * i +: 32])
+            fail($sformatf("%s at vector %0d: expected %0d seen %0d", names[i], cycle, random_checkpoints[checkpoint][224 - 32 * i +: 32], value));
+        end
+        checkpoint++;
+        @(negedge core_clk);
       end
       rn_valid = word[7:0];
       rn_load = word[15:8];
@@ -734,7 +753,7 @@ module fersmite_vp_tb;
     clear_stage();
     step();
     idle(20);
-    $display("random traffic: %0d cycles, %0d differ", cycles, bad);
+    $display("%s traffic: %0d cycles, %0d differ", set, cycles, bad);
     for (int i = 0; i < 8; i++) begin
       read_counter(ADDR_LOOKUPS + 12'(4 * i), value);
       if (value != random_summary[2 + i]) fail($sformatf("%s expected %0d seen %0d", names[i], random_summary[2 + i], value));
@@ -1062,6 +1081,23 @@ module fersmite_vp_tb;
     expect_read(ADDR_CTRL, 32'h13, "ctrl after a long core reset");
     train(traffic_pc, 1, 1'b1, 2);
     check_predicted(traffic_pc, 1'b1, 2);
+
+    // the core copy comes out of reset with prediction disabled, before the resend arrives
+    write_ctrl(32'h12);
+    traffic_on = 1'b1;
+    fork
+      traffic();
+      begin
+        repeat (4) @(posedge core_clk);
+        core_reset(30.0);
+        #60.0;
+        wait_ready();
+        repeat (16) @(posedge core_clk);
+        traffic_on = 1'b0;
+      end
+    join
+    idle(8);
+    expect_read(ADDR_LOOKUPS, 32'h0, "lookups across a core reset with prediction disabled");
   endtask
 
   task automatic run_apb_reset();
@@ -1238,6 +1274,7 @@ module fersmite_vp_tb;
     bit error;
     bit running_seen;
     realtime started;
+    int elapsed;
     logic [19:0] pc;
     bring_up(32'h23);
     soundness_enable = 1'b1;
@@ -1246,8 +1283,8 @@ module fersmite_vp_tb;
     check_predicted(pc, 1'b1, 2);
     expect_read(ADDR_MBIST, 32'h0, "mbist before a run");
 
-    started = $realtime;
     apb_write(ADDR_CTRL, 32'h123, error);
+    started = $realtime;
     if (error) fail("ctrl write starting mbist refused");
     read_counter(ADDR_LOOKUPS, earlier);
     running_seen = 1'b0;
@@ -1272,8 +1309,9 @@ module fersmite_vp_tb;
     join
     if (!running_seen) fail("MBIST.running never seen");
     if (value[31] !== 1'b1 || value[30] !== 1'b0 || value[19:0] !== '0) fail($sformatf("mbist result %h", value));
-    if ($realtime - started < 5376 * period_ns) fail($sformatf("mbist done after %0.1f ns", $realtime - started));
-    $display("mbist done after %0.0f ns, result %h", $realtime - started, value);
+    elapsed = int'(($realtime - started) / period_ns);
+    $display("mbist done seen %0d cycles after the write, result %h", elapsed, value);
+    if (elapsed < MBIST_CYCLES - 8 || elapsed > MBIST_CYCLES + 64) fail($sformatf("mbist done seen after %0d cycles", elapsed));
     read_counter(ADDR_LOOKUPS, value);
     if (value != earlier) fail($sformatf("lookups counted during mbist: %0d to %0d", earlier, value));
     read_counter(ADDR_LOOKUPS, seen);
@@ -1293,6 +1331,39 @@ module fersmite_vp_tb;
     write_ctrl(32'h23);
     apb_read(ADDR_MBIST, value, error);
     if (error || value[31:30] !== 2'b00) fail($sformatf("mbist done not cleared by mbist_run 0: %h", value));
+  endtask
+
+  // scan mode keeps the tables untouched
+  task automatic run_scan();
+    logic [19:0] pc;
+    bring_up(32'h23);
+    soundness_enable = 1'b1;
+    pc = 20'h2468a;
+    train(pc, 1, 1'b1, 3);
+    check_predicted(pc, 1'b1, 2);
+
+    // lookups read the bypass registers here, so the outputs are not judged
+    check_enable = 1'b0;
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      put_slot(0, 1'b0, 1'b1, 20'h0aaaa, 9'(i));
+      put_slot(1, 1'b1, 1'b0, pc, 9'(i + 1));
+      put_train(0, pc, 3, 1'b0);
+      put_train(1, pc + 20'h10, 2, 1'b1);
+      step();
+      idle(3);
+    end
+    idle(40);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    idle(8);
+    check_enable = 1'b1;
+    check_predicted(pc, 1'b1, 2);
+
+    // the same record in functional mode does replace the entry
+    train(pc, 3, 1'b0, 1);
+    check_predicted(pc, 1'b0, 2);
   endtask
 
   task automatic finish_run();
@@ -1359,13 +1430,15 @@ module fersmite_vp_tb;
     case (test_name)
       "workload": run_workload();
       "coldstart": run_coldstart();
-      "random": run_random();
+      "random": run_random("random");
+      "random_mixed": run_random("random_mixed");
       "faults": run_faults();
       "flush": run_flush();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "reset_sweep": run_reset_sweep();
       "mbist": run_mbist();
+      "scan": run_scan();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
