@@ -88,8 +88,11 @@ foreach inst [concat $dist_banks $conf_banks] {
 }
 puts "floorplan: sram block [format %.2f $sram_east] um wide, macro rows at y [format %.2f $south_y] and [format %.2f $north_y]"
 
-# repair would take the BIST select buffer out, and the mbist mode holds its output by case analysis
+# repair would take the BIST select buffer out, and the mbist mode holds its output by case analysis;
+# the reset bypass gates stay whole, so that scan_mode held at 0 keeps cutting the raw reset pins
 set_dont_touch [get_cells -hierarchical *u_select_buf]
+set_dont_touch [get_cells -hierarchical *u_reset_bypass]
+set_dont_touch [get_cells -hierarchical *u_test_mode_inv]
 
 # rows, taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $row_halo -halo_width_y $row_halo

@@ -7,6 +7,7 @@ module fv_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
@@ -18,7 +19,19 @@ module fv_reset_sync (
     end
   end
 
-  // test mode drives the reset straight from the pin
-  assign reset_n = scan_mode ? async_reset_n : stage2;
+  // test mode drives the reset straight from the pin. The select is a kit gate of its own, so that
+  // holding scan_mode at 0 cuts the raw pin from every register in the functional modes.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (scan_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .A1 (scan_mode),
+    .A2 (async_reset_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (reset_n)
+  );
 
 endmodule

@@ -54,3 +54,25 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the byte offset is ignored, and the reserved bits of CTRL are ignored on write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_req", "u_apb.snapshot_req", "u_control.core_ready", "u_control.ctrl_ack", "u_control.snapshot_ack"]
+reason = "single-bit request, acknowledge and ready levels of the four-phase handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.ctrl_word"]
+to = ["u_control.ctrl_copy"]
+reason = "the control word is held while the request is up and is loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snapshot_counters", "u_control.snapshot_mbist"]
+to = ["u_apb.apb_prdata"]
+reason = "the snapshot is held while the acknowledge is up and is read on the synchronized acknowledge"

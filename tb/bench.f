@@ -28,5 +28,6 @@ rtl/fersmite_vp.sv
 tb/models/fakeram7_256x34.sv
 tb/models/fakeram7_256x32.sv
 tb/fersmite_vp_tb.sv
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
