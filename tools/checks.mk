@@ -7,8 +7,8 @@ TOP ?= fersmite_vp
 
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_DB ?= $(BUILD)/final.odb
-FINAL_SPEF ?= $(BUILD)/final.spef
-SCAN_CHAINS ?= $(BUILD)/scan_chains.json
+SIGNOFF_PARASITICS ?= build/signoff/fersmite_vp/parasitics
+SCAN_CHAINS ?=
 BENCH_LOGS ?= build/bench/*.log
 SIGNOFF_REPORT ?= build/signoff/fersmite_vp/report.json
 CHECKS ?= build/checks
@@ -29,7 +29,7 @@ CLOCK_MAX_SKEW_PS ?= 60
 SLVT_MAX_PCT ?= 28
 LATENCY_CYCLES ?= 6
 
-.PHONY: checks check-scan check-reset check-mbist check-clock check-vt check-latency check-cases
+.PHONY: checks check-scan check-reset check-mbist check-clock check-vt check-latency check-script-cases
 
 checks: check-scan check-reset check-mbist check-clock check-vt check-latency
 
@@ -75,7 +75,7 @@ check-mbist: $(CHECKS)/cells/cells.f
 check-clock:
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  SIGNOFF_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=$(SDC) CLOCK_SPEF=$(FINAL_SPEF) \
+	  SIGNOFF_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=$(SDC) CLOCK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
 	  CLOCK_REPORT=$(CHECKS)/clock/$${mode}_$$corner.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl \
 	  > $(CHECKS)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -89,7 +89,7 @@ check-latency:
 	$(PYTHON) scripts/bench_latency.py --log '$(BENCH_LOGS)' --report $(SIGNOFF_REPORT) --cycles $(LATENCY_CYCLES)
 
 # each check seen to fail on a bad input of its own
-check-cases: $(CHECKS)/kit_cells/cells.f
+check-script-cases: $(CHECKS)/kit_cells/cells.f
 	@mkdir -p $(CHECKS)/cases/scan
 	$(PYTHON) scripts/cell_models.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) --out $(CHECKS)/cases/cells
 	$(PYTHON) scripts/scan_bench.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) \
@@ -108,7 +108,7 @@ check-cases: $(CHECKS)/kit_cells/cells.f
 	scripts/expect_fail.sh $(CHECKS)/cases/latency.log "7 cycles from rename to prediction" \
 	  $(PYTHON) scripts/bench_latency.py --log tests/cases/latency_seven.log --cycles $(LATENCY_CYCLES)
 	scripts/expect_fail.sh $(CHECKS)/cases/clock.log "above the SDC's clock-path transition" env SIGNOFF_MODE=func \
-	  CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=tests/cases/clock_slew_limit.sdc CLOCK_SPEF=$(FINAL_SPEF) \
+	  CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=tests/cases/clock_slew_limit.sdc CLOCK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
 	  CLOCK_REPORT=$(CHECKS)/cases/clock.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
 	@echo "cases: every check failed on its bad input"
