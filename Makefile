@@ -2,6 +2,7 @@
 # content of its inputs changes, whatever the file dates say.
 
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD := build/fersmite_vp
 export BUILD_DIR := $(BUILD)
@@ -83,7 +84,7 @@ bumps: $(BUILD)/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/pdn.def signoff/fersmite_vp.bumps.toml
 
 # the check must fail on each kept bad input
-check-cases: $(BUILD)/place.odb
+check-cases: $(BUILD)/place.odb check-script-cases
 	@for case in tests/cases/settings_*.tcl; do \
 	  if CHECK_SETTINGS=$$case $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; then \
 	    echo "check passed $$case, which it must fail"; exit 1; \
@@ -91,9 +92,12 @@ check-cases: $(BUILD)/place.odb
 	  grep "^check FAIL" $(BUILD)/check_case.log; \
 	done
 
+# the command's verdict and the project's own checks are all reported before make fails
 signoff: $(BUILD)/final.gds bumps
-	signoff run $(CONFIG)
-	$(MAKE) check
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) check checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

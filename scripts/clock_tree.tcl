@@ -111,6 +111,10 @@ foreach clock [all_clocks] {
         }
       }
       if {[llength $outputs] == 0} {
+        # a clock gate that case analysis holds off stops its branch; it is no register of the tree
+        if {[string match {ICG*} [get_property [get_lib_cells -of_objects $instance] name]]} {
+          continue
+        }
         lappend sinks [list $load $inverted]
         continue
       }
