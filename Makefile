@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff ir-estimate image clean FORCE
 all: gds
 
 define key
@@ -78,6 +78,15 @@ LAST_NETLIST = $(lastword $(wildcard $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/ro
 equivalence:
 	@test -n "$(LAST_NETLIST)" || (echo "no layout netlist in $(BUILD)"; exit 1)
 	$(PROVE_EQUAL) $(LAST_NETLIST) $(BUILD)/stages $(BUILD)/equivalence $(RTL)
+
+# drop estimate on the placed design, to size the grid before routing
+ir-estimate: $(BUILD)/place.odb bumps
+	$(PNR) scripts/ir_estimate.tcl > $(BUILD)/ir_estimate.log 2>&1 || (tail -20 $(BUILD)/ir_estimate.log; exit 1)
+	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(BUILD)/ir_estimate.log
+
+# picture of the layout for the README
+image: $(BUILD)/final.gds
+	$$PYTHON_EXE scripts/layout_image.py $(BUILD)/final.gds doc/images/layout.png
 
 # bump feed points for the drop analysis, from the grid as built
 bumps: $(BUILD)/pdn.odb
