@@ -329,7 +329,8 @@ chain (16) on apb_clk, whose length is that of its domain. Chains are stitched
 in placement order after the first global placement. Shift runs at 100 MHz on
 both clocks.
 
-Chain lengths from scan insertion: to be entered.
+Stitching by placement gives 16 chains of 757 or 758 flops on core_clk and
+one chain of 61 flops on apb_clk.
 
 Flops are swapped to SDFH, which has only the QN output, so every chain
 inverts at each flop. In scan_mode:
@@ -451,9 +452,12 @@ utilization. The planning estimate is 76,000 cells of about 0.1 um2, which
 gives about 24,500 um2, or 210 by 117 um. The first synthesis fixes the
 figure.
 
-Standard-cell area after the scan swap, from the first synthesis: to be entered.
-
-Core and die size from that area: to be entered.
+The first synthesis at D = 256 gave 10,181 um2 of standard cells after the
+scan swap, so the core is (10,181 + 7,405) / 0.63 = 27,914 um2. The two macro
+rows, the band between them and the strips above and below set a least height
+of 125.3 um, so the core is 222.9 by 125.3 um (1.78:1, 27,929 um2) and the die,
+with a margin of 2.16 um that keeps the edge pins clear of the router's
+limits, is 227.2 by 129.6 um.
 
 The regions follow the data flow, from west to east:
 
@@ -512,8 +516,10 @@ The block draws about 5 W/mm2 at the virus power (estimate), about 0.12 W or
 every cycle, on top of its Liberty power, about 6.7 W/mm2 over the macro
 (estimate). The macro rows are therefore as dense as the window, and the grid
 is far stronger than the kit's stock grid. The M5 straps are densest over the
-macro rows and over the window, where they must leave the crossbar its
-tracks. An IR estimate on the placed design, with this grid, the bump feeds
+macro rows (1.08 um pitch, against 2.7 um elsewhere). M8 and M9 straps are
+2.0 um wide, the kit's widest, at a 6 um pitch for each pair of rails, so each
+rail has a third of both layers. Sign-off measured 147 mW on the virus, of
+which the macros take 113 mW. An IR estimate on the placed design, with this grid, the bump feeds
 and estimated power, sets the strap widths and pitches before the first
 routing. The first full-power IR run then finds the hot spots, each recorded
 with its drop before and after its fix.
@@ -522,8 +528,10 @@ Bumps form a 50 um array centred on the die, with VDD and VSS alternating in a
 checkerboard. Their centres lie at 25 + 50i um either side of the die's centre
 lines in x and in y, and the bump just below and to the left of the centre is
 VDD. Each bump is a 20 um square pad that feeds every M9 strap of its rail
-running under it, and these pads are the power sources of the IR analysis. At
-the planned size the array is two rows of four bumps, four on each rail.
+running under it along the pad's length, and these pads are the power sources
+of the IR analysis. On the 227.2 by 129.6 um die the array is two rows of four
+bumps, four on each rail. The drop on this grid and the attempts to reduce it
+are recorded in the run records under Static IR drop and hot spots.
 
 The limit is 3% of the supply per rail at 1.25 times the virus power. Static
 drop scales with current, so the budget is 2.4% of 0.63 V, 15.1 mV per rail,

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner for setup and the fast corner for hold, in ps, from the flow's
+own report unless the row names a sign-off run. DRC is the router's count
+after detailed routing. Area is the standard-cell area in um2. Records of
+each run follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-d192
+     - 1daba6c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,399
+     - First synthesis and the window depth
+   * - synth-d256
+     - eb06181
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,529
+     - First synthesis and the window depth
+   * - layout-1
+     - cfcb59b
+     - GDS
+     - +1.4
+     - 0
+     - +24.9
+     - 0
+     - 0
+     - 12,970
+     - First layout
+   * - signoff-1
+     - cfcb59b
+     - whole sign-off
+     - +26.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 12,970
+     - First whole sign-off
+   * - layout-2
+     - 468d791
+     - GDS
+     - +13.5
+     - 0
+     - +25.0
+     - 0
+     - 0
+     - see record
+     - Power grid and reset bypass
+   * - layout-3
+     - see record
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 288%
+     - n/a
+     - n/a
+     - Power grid and reset bypass
