@@ -24,16 +24,16 @@ First review
      - Predictions need a distance of at least 1, and the in-group bypass
        only 1 <= d <= rank. A distance-0 record leaves the entry unconfirmed
        with its counter cleared.
-     - +test=review_faults: loads trained with distance 0, then looked up,
+     - +test=faults: loads trained with distance 0, then looked up,
        get no prediction
    * - 2
      - A reset cannot clear the window's valid bits behind their clock gates.
      - serious
      - The valid bits are on the ungated clock, and a valid entry is a
        prediction condition.
-     - +test=reset_core: a full window, a core reset alone, then a lookup
-       that reaches a slot written before the reset gets no prediction. The
-       four-state reset check on the netlist.
+     - +test=faults: a core reset alone, then a lookup that reaches a slot
+       written before the reset gets no prediction. The four-state reset
+       check on the netlist.
    * - 3
      - Lookups always win their banks, so training starves and counters never
        rise.
@@ -42,7 +42,7 @@ First review
        read of the same word, unchanged words are not written, an access that
        has waited 16 cycles takes its bank, and a record updates both its
        words or neither.
-     - +test=cold_loop: a one-group loop from a cold start reaches four
+     - +test=coldstart: a one-group loop from a cold start reaches four
        predictions a cycle; +test=workload with its warm-up
    * - 4
      - The control word lives in two reset domains and its copies disagree.
@@ -51,7 +51,7 @@ First review
        to core-side registers complete with PSLVERR while the core side is in
        reset, and the whole word is sent again after core initialization and
        after every APB reset.
-     - +test=reset_core, +test=reset_apb, +test=reset_both: readback and
+     - +test=core_reset, +test=apb_reset, +test=reset_sweep: readback and
        behaviour after each reset, and a write during the other side's reset
    * - 5
      - The window region is too small for the window at the planned density.
@@ -67,8 +67,9 @@ First review
      - The row hashes move ahead of the S1 flops, S2 has a budget of about
        770 ps, and macro hold is repaired on the BIST and training branches
        only.
-     - trial placement: worst S2 path at the slow corner; hold at the fast
-       corner after the clock tree
+     - trial placement: worst S2 path at the slow corner (-11.9 ps, record
+       First layout); hold met at the fast corner after the tree. Where the
+       hold repair put its buffers on the macro inputs has not been audited.
    * - 7
      - The macro rows, not only the window, are an IR hot spot (about
        6 W/mm2 at 1.25 times the virus power).
@@ -77,7 +78,10 @@ First review
        over the macro rows and the window. An IR estimate on the placed design
        sizes it before routing, and the bump array is centred on the die.
      - placed-design IR estimate, then the first full-power IR run with the
-       activity of +test=workload and its hot-spot list
+       activity of +test=workload and its hot-spot list. The case held: the
+       macro rows are the worst spot on both rails, and the drop (3.82% VDD,
+       3.86% VSS) is still over the limit (record Static IR drop and hot
+       spots).
    * - 8
      - Setting D to come near 76,000 cells would add logic to reach a size.
      - rejected
@@ -101,7 +105,7 @@ First review
      - Counter clears that are dropped defeat the confirmed bit.
      - minor
      - Covered by fix 3, since a record updates both words or neither.
-     - +test=review_faults: a producer distance alternating in pairs under
+     - +test=faults: a producer distance alternating in pairs under
        full lookup load
    * - 12
      - A group with more than six memory ops shifts the distances of later
@@ -109,9 +113,9 @@ First review
      - minor
      - Distances count recorded memory ops only, in the predictor and in the
        training source.
-     - +test=over_six: a group of eight memory ops followed by a trained load
+     - +test=faults: a group of eight memory ops followed by a trained load
 
-The skew plan of 40 ps, with 192 gated branches and 20 macro clock pins, was
+The skew plan of 40 ps, with 256 gated branches and 20 macro clock pins, was
 noted as a risk and not as a fault. The macros hang on the register tree and
 the window's gates are balanced as one level. The first clock tree shows
 whether the plan holds.
@@ -137,21 +141,21 @@ Second review
      - Fixed. Window entries are retired by ROB index when rename hands the
        index out again, and a producer must be older than the load by ROB
        age (Fersmite-VP interface, Window entry retirement and Predictions).
-     - +test=review_faults: both cases; +test=random
+     - +test=flush: both cases; +test=random and +test=random_mixed
    * - 2
      - A mispredicted load can be predicted wrongly again after every flush,
        without end, when training is disabled or its records are dropped.
      - serious
      - Fixed. The flush's ROB index is held, and the load that carries it
        again gets no prediction (Fersmite-VP interface, Flush retry).
-     - +test=flush_retry
+     - +test=flush
    * - 3
      - A core reset during a counter read returns corrupt data without an
        error, because the snapshot register is cleared while apb_clk samples
        it.
      - serious
      - Fixed. The snapshot register is outside the core reset.
-     - +test=reset_core: a core reset in each cycle of a counter read
+     - +test=reset_sweep: a core reset in each cycle of a counter read
    * - 4
      - The logic on both sides of the SRAMs is tested by neither scan nor
        MBIST. ce_in is held low in scan_mode, and none of the 872 macro input
@@ -159,8 +163,10 @@ Second review
      - serious
      - Fixed. Each SRAM wrapper has a scan bypass register that observes the
        macro's inputs and drives its read data in scan_mode.
-     - scan simulation on the netlist: shift through every chain and a
-       capture through the bypass registers; +test=mbist
+     - +test=scan: the macros are never written in scan_mode; the scan shift
+       check through every chain on the netlist. A capture through the bypass
+       registers is not simulated yet, so their fold is not checked at the
+       block's ports.
    * - 5
      - The confidence banks cannot carry the training traffic of the power
        virus (9 accesses a cycle on four single-port banks).
@@ -169,4 +175,4 @@ Second review
        read-modify-write, and the virus's training records use the confidence
        banks that lookups leave free, in rotation.
      - +test=workload: four predictions a cycle with every training lane
-       busy
+       busy and no record dropped; +test=random_mixed

@@ -450,7 +450,9 @@ a write to a read-only register.
 Counters wrap at 2^32 and are not cleared by a read. MBIST fail bit i is
 distance bank i for i below 16, and confidence bank i - 16 above.
 
-CTRL is held on both sides. A read returns the APB side's copy at once. A
+CTRL is held on both sides. While the core side is ready, a read returns the
+APB side's copy with no wait state, and otherwise it completes with PSLVERR
+like any core-side register. A
 write completes only when the core side acknowledges the whole word, some
 cycles of both clocks later. A write that meets a core side in reset or
 initializing, or sees the core side enter reset before the acknowledge,
@@ -465,7 +467,9 @@ reset, so a read whose snapshot has been taken returns it even when the core
 side enters reset in the last cycles of the read.
 
 Writes and reads complete in order, one at a time, and the block never inserts
-a wait state into an access to an APB-side register.
+a wait state into an access to an APB-side register, except that an access in
+the two apb_clk cycles after apb_rst_n is released waits, with PREADY low,
+until the APB side's own synchronized reset ends.
 
 MBIST
 ~~~~~
