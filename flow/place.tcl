@@ -7,6 +7,11 @@ global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -p
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# buffer_ports passes by the reset pins, whose loads include the kept bypass gates of the synchronizers
+foreach port {core_rst_n apb_rst_n} {
+  insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_in -net_name ${port}_in
+}
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_design

@@ -27,8 +27,8 @@ the SRAM block at the west edge, the corner farthest from that rail's bumps.
      - 125 mV (19.8%)
      - 24.1 mV (3.82%)
    * - VSS
-     - distance bank 0, north-west macro, and the cells beside it
-     - (6.6, 92.1), then (12.7, 112.3)
+     - distance bank 0, north-west macro
+     - (6.6, 92.1)
      - 97.4 mV (15.5%)
      - 24.3 mV (3.86%)
 
