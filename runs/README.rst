@@ -68,10 +68,10 @@ each run follow the table.
      - +25.0
      - 0
      - 0
-     - see record
-     - Power grid and reset bypass
+     - 12,927
+     - Static IR drop and hot spots
    * - layout-3
-     - see record
+     - uncommitted
      - global route
      - n/a
      - n/a
@@ -79,4 +79,24 @@ each run follow the table.
      - 288%
      - n/a
      - n/a
-     - Power grid and reset bypass
+     - Static IR drop and hot spots
+   * - layout-4
+     - uncommitted
+     - timing repair after routing
+     - n/a
+     - n/a
+     - n/a
+     - 141% peak
+     - n/a
+     - n/a
+     - Static IR drop and hot spots
+   * - signoff-2
+     - cf04b70
+     - whole sign-off
+     - +14.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 12,927
+     - Second whole sign-off
