@@ -555,6 +555,14 @@ The count stays about 18% under the planned figure, so the planned size is
 corrected to about 62,000 synthesized cells. The window at D = 256 reaches
 every producer up to 244 recorded ops back, and some up to 255.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cf04b70, on which the second whole sign-off was
+run. A later change to the RTL needs a reason from a report, a review or a
+failing test, and the same review as the plan when it changes the
+architecture.
+
 Sign-off names
 --------------
 
