@@ -13,8 +13,8 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff ir-estimate image clean FORCE
-all: gds
+.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff ir-estimate image views clean FORCE
+all: gds views
 
 define key
 	@mkdir -p $(dir $@)
@@ -83,6 +83,13 @@ equivalence:
 ir-estimate: $(BUILD)/place.odb bumps
 	$(PNR) scripts/ir_estimate.tcl > $(BUILD)/ir_estimate.log 2>&1 || (tail -20 $(BUILD)/ir_estimate.log; exit 1)
 	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(BUILD)/ir_estimate.log
+
+# hand-off views: LEF abstract and a Liberty view for each corner
+views: $(BUILD)/final.gds
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
 
 # picture of the layout for the README
 image: $(BUILD)/final.gds
