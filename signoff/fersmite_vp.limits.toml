@@ -9,10 +9,12 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# the macros' Liberty already charges about 3.0 mW to each macro at 893 ps on its clock pin, and about
+# 3.1 mW in all, which is above the 2.5 mW a macro of the specification, so nothing is added on top
 [power]
 corner = "SS"
-macro_mw.fakeram7_256x34 = 2.5
-macro_mw.fakeram7_256x32 = 2.5
+macro_mw.fakeram7_256x34 = 0.0
+macro_mw.fakeram7_256x32 = 0.0
 
 [[timing.clock]]
 name = "*"
@@ -81,3 +83,7 @@ min = 8.0
 [[goal]]
 figure = "bench_predictions_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 29600.0
