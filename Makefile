@@ -107,6 +107,13 @@ check-cases: $(BUILD)/place.odb check-script-cases
 	  fi; \
 	  grep "^check FAIL" $(BUILD)/check_case.log; \
 	done
+	$(PNR) tests/cases/die_small.tcl > $(BUILD)/check_case.log 2>&1
+	@if CHECK_DB=$(BUILD)/cases/die_small.odb $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; then \
+	  echo "check passed tests/cases/die_small.tcl, which it must fail"; exit 1; \
+	fi
+	@grep "^check FAIL: die" $(BUILD)/check_case.log
+	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
+	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
 
 # the command's verdict and the project's own checks are all reported before make fails
 signoff: $(BUILD)/final.gds bumps

@@ -33,6 +33,15 @@ if {$core_chains != 16} {
   fail "$core_chains core_clk chains, not 16"
 }
 
+# die: the bump array's five columns and three rows of 20 um pads need at least 220 x 120 um
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+puts "check: die [format %.2f $die_width] x [format %.2f $die_height] um"
+if {$die_width < 220.0 || $die_height < 120.0} {
+  fail "die [format %.2f $die_width] x [format %.2f $die_height] um is under the 220 x 120 um that the bump array needs"
+}
+
 # outline
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
