@@ -13,7 +13,7 @@ uplevel #0 [list source $sdc_file]
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_timing -hold -hold_margin 25
+repair_hold 25
 detailed_placement
 check_placement -verbose
 

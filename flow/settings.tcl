@@ -52,6 +52,10 @@ set core_chains 16
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# ECO on the routed database, in ps; the router's own extraction reads close to sign-off's but not on it
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 proc load_stage {db_file} {
   global sdc_file platform
   read_db $db_file
@@ -65,4 +69,30 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
   write_verilog $build_dir/$name.v
+}
+
+# Hold repair stays off the lookup path into the macros. Training rows join the lookup address in the bank
+# arbiter, and buffers on the shared nets would slow the S2 path for a hold need that only the training
+# write buffer has, so those nets are held first and the remaining misses are repaired without them.
+proc repair_hold {margin} {
+  set macro_inputs [get_pins -quiet {*u_macro/addr_in* *u_macro/we_in *u_macro/ce_in}]
+  set lookup_cells [get_fanout -flat -only_cells -from [get_pins -quiet u_capture.*/QN]]
+  set shared_cells [get_fanin -flat -only_cells -to $macro_inputs]
+  set lookup_names [dict create]
+  foreach cell $lookup_cells {
+    dict set lookup_names [get_full_name $cell] 1
+  }
+  set held {}
+  foreach cell $shared_cells {
+    if {[dict exists $lookup_names [get_full_name $cell]]} {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend held [get_nets -quiet -of_objects $pin]
+      }
+    }
+  }
+  puts "repair_hold: [llength $held] nets of the lookup path held"
+  set_dont_touch $held
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $held
+  repair_timing -hold -hold_margin $margin
 }
