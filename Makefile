@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route finish gds early check check-cases equivalence bumps signoff ir-estimate image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir-estimate image views clean FORCE
 all: gds views
 
 define key
@@ -44,7 +44,9 @@ $(BUILD)/cts.key: $(BUILD)/place.key flow/cts.tcl $(SETTINGS) FORCE
 	$(key)
 $(BUILD)/route.key: $(BUILD)/cts.key flow/route.tcl $(SETTINGS) FORCE
 	$(key)
-$(BUILD)/final.key: $(BUILD)/route.key flow/finish.tcl flow/merge_gds.py $(SETTINGS) FORCE
+$(BUILD)/eco.key: $(BUILD)/route.key flow/eco.tcl $(SETTINGS) FORCE
+	$(key)
+$(BUILD)/final.key: $(BUILD)/eco.key flow/finish.tcl flow/merge_gds.py $(SETTINGS) FORCE
 	$(key)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/synth.v
@@ -53,9 +55,10 @@ $(BUILD)/scan.odb: $(BUILD)/scan.key $(BUILD)/pdn.odb
 $(BUILD)/place.odb: $(BUILD)/place.key $(BUILD)/scan.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/place.odb
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/cts.odb
-$(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/scan.odb $(BUILD)/place.odb $(BUILD)/cts.odb $(BUILD)/route.odb:
+$(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/route.odb
+$(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/scan.odb $(BUILD)/place.odb $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb:
 	$(PNR) flow/$(basename $(notdir $@)).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
-$(BUILD)/final.gds: $(BUILD)/final.key $(BUILD)/route.odb
+$(BUILD)/final.gds: $(BUILD)/final.key $(BUILD)/eco.odb
 	$(PNR) flow/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
 
 floorplan: $(BUILD)/floorplan.odb
@@ -64,6 +67,7 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish gds: $(BUILD)/final.gds
 
 # checks
@@ -74,7 +78,7 @@ check: $(BUILD)/place.odb
 	$(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep "^check" $(BUILD)/check_floorplan.log; exit $$status
 
 # equivalence of the newest layout netlist with the RTL
-LAST_NETLIST = $(lastword $(wildcard $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/route.v $(BUILD)/final.v))
+LAST_NETLIST = $(lastword $(wildcard $(BUILD)/place.v $(BUILD)/cts.v $(BUILD)/route.v $(BUILD)/eco.v $(BUILD)/final.v))
 equivalence:
 	@test -n "$(LAST_NETLIST)" || (echo "no layout netlist in $(BUILD)"; exit 1)
 	$(PROVE_EQUAL) $(LAST_NETLIST) $(BUILD)/stages $(BUILD)/equivalence $(RTL)
