@@ -22,13 +22,17 @@ config.lef_files = [
     )
 ]
 config.macro_resolution_mode = 1
+# The fakeram macros have no layout, so their cells stay empty, as the kit's own flow streams them. Their LEF
+# pins end 24 nm from the macro's own M4 supply pins, which the technology LEF allows and the DRC deck does
+# not, so drawn into the GDS they would read as a spacing error inside the macro.
+config.produce_lef_pins = False
 options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# cell views from the kit's GDS replace the LEF abstracts; the fakeram macros have no GDS and stay abstract
+# cell views from the kit's GDS replace the LEF abstracts
 for vt in ("L", "SL", "R"):
     cells = db.Layout()
     cells.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
