@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir-estimate image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir ir-alignments image views clean FORCE
 all: gds views
 
 define key
@@ -83,10 +83,25 @@ equivalence:
 	@test -n "$(LAST_NETLIST)" || (echo "no layout netlist in $(BUILD)"; exit 1)
 	$(PROVE_EQUAL) $(LAST_NETLIST) $(BUILD)/stages $(BUILD)/equivalence $(RTL)
 
-# drop estimate on the placed design, to size the grid before routing
-ir-estimate: $(BUILD)/place.odb bumps
-	$(PNR) scripts/ir_estimate.tcl > $(BUILD)/ir_estimate.log 2>&1 || (tail -20 $(BUILD)/ir_estimate.log; exit 1)
-	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(BUILD)/ir_estimate.log
+# Static drop of the final layout from the bumps, standing in for sign-off's drop analysis, which cannot
+# read the specification's limits; the maps land beside the layout picture.
+IR_DIR := $(BUILD)/ir
+ir: $(BUILD)/final.gds bumps
+	IR_DESIGN=$(BUILD)/final.odb IR_BUMPS=signoff/fersmite_vp.bumps.toml IR_OUT=$(IR_DIR) \
+	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir.log 2>&1; status=$$?; grep "^ir " $(BUILD)/ir.log; exit $$status
+
+# drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and both rails at the
+# site, on the design with its clock tree; reported, not signed off
+ALIGNMENTS := $(BUILD)/alignments
+ir-alignments: $(BUILD)/cts.odb $(BUILD)/pdn.odb
+	@rm -rf $(ALIGNMENTS) && mkdir -p $(ALIGNMENTS)
+	@for dx in 0 5 10 15 20 25 30 35 40 45; do for dy in 0 5 10 15 20 25 30 35 40 45; do for rail in VSS VDD; do \
+	  python3 scripts/bump_sources.py $(BUILD)/pdn.def $(ALIGNMENTS)/x$$dx-y$$dy-$$rail.toml \
+	    --offset $$dx $$dy --centre $$rail > /dev/null || exit 1; \
+	done; done; done
+	IR_DESIGN=$(BUILD)/cts.odb IR_BUMPS='$(ALIGNMENTS)/*.toml' IR_OUT=$(BUILD)/ir_alignments IR_REPORT_ONLY=1 \
+	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir_alignments.log 2>&1
+	@grep "^ir report" $(BUILD)/ir_alignments.log | sort -t' ' -k5 -g | tail -4
 
 # hand-off views: LEF abstract and a Liberty view for each corner
 views: $(BUILD)/final.gds
@@ -95,16 +110,21 @@ views: $(BUILD)/final.gds
 	done
 	@ls $(BUILD)/views
 
-# picture of the layout for the README
-image: $(BUILD)/final.gds
+# pictures for the README and the run records: wires, placed units and the drop of each rail
+image: $(BUILD)/final.gds ir
 	$$PYTHON_EXE scripts/layout_image.py $(BUILD)/final.gds doc/images/layout.png
+	$$PYTHON_EXE scripts/unit_image.py $(BUILD)/final.def doc/images/units.png > $(BUILD)/units.txt
+	for rail in VDD VSS; do \
+	  $$PYTHON_EXE scripts/ir_map.py $(IR_DIR)/$$rail.voltage.csv $(BUILD)/final.def signoff/fersmite_vp.bumps.toml \
+	    $$rail doc/images/ir_$$rail.png || exit 1; \
+	done
 
 # bump feed points for the drop analysis, from the grid as built
 bumps: $(BUILD)/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/pdn.def signoff/fersmite_vp.bumps.toml
 
 # the check must fail on each kept bad input
-check-cases: $(BUILD)/place.odb check-script-cases
+check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 	@for case in tests/cases/settings_*.tcl; do \
 	  if CHECK_SETTINGS=$$case $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; then \
 	    echo "check passed $$case, which it must fail"; exit 1; \
@@ -118,12 +138,14 @@ check-cases: $(BUILD)/place.odb check-script-cases
 	@grep "^check FAIL: die" $(BUILD)/check_case.log
 	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
 	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
+	scripts/expect_fail.sh $(BUILD)/cases/ir.log "^ir FAIL fersmite_vp.bumps VDD" env IR_DESIGN=$(BUILD)/final.odb \
+	  IR_BUMPS=signoff/fersmite_vp.bumps.toml IR_OUT=$(BUILD)/cases/ir IR_LIMIT_PCT=1.0 $(PNR) scripts/ir_check.tcl
 
 # the command's verdict and the project's own checks are all reported before make fails
 signoff: $(BUILD)/final.gds bumps
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) check checks || status=1; \
+	$(MAKE) check checks ir || status=1; \
 	exit $$status
 
 clean:
