@@ -20,7 +20,9 @@ NETLIST_SIM = $(SIM) -nospecify
 
 MACRO_MODELS = tb/models/fakeram7_256x34.sv tb/models/fakeram7_256x32.sv
 STUCK_MODELS = tests/models/fakeram7_256x34_stuck.sv tests/models/fakeram7_256x32_stuck.sv
-MBIST_STUCK ?= confidence:2
+MBIST_STUCK ?= distance:11:200:33 confidence:2
+BYPASS_REGISTERS ?= 20
+SCAN_CHAIN_ARGS = $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS),--clock core_clk:0-15 --clock apb_clk:16)
 
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES ?= func shift mbist
@@ -28,10 +30,12 @@ CLOCK_MAX_INSERTION_PS ?= 380
 CLOCK_MAX_SKEW_PS ?= 60
 SLVT_MAX_PCT ?= 28
 LATENCY_CYCLES ?= 6
+CAPTURE_CASE_REGISTER ?= u_tables.g_dist[9].u_bank.bypass[4]
+MBIST_CASE_MACRO ?= u_tables.g_conf[1].u_bank.u_macro
 
-.PHONY: checks check-scan check-reset check-mbist check-clock check-vt check-latency check-script-cases
+.PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases
 
-checks: check-scan check-reset check-mbist check-clock check-vt check-latency
+checks: check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency
 
 # kit cell models, with the LVT and SLVT names mapped onto them
 $(CHECKS)/cells/cells.f: $(FINAL_NETLIST) scripts/cell_models.py scripts/netlist.py
@@ -42,12 +46,20 @@ $(CHECKS)/kit_cells/cells.f: scripts/cell_models.py scripts/netlist.py
 
 # scan shift through every chain
 check-scan: $(CHECKS)/cells/cells.f
-	$(PYTHON) scripts/scan_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS)/scan \
-	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS),--clock core_clk:0-15 --clock apb_clk:16)
+	$(PYTHON) scripts/scan_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS)/scan $(SCAN_CHAIN_ARGS)
 	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) $(CHECKS)/scan/scan_tb.sv $(FINAL_NETLIST) \
 	  --top scan_tb > $(CHECKS)/scan/scan.log 2>&1 || (tail -30 $(CHECKS)/scan/scan.log; exit 1)
 	@grep -q "^SCAN PASS" $(CHECKS)/scan/scan.log
 	@grep "^chain" $(CHECKS)/scan/scan.log; echo "scan: every chain shifts"
+
+# captures through every SRAM wrapper's bypass register, each against the input fold of the macro's inputs
+check-scan-capture: $(CHECKS)/cells/cells.f
+	$(PYTHON) scripts/scan_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS)/capture $(SCAN_CHAIN_ARGS) \
+	  --bypass-registers $(BYPASS_REGISTERS)
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) $(CHECKS)/capture/capture_tb.sv $(FINAL_NETLIST) \
+	  --top capture_tb > $(CHECKS)/capture/capture.log 2>&1 || (tail -30 $(CHECKS)/capture/capture.log; exit 1)
+	@grep -q "^CAPTURE PASS" $(CHECKS)/capture/capture.log
+	@grep "^bypass" $(CHECKS)/capture/capture.log; echo "capture: every bypass register captured its input fold"
 
 # no unknown control output after both resets, on the netlist and on the RTL
 check-reset: $(CHECKS)/cells/cells.f $(CHECKS)/kit_cells/cells.f
@@ -60,16 +72,22 @@ check-reset: $(CHECKS)/cells/cells.f $(CHECKS)/kit_cells/cells.f
 	@grep -q "^RESET PASS" $(CHECKS)/reset/rtl.log
 	@echo "reset: no unknown control output on the netlist or the RTL"
 
-# memory BIST over all 20 macros, clean and with one stuck bit
+# memory BIST over all 20 macros, clean with the access count of every pass, and with each stuck bit in turn
 check-mbist: $(CHECKS)/cells/cells.f
-	$(PYTHON) scripts/mbist_macros.py --netlist $(FINAL_NETLIST) --top $(TOP) --stuck $(MBIST_STUCK) --out $(CHECKS)/mbist
-	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
+	$(PYTHON) scripts/mbist_macros.py --netlist $(FINAL_NETLIST) --top $(TOP) $(foreach spec,$(MBIST_STUCK),--stuck $(spec)) \
+	  --out $(CHECKS)/mbist
+	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) -D MBIST_TAPS -I $(CHECKS)/mbist tests/mbist_tb.sv $(FINAL_NETLIST) \
 	  -f $(CHECKS)/mbist/clean.args --top mbist_tb > $(CHECKS)/mbist/clean.log 2>&1 || (tail -30 $(CHECKS)/mbist/clean.log; exit 1)
 	@grep -q "^MBIST PASS" $(CHECKS)/mbist/clean.log
-	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(STUCK_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
-	  -f $(CHECKS)/mbist/stuck.args --top mbist_tb > $(CHECKS)/mbist/stuck.log 2>&1 || (tail -30 $(CHECKS)/mbist/stuck.log; exit 1)
-	@grep -q "^MBIST PASS" $(CHECKS)/mbist/stuck.log
-	@grep -h "^MBIST [0-9a-f]" $(CHECKS)/mbist/clean.log $(CHECKS)/mbist/stuck.log
+	$(PYTHON) scripts/mbist_macros.py --netlist $(FINAL_NETLIST) --top $(TOP) --access-log $(CHECKS)/mbist/clean.log \
+	  --out $(CHECKS)/mbist
+	@grep -h "^MBIST" $(CHECKS)/mbist/clean.log
+	@status=0; for spec in $(MBIST_STUCK); do name=stuck_$$(echo $$spec | tr : _); \
+	  $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(STUCK_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
+	    -f $(CHECKS)/mbist/$$name.args --top mbist_tb > $(CHECKS)/mbist/$$name.log 2>&1 || { status=1; tail -30 $(CHECKS)/mbist/$$name.log; }; \
+	  grep -q "^MBIST PASS" $(CHECKS)/mbist/$$name.log || status=1; \
+	  grep -h "^MBIST" $(CHECKS)/mbist/$$name.log | sed "s/^/$$spec: /"; \
+	done; exit $$status
 
 # insertion delay, skew and clock pin slew at each corner and mode
 check-clock:
@@ -89,7 +107,7 @@ check-latency:
 	$(PYTHON) scripts/bench_latency.py --log '$(BENCH_LOGS)' --report $(SIGNOFF_REPORT) --cycles $(LATENCY_CYCLES)
 
 # each check seen to fail on a bad input of its own
-check-script-cases: $(CHECKS)/kit_cells/cells.f
+check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
 	@mkdir -p $(CHECKS)/cases/scan
 	$(PYTHON) scripts/cell_models.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) --out $(CHECKS)/cases/cells
 	$(PYTHON) scripts/scan_bench.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) \
@@ -98,6 +116,25 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f
 	  -f $(CHECKS)/cases/cells/cells.f $(CHECKS)/cases/scan/scan_tb.sv tests/cases/scan_lost_enable.v --top scan_tb
 	@grep -q "^ERROR chain 9 " $(CHECKS)/cases/scan.log
 	@! grep "^ERROR chain" $(CHECKS)/cases/scan.log | grep -v "^ERROR chain 9 "
+	$(PYTHON) tests/cases/tie_pin.py --netlist $(FINAL_NETLIST) --instance '$(CAPTURE_CASE_REGISTER)' --pin D \
+	  --out $(CHECKS)/cases/capture_tied.v
+	$(PYTHON) scripts/scan_bench.py --netlist $(CHECKS)/cases/capture_tied.v --top $(TOP) --out $(CHECKS)/cases/capture \
+	  $(SCAN_CHAIN_ARGS) --bypass-registers $(BYPASS_REGISTERS)
+	scripts/expect_fail.sh $(CHECKS)/cases/capture.log "CAPTURE FAIL" $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) \
+	  $(CHECKS)/cases/capture/capture_tb.sv $(CHECKS)/cases/capture_tied.v --top capture_tb
+	@grep "^ERROR capture" $(CHECKS)/cases/capture.log | grep -q -F " $(CAPTURE_CASE_REGISTER) "
+	@! grep "^ERROR capture" $(CHECKS)/cases/capture.log | grep -v -F "$(CAPTURE_CASE_REGISTER) "
+	$(PYTHON) tests/cases/tie_pin.py --netlist $(FINAL_NETLIST) --instance '$(MBIST_CASE_MACRO)' --pin ce_in \
+	  --out $(CHECKS)/cases/mbist_unreached.v
+	$(PYTHON) scripts/mbist_macros.py --netlist $(CHECKS)/cases/mbist_unreached.v --top $(TOP) --out $(CHECKS)/cases/mbist_taps
+	scripts/expect_fail.sh $(CHECKS)/cases/mbist_unreached.log "MBIST FAIL" $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f \
+	  $(MACRO_MODELS) -D MBIST_TAPS -I $(CHECKS)/cases/mbist_taps tests/mbist_tb.sv $(CHECKS)/cases/mbist_unreached.v \
+	  -f $(CHECKS)/cases/mbist_taps/clean.args --top mbist_tb
+	scripts/expect_fail.sh $(CHECKS)/cases/mbist_access.log "passes not reached as planned" \
+	  $(PYTHON) scripts/mbist_macros.py --netlist $(CHECKS)/cases/mbist_unreached.v --top $(TOP) \
+	  --access-log $(CHECKS)/cases/mbist_unreached.log --out $(CHECKS)/cases/mbist_taps
+	@test $$(grep -c -F "not reached: $(MBIST_CASE_MACRO) " $(CHECKS)/cases/mbist_taps/access.txt) = 14
+	@! grep "^not reached" $(CHECKS)/cases/mbist_taps/access.txt | grep -v -F "$(MBIST_CASE_MACRO) "
 	scripts/expect_fail.sh $(CHECKS)/cases/reset.log "ERROR .*pd_valid" $(SIM) \
 	  -f $(CHECKS)/kit_cells/cells.f tests/cases/reset_unknown.sv tests/reset_tb.sv --top reset_tb
 	scripts/expect_fail.sh $(CHECKS)/cases/mbist.log "fail bits 40000, expected 00000" $(SIM) \
