@@ -103,12 +103,53 @@ ir-alignments: $(BUILD)/cts.odb $(BUILD)/pdn.odb
 	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir_alignments.log 2>&1
 	@grep "^ir report" $(BUILD)/ir_alignments.log | sort -t' ' -k5 -g | tail -4
 
-# hand-off views: LEF abstract and a Liberty view for each corner
+# hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
+# each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
+# (pins under obstructions) and on a SPEF copy without one net
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
 views: $(BUILD)/final.gds
-	@for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/check
+	cp $(BUILD)/final.gds $(VIEWS)/fersmite_vp.gds
+	cp $(BUILD)/final.v $(VIEWS)/fersmite_vp.v
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views at $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/check/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/check/views_$$corner.log; exit 1; }; \
 	done
-	@ls $(BUILD)/views
+	VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) flow/view_sdc.tcl > $(VIEWS)/check/view_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
+	@status=0; \
+	$$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/fersmite_vp.lef $(VIEWS)/readback_gds.rpt \
+	  > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \
+	for check in lef sdc; do \
+	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) scripts/read_views.tcl \
+	    > $(VIEWS)/check/readback_$$check.log 2>&1 || status=1; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  for check in liberty spef; do \
+	    VIEW_CHECK=$$check VIEW_CORNER=$$corner $(PNR) scripts/read_views.tcl \
+	      > $(VIEWS)/check/readback_$${check}_$$corner.log 2>&1 || status=1; \
+	  done; \
+	done; \
+	grep -h "^readback FAIL" $(VIEWS)/check/readback_*.log; \
+	echo "views: $$(cat $(VIEWS)/check/readback_*.log | grep -c "^readback PASS") read-back checks passed," \
+	  "$$(cat $(VIEWS)/check/readback_*.log | grep -c "^readback FAIL") failed"; \
+	python3 tests/cases/slow_liberty_arc.py $(VIEWS)/fersmite_vp_SS.lib $(VIEWS)/check/slow_arc_SS.lib \
+	  --pin "pd_valid[0]" --add 300 || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/slow_arc.log "^readback FAIL prediction out: setup" env VIEW_CHECK=liberty \
+	  VIEW_CORNER=SS VIEW_LIBERTY=$(VIEWS)/check/slow_arc_SS.lib VIEW_REPORT=$(VIEWS)/check/slow_arc.rpt \
+	  $(PNR) scripts/read_views.tcl || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/raw_abstract.log "^readback FAIL [1-9][0-9]* pin shapes under an obstruction" \
+	  env VIEW_CHECK=lef VIEW_LEF=$(VIEWS)/check/abstract.lef VIEW_REPORT=$(VIEWS)/check/raw_abstract.rpt \
+	  $(PNR) scripts/read_views.tcl || status=1; \
+	python3 tests/cases/spef_drop_net.py $(VIEWS)/fersmite_vp_SS.spef $(VIEWS)/check/dropped_net_SS.spef || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/dropped_net.log "^readback FAIL 1 drivers with a load have no parasitics" \
+	  env VIEW_CHECK=spef VIEW_CORNER=SS VIEW_SPEF=$(VIEWS)/check/dropped_net_SS.spef VIEW_REPORT=$(VIEWS)/check/dropped_net.rpt \
+	  $(PNR) scripts/read_views.tcl || status=1; \
+	rm -f $(VIEWS)/check/dropped_net_SS.spef; \
+	exit $$status
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail
 image: $(BUILD)/final.gds ir
@@ -152,3 +193,19 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# survivors of the mutant check proved equal to the rtl at their module's ports, and controls that must be refuted
+.PHONY: proof
+proof:
+	@rm -rf $(BUILD)/proof
+	@mkdir -p $(BUILD)/proof
+	python3 tests/formal/mutate.py $(BUILD)/proof/mutants
+	PROOF_MUTANTS=$(abspath $(BUILD))/proof/mutants sby -f -j 2 --prefix $(BUILD)/proof/run tests/formal/mutants.sby > $(BUILD)/proof/sby.log 2>&1 || (grep -E "DONE|ERROR" $(BUILD)/proof/sby.log; exit 1)
+	@for task in reset_sync write_age; do \
+	  grep -q "^PASS" $(BUILD)/proof/run_$$task/status || { echo "proof $$task did not finish with PASS"; exit 1; }; \
+	  echo "proof $$task PASS"; \
+	done
+	@for task in reset_sync_control write_age_control; do \
+	  grep -q "^FAIL" $(BUILD)/proof/run_$$task/status || { echo "control $$task was not refuted"; exit 1; }; \
+	  echo "control $$task refuted"; \
+	done
