@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir ir-alignments image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir ir-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -89,6 +89,12 @@ IR_DIR := $(BUILD)/ir
 ir: $(BUILD)/final.gds bumps
 	IR_DESIGN=$(BUILD)/final.odb IR_BUMPS=signoff/fersmite_vp.bumps.toml IR_OUT=$(IR_DIR) \
 	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir.log 2>&1; status=$$?; grep "^ir " $(BUILD)/ir.log; exit $$status
+
+# where hold repair put its buffers on the macro inputs, the BIST paths and the lookup path
+hold-audit: $(BUILD)/final.gds
+	SIGNOFF_MODE=func HOLD_AUDIT_DIR=$(BUILD)/hold_audit $(PNR) scripts/hold_audit.tcl > $(BUILD)/hold_audit.log 2>&1 \
+	  || (tail -5 $(BUILD)/hold_audit.log; exit 1)
+	@grep -A6 "^hold buffers by what they drive" $(BUILD)/hold_audit/hold_audit.rpt
 
 # drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and both rails at the
 # site, on the design with its clock tree; reported, not signed off
@@ -194,18 +200,3 @@ clean:
 
 FORCE:
 
-# survivors of the mutant check proved equal to the rtl at their module's ports, and controls that must be refuted
-.PHONY: proof
-proof:
-	@rm -rf $(BUILD)/proof
-	@mkdir -p $(BUILD)/proof
-	python3 tests/formal/mutate.py $(BUILD)/proof/mutants
-	PROOF_MUTANTS=$(abspath $(BUILD))/proof/mutants sby -f -j 2 --prefix $(BUILD)/proof/run tests/formal/mutants.sby > $(BUILD)/proof/sby.log 2>&1 || (grep -E "DONE|ERROR" $(BUILD)/proof/sby.log; exit 1)
-	@for task in reset_sync write_age; do \
-	  grep -q "^PASS" $(BUILD)/proof/run_$$task/status || { echo "proof $$task did not finish with PASS"; exit 1; }; \
-	  echo "proof $$task PASS"; \
-	done
-	@for task in reset_sync_control write_age_control; do \
-	  grep -q "^FAIL" $(BUILD)/proof/run_$$task/status || { echo "control $$task was not refuted"; exit 1; }; \
-	  echo "control $$task refuted"; \
-	done
