@@ -200,3 +200,18 @@ clean:
 
 FORCE:
 
+# survivors of the mutant check proved equal to the rtl at their module's ports, and controls that must be refuted
+.PHONY: proof
+proof:
+	@rm -rf $(BUILD)/proof
+	@mkdir -p $(BUILD)/proof
+	python3 tests/formal/mutate.py $(BUILD)/proof/mutants
+	PROOF_MUTANTS=$(abspath $(BUILD))/proof/mutants sby -f -j 2 --prefix $(BUILD)/proof/run tests/formal/mutants.sby > $(BUILD)/proof/sby.log 2>&1 || (grep -E "DONE|ERROR" $(BUILD)/proof/sby.log; exit 1)
+	@for task in reset_sync write_age; do \
+	  grep -q "^PASS" $(BUILD)/proof/run_$$task/status || { echo "proof $$task did not finish with PASS"; exit 1; }; \
+	  echo "proof $$task PASS"; \
+	done
+	@for task in reset_sync_control write_age_control; do \
+	  grep -q "^FAIL" $(BUILD)/proof/run_$$task/status || { echo "control $$task was not refuted"; exit 1; }; \
+	  echo "control $$task refuted"; \
+	done

@@ -861,6 +861,39 @@ module fersmite_vp_tb;
     stores(10, 400);
     lookup_one(pc, 0, 1'b1);
     idle(10);
+
+    // the second record waits for a lookup of another row in its distance bank
+    pc = 20'h71345;
+    train(pc, 1, 1'b1, 3);
+    lookup_one(pc, 1, 1'b1);
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      put_slot(0, 1'b1, 1'b0, 20'h2c815, 9'(cycle + 40));
+      if (cycle == 0) begin
+        put_train(0, 20'h71329, 2, 1'b0);
+        put_train(1, pc, 1, 1'b1);
+      end
+      step();
+    end
+    idle(12);
+    lookup_one(pc, 1, 1'b1);
+    idle(10);
+
+    // four records issue together, the fourth alone in its confidence bank
+    // A lookup of another row of that bank leaves a word with the counter at 0 on the
+    // macro's read port, so a read that is not made shows as a lost count.
+    pc = 20'h7341d;
+    train(pc, 1, 1'b1, 3);
+    lookup_one(pc, 1, 1'b1);
+    lookup_one(20'h2e61d, 0, 1'b0);
+    idle(4);
+    put_train(0, 20'h73402, 2, 1'b0);
+    put_train(1, 20'h7340b, 2, 1'b0);
+    put_train(2, 20'h73414, 2, 1'b0);
+    put_train(3, pc, 1, 1'b1);
+    step();
+    idle(12);
+    lookup_one(pc, 1, 1'b1);
+    idle(10);
   endtask
 
   // flush retry and the verify lanes
@@ -1336,6 +1369,10 @@ module fersmite_vp_tb;
   // scan mode keeps the tables untouched
   task automatic run_scan();
     logic [19:0] pc;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
     bring_up(32'h23);
     soundness_enable = 1'b1;
     pc = 20'h2468a;
@@ -1364,6 +1401,18 @@ module fersmite_vp_tb;
     // the same record in functional mode does replace the entry
     train(pc, 3, 1'b0, 1);
     check_predicted(pc, 1'b0, 2);
+
+    // apb reset in scan mode
+    // The pin drives the apb registers with no synchronizer, so the first access after the
+    // release needs no wait state, where functional mode inserts at least one.
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    apb_reset(30.0);
+    apb_access(1'b0, ADDR_ID, '0, value, error, waits, abandoned);
+    if (error || abandoned || value !== ID_VALUE || waits != 0)
+      fail($sformatf("first id read after an apb reset in scan mode: %h pslverr %0d waits %0d", value, error, waits));
+    @(negedge core_clk);
+    scan_mode = 1'b0;
   endtask
 
   task automatic finish_run();
