@@ -73,6 +73,8 @@ puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again
 
 if {[dict size $nets] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/eco_drc.rpt
+} else {
+  close [open $build_dir/eco_drc.rpt w]
 }
 check_wiring
 
