@@ -338,6 +338,7 @@ module fersmite_vp_tb;
       ring_must_not[index] = drive_must_not;
       if (edge_count >= measure_from && edge_count < measure_to) count_uops += $countones(rn_valid);
     end
+    sample_virus(index);
   end
 
   // outputs seen at the falling edge belong to cycle edge_count + 1
@@ -397,6 +398,172 @@ module fersmite_vp_tb;
                      lane, edge_count - 5, ring_pc[index][lane], pd_preg[lane*9 +: 9], pd_rob[lane*9 +: 9], pd_kind[lane]));
     age = ring_rob[index][lane] - pd_rob[lane*9 +: 9];
     if (age == 0 || age > 255) fail($sformatf("lane %0d producer rob %h not older than load rob %h", lane, pd_rob[lane*9 +: 9], ring_rob[index][lane]));
+  endtask
+
+  // power virus conditions
+  // Every condition is checked in each cycle of the measured window and fails once, at its first
+  // violation. A group, its verify lanes and its training lanes share a cycle, its lookups reach
+  // the macros one cycle later and its predictions come six cycles later.
+  localparam logic [159:0] RENAME_PC_UPPER = {8{20'hfffe0}};
+  localparam logic [79:0] TRAIN_PC_UPPER = {4{20'hfffe0}};
+
+  int virus_memory_groups;
+  int virus_lane_cycles;
+  int virus_alternate_cycles;
+  int virus_prediction_cycles;
+  int virus_bank_cycles;
+  int virus_groups_checked;
+  int virus_predictions_checked;
+  int virus_banks_checked;
+  bit virus_memory_failed;
+  bit virus_lane_failed;
+  bit virus_alternate_failed;
+  bit virus_prediction_failed;
+  bit virus_bank_failed;
+
+  int bank_lookups [RING];
+  int bank_records [RING];
+  logic [3:0] lookup_dist_bank [RING][4];
+  logic [9:0] lookup_conf_word [RING][4];
+  logic [3:0] record_dist_bank [RING][4];
+  logic [9:0] record_conf_word [RING][4];
+  logic [159:0] previous_pc;
+  logic [71:0]  previous_preg;
+  logic [255:0] previous_load_data;
+  logic [255:0] previous_prod_data;
+  logic [79:0]  previous_tr_pc;
+
+  function automatic logic [9:0] confidence_word(input logic [19:0] pc);
+    return {pc[4:3], pc[12:5] ^ {1'b0, pc[19:13]}};
+  endfunction
+
+
+  // rename pc above the bank bits, rename preg, verify data and training pc above the bank bits
+  function automatic bit alternates();
+    return ((rn_pc ^ previous_pc) & RENAME_PC_UPPER) == RENAME_PC_UPPER && (rn_preg ^ previous_preg) == '1 &&
+           (vf_load_data ^ previous_load_data) == '1 && (vf_prod_data ^ previous_prod_data) == '1 &&
+           ((tr_pc ^ previous_tr_pc) & TRAIN_PC_UPPER) == TRAIN_PC_UPPER;
+  endfunction
+
+  // called at the rising edge that samples the group of cycle edge_count
+  task automatic sample_virus(input int index);
+    int memory;
+    int lookups;
+    int records;
+    memory = 0;
+    lookups = 0;
+    records = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (rn_valid[i] && (rn_load[i] || rn_store[i])) begin
+        if (!rn_store[i] && memory < 6 && lookups < 4) begin
+          lookup_dist_bank[index][lookups] = rn_pc[i*20 +: 4];
+          lookup_conf_word[index][lookups] = confidence_word(rn_pc[i*20 +: 20]);
+          lookups++;
+        end
+        memory++;
+      end
+    end
+    bank_lookups[index] = lookups;
+    for (int lane = 0; lane < 4; lane++)
+      if (tr_valid[lane]) begin
+        record_dist_bank[index][records] = tr_pc[lane*20 +: 4];
+        record_conf_word[index][records] = confidence_word(tr_pc[lane*20 +: 20]);
+        records++;
+      end
+    bank_records[index] = records;
+
+    if (edge_count >= measure_from && edge_count < measure_to) begin
+      virus_groups_checked++;
+      if (memory == 6) virus_memory_groups++;
+      else if (!virus_memory_failed) begin
+        virus_memory_failed = 1'b1;
+        fail($sformatf("virus memory ops: group of cycle %0d carries %0d, not 6", edge_count, memory));
+      end
+      if (vf_valid == 4'hf && tr_valid == 4'hf) virus_lane_cycles++;
+      else if (!virus_lane_failed) begin
+        virus_lane_failed = 1'b1;
+        fail($sformatf("virus busy ports: cycle %0d has verify lanes %b, training lanes %b", edge_count, vf_valid, tr_valid));
+      end
+      if (alternates()) virus_alternate_cycles++;
+      else if (!virus_alternate_failed) begin
+        virus_alternate_failed = 1'b1;
+        fail($sformatf("virus alternating data: cycle %0d is not the complement of cycle %0d", edge_count, edge_count - 1));
+      end
+    end
+    previous_pc = rn_pc;
+    previous_preg = rn_preg;
+    previous_load_data = vf_load_data;
+    previous_prod_data = vf_prod_data;
+    previous_tr_pc = tr_pc;
+  endtask
+
+  // The banks are taken from the ports, the bench's own view of what reaches the macros. In cycle
+  // n the distance banks serve the lookups of group n - 1, the reads of the records of cycle n - 2
+  // and the writes of the records of cycle n - 4, and each needs a bank of its own. The confidence
+  // banks serve one access for each word, so two words must never share a bank.
+  logic [15:0] dist_used;
+  logic [9:0]  conf_used [4];
+  bit          conf_taken [4];
+  bit          banks_apart;
+
+  task automatic claim(input logic [3:0] dist_bank, input logic [9:0] conf_word);
+    if (dist_used[dist_bank]) banks_apart = 1'b0;
+    dist_used[dist_bank] = 1'b1;
+    if (conf_taken[conf_word[9:8]] && conf_used[conf_word[9:8]] != conf_word) banks_apart = 1'b0;
+    conf_taken[conf_word[9:8]] = 1'b1;
+    conf_used[conf_word[9:8]] = conf_word;
+  endtask
+
+  always @(negedge core_clk) begin
+    int cycle;
+    int accesses;
+    cycle = edge_count + 1;
+    if (cycle >= measure_from + 6 && cycle < measure_to + 6) begin
+      virus_predictions_checked++;
+      if (pd_valid == 4'hf) virus_prediction_cycles++;
+      else if (!virus_prediction_failed) begin
+        virus_prediction_failed = 1'b1;
+        fail($sformatf("virus busy ports: cycle %0d has predictions %b for the group of cycle %0d", cycle, pd_valid, cycle - 6));
+      end
+    end
+    if (edge_count >= measure_from + 1 && edge_count < measure_to + 1) begin
+      dist_used = '0;
+      for (int bank = 0; bank < 4; bank++) conf_taken[bank] = 1'b0;
+      banks_apart = 1'b1;
+      accesses = 0;
+      for (int i = 0; i < bank_lookups[(edge_count - 1) % RING]; i++) begin
+        claim(lookup_dist_bank[(edge_count - 1) % RING][i], lookup_conf_word[(edge_count - 1) % RING][i]);
+        accesses++;
+      end
+      for (int i = 0; i < bank_records[(edge_count - 2) % RING]; i++) begin
+        claim(record_dist_bank[(edge_count - 2) % RING][i], record_conf_word[(edge_count - 2) % RING][i]);
+        accesses++;
+      end
+      for (int i = 0; i < bank_records[(edge_count - 4) % RING]; i++) begin
+        claim(record_dist_bank[(edge_count - 4) % RING][i], record_conf_word[(edge_count - 4) % RING][i]);
+        accesses++;
+      end
+      virus_banks_checked++;
+      if (banks_apart) virus_bank_cycles++;
+      else if (!virus_bank_failed) begin
+        virus_bank_failed = 1'b1;
+        fail($sformatf("virus banks: cycle %0d puts two of its %0d accesses on one distance bank or two words on one confidence bank",
+                       edge_count, accesses));
+      end
+    end
+  end
+
+  task automatic report_virus();
+    int cycles;
+    cycles = measure_to - measure_from;
+    $display("workload: six memory ops in %0d of %0d groups", virus_memory_groups, virus_groups_checked);
+    $display("workload: four predictions in %0d of %0d cycles", virus_prediction_cycles, virus_predictions_checked);
+    $display("workload: four verify and four training lanes in %0d of %0d cycles", virus_lane_cycles, virus_groups_checked);
+    $display("workload: data alternates in %0d of %0d cycles", virus_alternate_cycles, virus_groups_checked);
+    $display("workload: every access on a bank of its own in %0d of %0d cycles", virus_bank_cycles, virus_banks_checked);
+    if (virus_groups_checked != cycles || virus_predictions_checked != cycles || virus_banks_checked != cycles)
+      fail($sformatf("virus checks covered %0d groups, %0d prediction cycles and %0d bank cycles of %0d", virus_groups_checked,
+                     virus_predictions_checked, virus_banks_checked, cycles));
   endtask
 
   // apb
@@ -543,17 +710,17 @@ module fersmite_vp_tb;
 
   task automatic workload_group(input int cycle, input bit checked);
     int variant;
-    logic [8:0] pattern;
+    logic [8:0] flip;
     variant = cycle & 1;
-    pattern = variant ? 9'h155 : 9'h0aa;
-    put_slot(0, 1'b0, 1'b1, variant ? 20'hfffff : 20'h00000, next_rob ^ pattern);
-    put_slot(1, 1'b1, 1'b0, lookup_pc(variant, 0), (next_rob + 9'd1) ^ pattern);
-    put_slot(2, 1'b1, 1'b0, lookup_pc(variant, 1), (next_rob + 9'd2) ^ pattern);
-    put_slot(3, 1'b0, 1'b0, variant ? 20'h55555 : 20'haaaaa, (next_rob + 9'd3) ^ pattern);
-    put_slot(4, 1'b0, 1'b1, variant ? 20'h0f0f0 : 20'hf0f0f, (next_rob + 9'd4) ^ pattern);
-    put_slot(5, 1'b1, 1'b0, lookup_pc(variant, 2), (next_rob + 9'd5) ^ pattern);
-    put_slot(6, 1'b1, 1'b0, lookup_pc(variant, 3), (next_rob + 9'd6) ^ pattern);
-    put_slot(7, 1'b0, 1'b0, variant ? 20'h33333 : 20'hccccc, (next_rob + 9'd7) ^ pattern);
+    flip = variant ? 9'h1ff : 9'h000;
+    put_slot(0, 1'b0, 1'b1, variant ? 20'hfffff : 20'h00000, 9'h0aa ^ flip);
+    put_slot(1, 1'b1, 1'b0, lookup_pc(variant, 0), 9'h0d3 ^ flip);
+    put_slot(2, 1'b1, 1'b0, lookup_pc(variant, 1), 9'h12c ^ flip);
+    put_slot(3, 1'b0, 1'b0, variant ? 20'h55555 : 20'haaaaa, 9'h055 ^ flip);
+    put_slot(4, 1'b0, 1'b1, variant ? 20'h0f0f0 : 20'hf0f0f, 9'h1e1 ^ flip);
+    put_slot(5, 1'b1, 1'b0, lookup_pc(variant, 2), 9'h01e ^ flip);
+    put_slot(6, 1'b1, 1'b0, lookup_pc(variant, 3), 9'h0f0 ^ flip);
+    put_slot(7, 1'b0, 1'b0, variant ? 20'h33333 : 20'hccccc, 9'h10f ^ flip);
     if (checked) stage_must = 4'hf;
   endtask
 
@@ -562,7 +729,7 @@ module fersmite_vp_tb;
     int variant;
     int count;
     set = cycle % 3;
-    variant = (cycle / 3) % 2;
+    variant = cycle & 1;
     count = cycle / 6;
     for (int lane = 0; lane < 4; lane++)
       put_train(lane, train_pc(set, variant, lane), (count >> 1) & 1 ? 8'haa : 8'h55, (count >> 1) & 1);
@@ -602,6 +769,7 @@ module fersmite_vp_tb;
     $display("FIGURE uops_per_cycle %0.3f", real'(count_uops) / real'(measure_to - measure_from));
     $display("FIGURE predictions_per_cycle %0.3f", real'(count_predictions) / real'(measure_to - measure_from));
     $display("FIGURE cycles %0d", measure_to - measure_from);
+    report_virus();
     if (count_uops != 8 * (measure_to - measure_from)) fail("fewer than 8 uops a cycle");
     if (count_predictions != 4 * (measure_to - measure_from)) fail("fewer than 4 predictions a cycle");
     read_counter(ADDR_CONFLICTS, value);
