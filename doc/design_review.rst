@@ -1,7 +1,8 @@
 Fersmite-VP design review
 =========================
 
-The plan of Fersmite-VP was reviewed twice against its requirements. Each
+The plan of Fersmite-VP was reviewed twice against its requirements, and its
+power plan once more when the bump array and the macro power changed. Each
 fault is given with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 +test argument.
@@ -164,9 +165,9 @@ Second review
      - Fixed. Each SRAM wrapper has a scan bypass register that observes the
        macro's inputs and drives its read data in scan_mode.
      - +test=scan: the macros are never written in scan_mode; the scan shift
-       check through every chain on the netlist. A capture through the bypass
-       registers is not simulated yet, so their fold is not checked at the
-       block's ports.
+       check through every chain on the netlist; the scan capture check on the
+       routed netlist, which compares all 20 bypass registers with the fold of
+       their macro's inputs after one capture cycle
    * - 5
      - The confidence banks cannot carry the training traffic of the power
        virus (9 accesses a cycle on four single-port banks).
@@ -176,3 +177,62 @@ Second review
        banks that lookups leave free, in rotation.
      - +test=workload: four predictions a cycle with every training lane
        busy and no record dropped; +test=random_mixed
+
+Review of the power plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The analysis added 2.5 mW to each macro on top of its Liberty power,
+       which already charges 1.345 pJ to every clock edge (3.0 mW at 893 ps,
+       3.1 mW with the other pins). Each macro was charged about 5.7 mW, 113 mW
+       of a 146 mW virus, more than twice the requirement's 2.5 mW.
+     - serious
+     - Nothing is added. The Liberty's 3.1 mW, above the requirement, stands
+       for each macro. The macro clocks stay ungated, and a change that gates
+       them must add the difference back.
+     - The drop check on the final layout, with each macro at its Liberty
+       power (63 mW for the 20)
+   * - 2
+     - The bump array at 25 + 50i um either side of the centre lines is this
+       die's worst kind of alignment: eight bumps, four a rail, with the west
+       macro corners 60 to 80 um from their rail's nearest bump.
+     - serious
+     - One VSS bump on the die's centre and a bump on every site whose 20 um
+       pad lies wholly on the die: 15 bumps, 8 VDD and 7 VSS, with VDD at the
+       corners.
+     - The drop check on the final layout with the new feed points; the hot
+       spots before and after (Fersmite-VP plan, Power grid and bumps)
+   * - 3
+     - The alignment holds only while every instance is centred on a VSS site.
+       At other offsets the block sees eight bumps and up to about 90 um to a
+       rail's nearest bump.
+     - serious
+     - The alignment is an integration rule with its polarity. The
+       integration notes give the drop at the first plan's alignment and at
+       the worst alignment in both polarities, from runs with only the feed
+       points moved.
+     - make ir-alignments and the drop check at the three alignments
+       (Fersmite-VP integration notes, Power)
+   * - 4
+     - Five columns and three rows need a die of at least 220 by 120 um. A
+       smaller die gives a 3 by 3 array and the failing case again.
+     - minor
+     - The sites are fixed on the frozen die. The floorplan check holds the
+       die to 220 by 120 um, and the feed-point generator fails on fewer than
+       8 VDD and 7 VSS bumps.
+     - make check and make check-cases, with a copy of the placed design
+       whose die is 210 um wide
+
+The review confirmed that 3% at 1.25 times the virus power is 2.4% at the
+virus power (15.1 mV), that neither wrapper gates its macro's clock, that every
+pad of the new array lies on the die over three or four M9 straps of its rail,
+and that the current per bump falls from about 58 mA to about 20 mA.

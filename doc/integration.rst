@@ -12,6 +12,32 @@ implementation in Fersmite-VP plan.
 The block holds no ordering or recovery state of the core. A mismatch is a
 request, and the core performs the flush.
 
+Outline and pins
+----------------
+
+The block is a rectangle of 227.66 by 129.60 um (29,505 um2) with its core
+of 223.34 by 125.28 um inset 2.16 um on every side. Its 20 SRAM macros stand
+against the west edge. Pins are on M4 and M6 on the west edge and on M5 and M7
+on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, west half
+     - rn_pc
+   * - north, east half
+     - rn_valid, rn_load, rn_store, rn_preg, rn_rob, pd_*, core_clk
+   * - south
+     - vf_* spread along the edge, mm_* at its centre
+   * - west, between the macro rows
+     - tr_*, apb_*, apb_clk, core_rst_n, apb_rst_n, scan_en, scan_mode,
+       scan_in, scan_out
+
+The LEF abstract gives every pin's place, and VDD and VSS as pins on the
+full length of the M9 straps.
+
 Clocks
 ------
 
@@ -35,7 +61,35 @@ two-flop synchronizer. In scan shift both clocks run at 100 MHz.
 The clock insertion delay of core_clk is at most 380 ps, with a plan of 300 ps,
 and skew is at most 60 ps. The rename and load-pipe blocks balance their own
 insertion delay to the same figure, so that the port budgets below hold
-between the blocks. The measured figures are in the README.
+between the blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion, least to most
+     - Mean
+     - Skew
+     - apb_clk insertion
+   * - SS
+     - 280.8 to 314.9 ps
+     - 297.1 ps
+     - 34.1 ps
+     - 95.1 ps
+   * - TT
+     - 204.5 to 231.0 ps
+     - 217.3 ps
+     - 26.5 ps
+     - 67.5 ps
+   * - FF
+     - 160.8 to 183.3 ps
+     - 171.8 ps
+     - 22.5 ps
+     - 52.1 ps
+
+These are the project's own clock check in func mode on the final layout
+(make checks). The shift and mbist modes give the same figures within 0.2 ps.
+Port budgets count from the mean arrival at the block's registers.
 
 Resets
 ------
@@ -136,6 +190,48 @@ the neighbour keeps for itself.
      - core_clk, apb_clk for chain 16
      - 4 ns
 
+The margins that the timing models leave at the block's budgets, read back
+under a small top (make views), are given in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - rn_*
+     - 156.4
+     - 47.2
+     - 302.0
+     - 21.6
+   * - vf_*, tr_*
+     - 166.6
+     - 40.1
+     - 317.4
+     - 19.8
+   * - pd_*
+     - 168.7
+     - 86.5
+     - 298.7
+     - 40.4
+   * - mm_*
+     - 191.0
+     - 81.6
+     - 318.1
+     - 41.2
+   * - apb_p* in
+     - 5440.0
+     - 53.5
+     - 5693.1
+     - 21.8
+   * - apb_p* out
+     - 5688.1
+     - 128.6
+     - 5829.0
+     - 63.3
+
 Every output comes straight from a flop, and every input except rn_pc goes to
 a flop with no logic ahead of it. The inputs are timed with a BUFx2 driver and
 the outputs with a 10 fF load. Rename pins are on the north edge, verify and
@@ -169,19 +265,99 @@ empty tables.
 Power
 -----
 
-The block takes VDD and VSS only from bumps at 50 um pitch over the block, in
-a checkerboard centred on the die. The bump centres lie at 25 + 50i um either
-side of the die's centre lines, the bump just below and to the left of the
-centre is VDD, and each is a 20 um square pad. The supply is 0.63 V at the
-slow corner.
+The block takes VDD and VSS only from the chip's bumps, 20 um square pads in a
+50 um array with VDD and VSS alternating in a checkerboard. The supply is
+0.63 V at the slow corner. M8 and M9 carry power only, and the block's
+signals route on M2 to M7. The chip routes no signals over the block on M8 or
+M9.
 
-M8 and M9 carry power only, and the block's signals route on M2 to M7. The
-chip routes no signals over the block on M8 or M9.
+Every instance must be placed with its centre on a VSS site of the array.
+The block then sees 15 bumps, 8 VDD and 7 VSS, with VDD at the die's corners
+and VSS on its centre, and each pad lands on three or four M9 straps of its
+rail. Because the array alternates, an instance pitch that keeps the rule
+is an even number of 50 um steps in x plus y.
 
 The block's static IR limit is 3% per rail at 1.25 times the power-virus
-power, 15.1 mV per rail at the virus power, counted from the bump pads. Drops
-in the bumps and the package above them are the chip's share. The virus power
-is about 0.12 W (estimate).
+power, 15.1 mV per rail at the virus power, counted from the bump pads. The
+block is one level and uses the whole of it. Drops in the bumps and the
+package above them are the chip's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment of the block's centre
+     - Bumps
+     - VDD drop
+     - VSS drop
+   * - on a VSS site (the rule)
+     - 8 VDD, 7 VSS
+     - 1.84%
+     - 1.81%
+   * - first plan's array, 25 um off in x and y, VDD below left
+     - 4 VDD, 4 VSS
+     - 3.64%
+     - 3.79%
+   * - worst with a VSS site at the offset: 45 um in x, 5 um in y
+     - 4 VDD, 4 VSS
+     - 6.58%
+     - 4.30%
+   * - worst with a VDD site at the offset: 45 um in x and y
+     - 4 VDD, 4 VSS
+     - 6.58%
+     - 4.37%
+
+The worst alignments were found over offsets of 0 to 45 um in 5 um steps in
+x and y, with either rail at the offset site, on the design with its clock
+tree (make ir-alignments), and each row was then run on the final layout with
+only the feed points moved. Every figure comes from make ir's vectorless
+power of 164 mW, about 1.7 times the 96 mW of sign-off's power step on the
+workload, so they read high. Only the first row is signed off. At 1.25 times
+the power it is 2.30% on VDD and 2.27% on VSS, so 0.70% of the supply is
+left to the block against its limit.
+
+Views
+-----
+
+make views writes every view into build/fersmite_vp/views from the final
+layout and reads each one back. The Liberty models and SPEF files are written
+one corner a session, so that each carries its own corner's delays, and the
+models are written without the input driver, which the top supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back
+   * - layout
+     - fersmite_vp.gds
+     - one top cell, with the abstract's outline
+   * - netlist
+     - fersmite_vp.v, with fill and tap cells
+     - with each SPEF in the timer
+   * - constraints
+     - fersmite_vp_func.sdc, fersmite_vp_shift.sdc, fersmite_vp_mbist.sdc
+     - each alone on the netlist, for the same slack as the block's SDC
+   * - abstract
+     - fersmite_vp.lef
+     - every port bit a pin, no obstruction over a pin, three straps of the
+       bump's rail under every bump site
+   * - timing models
+     - fersmite_vp_SS.lib, fersmite_vp_TT.lib, fersmite_vp_FF.lib
+     - under a small top, against the port budgets below
+   * - parasitics
+     - fersmite_vp_SS.spef, fersmite_vp_TT.spef, fersmite_vp_FF.spef
+     - every driver with a load annotated
+   * - drop maps
+     - build/fersmite_vp/ir/VDD.voltage.csv, VSS.voltage.csv (make ir), and
+       doc/images/ir_VDD.png, ir_VSS.png
+     - not read back
+
+The platform's extraction rules hold one model, so the three SPEF files carry
+the same wires. The timing models give the same input checks as the block to
+within 0.1 ps. Their output arcs read up to 16 ps worse on setup and 21 ps on
+hold than the block itself, which is the clock-path credit that a model
+cannot carry.
 
 Open items
 ----------

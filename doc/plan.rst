@@ -511,32 +511,70 @@ Rails are on M1 and M2. Vertical M5 straps tie the rails and the macros' M4
 supply pins. Horizontal M8 and vertical M9 straps, drawn wide, carry the
 current from the bumps and join M5 through via stacks on M6 and M7.
 
-The block draws about 5 W/mm2 at the virus power (estimate), about 0.12 W or
-0.19 A in each rail over the planned core. Each macro adds 2.5 mW, accessed
-every cycle, on top of its Liberty power, about 6.7 W/mm2 over the macro
-(estimate). The macro rows are therefore as dense as the window, and the grid
-is far stronger than the kit's stock grid. The M5 straps are densest over the
-macro rows (1.08 um pitch, against 2.7 um elsewhere). M8 and M9 straps are
-2.0 um wide, the kit's widest, at a 6 um pitch for each pair of rails, so each
-rail has a third of both layers. Sign-off measured 147 mW on the virus, of
-which the macros take 113 mW. An IR estimate on the placed design, with this grid, the bump feeds
-and estimated power, sets the strap widths and pitches before the first
-routing. The first full-power IR run then finds the hot spots, each recorded
-with its drop before and after its fix.
+The block draws about 5 W/mm2 at the virus power (estimate). Each macro is
+charged its Liberty power, 1.345 pJ on every clock edge and about 3.1 mW in
+all at 893 ps, which is above the 2.5 mW a macro of the requirement, so
+nothing is added on top. The macro clocks run in every cycle, so that figure
+holds whether or not a bank is accessed. A change that gates a macro's clock
+must add the difference back. The M5 straps are densest over the macro rows
+(1.08 um pitch, against 2.7 um elsewhere). M8 and M9 straps are 2.0 um wide,
+the kit's widest, at a 6 um pitch for each pair of rails, so each rail has a
+third of both layers.
 
-Bumps form a 50 um array centred on the die, with VDD and VSS alternating in a
-checkerboard. Their centres lie at 25 + 50i um either side of the die's centre
-lines in x and in y, and the bump just below and to the left of the centre is
-VDD. Each bump is a 20 um square pad that feeds every M9 strap of its rail
-running under it along the pad's length, and these pads are the power sources
-of the IR analysis. On the 227.2 by 129.6 um die the array is two rows of four
-bumps, four on each rail. The drop on this grid and the attempts to reduce it
-are recorded in the run records under Static IR drop and hot spots.
+The chip's bumps form a 50 um array with VDD and VSS alternating in a
+checkerboard. The block is placed with its centre on a VSS site, so one VSS
+bump sits on the die's centre, and every site whose 20 um square pad lies
+wholly on the die carries a bump. On the 227.2 by 129.6 um die that is five
+columns and three rows, 8 VDD and 7 VSS bumps, with VDD at the corners. Each
+pad feeds every M9 strap of its rail that runs under it, along the pad's
+length, and these points are the power sources of the drop analysis
+(scripts/bump_sources.py). Five columns need a die at least 220 um wide and
+three rows at least 120 um high. The floorplan check holds the die to both,
+and the feed-point generator fails on fewer than 8 VDD and 7 VSS bumps at
+this alignment. What other alignments cost is given in Fersmite-VP
+integration notes, Power.
 
 The limit is 3% of the supply per rail at 1.25 times the virus power. Static
 drop scales with current, so the budget is 2.4% of 0.63 V, 15.1 mV per rail,
 at the virus power at the slow corner. The block is one level, and the whole
 budget is counted from its bumps.
+
+The drop is judged by make ir on the final layout, with a vectorless power at
+an activity of 0.5 and each macro at its Liberty power. That power is 164 mW,
+of which the macros take 63 mW, against 96 mW in sign-off's power step on the
+workload, so the figures below read high. Sign-off's own power and drop checks
+cannot read the specification's limits (see the README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bumps
+     - Macro power
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - signoff-1, first full power
+     - 4 a rail, first plan
+     - Liberty + 2.5 mW
+     - 19.8%
+     - 15.5%
+     - west macro corners (runs: Static IR drop and hot spots)
+   * - signoff-2
+     - 4 a rail, first plan
+     - Liberty + 2.5 mW
+     - 3.82%
+     - 3.86%
+     - distance banks 8 and 0, west corners
+   * - ir-1, make ir on the signoff-3 layout
+     - 8 VDD, 7 VSS
+     - Liberty
+     - 1.84%
+     - 1.81%
+     - core_clk leaf buffer at (63.5, 113.7) um; north edge at (114.6, 126.9) um
+
+At 1.25 times the power the drop is 2.30% on VDD and 2.27% on VSS, against
+3%, so 0.70% of the supply is left.
 
 Sizing of D
 -----------
@@ -580,13 +618,25 @@ Sign-off names
    * - bench run of the power virus
      - +test=workload
 
-The run +test=workload lasts at most 50,000 cycles. It prints
+The run +test=workload lasts at most 50,000 cycles (3,000 groups, of which
+2,800 are measured after a warm-up of 200). It prints
 FIGURE uops_per_cycle and FIGURE predictions_per_cycle over its steady state,
-with goals of 8 and 4, and its activity drives the IR analysis. In the virus
-every group carries six memory ops, every prediction, verify and training
-port is busy, data alternates, and every lookup and training write reaches a
-different distance bank. Its training records use the confidence banks that
-the lookups leave free (see Memories).
+with goals of 8 and 4, and its activity drives sign-off's power analysis.
+
+In the virus every rename group carries eight valid slots, six of them memory
+ops. The four prediction lanes, verify lanes and training lanes are valid in
+every cycle of the steady state. Data alternates: in each cycle the rename PC
+bits above bit 4, the rename registers, the verify values and the training PC
+bits above bit 4 are the complement of those of the previous cycle. PC bits 4
+to 0 are held because they select the banks. The four lookups of a group use
+distance banks 0 to 3 and one confidence word. The training records of a
+cycle use four further distance banks, in rotation, and one confidence word
+in a bank that the lookups leave free (see Memories). The testbench checks
+each condition in every measured cycle and fails at the first violation of
+each. At the macro pins it requires one enabled distance macro for each
+lookup, training read and training write of the cycle, and one confidence
+macro for each distinct word. The run prints, for each condition, the number
+of measured cycles that met it.
 
 The project's own scripts measure utilization, the SLVT share (at most 28% of
 cells), insertion delay and skew at each corner and mode, the scan shift

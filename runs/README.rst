@@ -100,3 +100,33 @@ each run follow the table.
      - 0
      - 12,927
      - Second whole sign-off
+   * - layout-5
+     - 0dc09e5
+     - GDS, ECO included
+     - +9.7
+     - 0
+     - +20.6
+     - 0
+     - 0
+     - 12,952
+     - Fifth layout
+   * - signoff-3
+     - 0dc09e5
+     - whole sign-off
+     - +29.6
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 12,952
+     - Third whole sign-off
+   * - ir-1
+     - 0dc09e5
+     - drop of layout-5 (make ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Static IR drop and hot spots

@@ -74,7 +74,8 @@ Attempts
        with 41% over the macros (GRT-0116), and congestion stopped timing
        repair with 29% (GRT-0232)
 
-The estimate (make ir-estimate) is vectorless at an activity of 0.5. With
+The estimate (make ir-estimate at the time, now make ir and make
+ir-alignments with scripts/ir_check.tcl) was vectorless at an activity of 0.5. With
 5.7 mW a macro, the macros' Liberty read power at one access a cycle plus the
 2.5 mW of the target, it reads 175 mW, about 20% above sign-off's power, so it
 serves for comparing grids, not as a figure. The grid of attempt 1 is the one built.
@@ -88,3 +89,61 @@ limits on M8 and M9, and M6 and M7 cannot be taken from the signals at this
 density. Moving the SRAM block under the bumps, or more bumps over the block,
 would change the floorplan or the bump plan of the specification and needs
 the same review as the plan, so neither was made here.
+
+Bump array on the die's centre
+------------------------------
+
+The plan's power section changed in two places after a review of the power
+plan (Fersmite-VP design review, Review of the power plan). The macros now
+take their Liberty power alone, about 3.1 mW each, and the bump array has a
+VSS bump on the die's centre and a bump on every site whose pad lies wholly
+on the die: 8 VDD and 7 VSS bumps. The grid, the floorplan and the routing
+are unchanged.
+
+Sign-off's power and drop checks stop on the new limits ("power.macro_mw:
+fakeram7_256x34 must be a macro of the layout, with a power above zero"),
+so the drop is judged by make ir (scripts/ir_check.tcl) on the final layout
+of layout-5. It takes a vectorless power at an activity of 0.5, 164 mW with
+63 mW in the macros. Sign-off's power step gave 96 mW on the workload before
+it stopped (63.1 mW in the macros, from its instance table), so these drops
+read about 1.7 times high. Before and after are the same analysis on the same
+layout, with only the feed points moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Hot spot
+     - Place (um)
+     - First plan's bumps
+     - 15 bumps
+   * - VDD
+     - distance bank 8, south-west macro (hot spot of signoff-2)
+     - (6.6, 36.3)
+     - 21.9 mV (3.47%)
+     - 8.2 mV (1.30%)
+   * - VSS
+     - distance bank 0, north-west macro (hot spot of signoff-2)
+     - (6.6, 92.1)
+     - 21.9 mV (3.47%)
+     - 8.7 mV (1.38%)
+   * - VDD
+     - worst of ir-1: core_clk leaf buffer in the channel of distance banks
+       2 and 3, north end
+     - (63.5, 113.7)
+     - 13.2 mV (2.09%)
+     - 11.6 mV (1.84%)
+   * - VSS
+     - worst of ir-1: rename input buffer at the north edge
+     - (114.6, 126.9)
+     - 14.3 mV (2.27%)
+     - 11.4 mV (1.81%)
+
+The worst drop over the whole die falls from 3.64% (VDD) and 3.79% (VSS) at
+the first plan's alignment to 1.84% and 1.81%. Both rails meet 2.4%, and at
+1.25 times the power they read 2.30% and 2.27% against 3%. No hot spot of
+ir-1 needed a fix. Each new worst place lies over a bump of the other
+rail, 50 um from the nearest bumps of its own: the VDD map peaks at the VSS
+bump (63.8, 114.8), between the VDD bumps at (13.8, 114.8) and (113.8,
+114.8), and the VSS map at the north edge above the VDD bump (113.8, 114.8). The maps are
+doc/images/ir_VDD.png and doc/images/ir_VSS.png.
