@@ -24,14 +24,22 @@ on the north and south edges.
    :header-rows: 1
 
    * - Edge
+     - Place (um)
      - Pins
-   * - north, west half
-     - rn_pc
-   * - north, east half
-     - rn_valid, rn_load, rn_store, rn_preg, rn_rob, pd_*, core_clk
+   * - north
+     - x 111.1 to 125.3
+     - rn_pc, above the east end of the SRAM block
+   * - north
+     - x 127.3
+     - core_clk, at the boundary of the SRAM block and the window
+   * - north
+     - x 145.5 to 174.8
+     - rn_valid, rn_load, rn_store, rn_rob, rn_preg, pd_*
    * - south
-     - vf_* spread along the edge, mm_* at its centre
-   * - west, between the macro rows
+     - x 107.8 to 195.2
+     - vf_*, with mm_* at x 116.8 to 117.8
+   * - west
+     - y 53.1 to 75.3
      - tr_*, apb_*, apb_clk, core_rst_n, apb_rst_n, scan_en, scan_mode,
        scan_in, scan_out
 
@@ -306,13 +314,13 @@ package above them are the chip's share.
      - 6.58%
      - 4.37%
 
-The worst alignments were found over offsets of 0 to 45 um in 5 um steps in
-x and y, with either rail at the offset site, on the design with its clock
-tree (make ir-alignments), and each row was then run on the final layout with
-only the feed points moved. Every figure comes from make ir's vectorless
-power of 164 mW, about 1.7 times the 96 mW of sign-off's power step on the
-workload, so they read high. Only the first row is signed off. At 1.25 times
-the power it is 2.30% on VDD and 2.27% on VSS, so 0.70% of the supply is
+The worst alignments were found over offsets of 0 to 45 um in 5 um steps in x
+and y, with either rail at the offset site, on the design with its clock tree
+(make ir-alignments), and each row was then run on the final layout with only
+the feed points moved. Every figure comes from make ir's vectorless power of
+164 mW, about 1.7 times the 97.9 mW of sign-off's power step (signoff-4) on
+the workload, so they read high. Only the first row is signed off. At 1.25
+times the power it is 2.30% on VDD and 2.27% on VSS, so 0.70% of the supply is
 left to the block against its limit.
 
 Views

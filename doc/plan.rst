@@ -541,9 +541,9 @@ budget is counted from its bumps.
 
 The drop is judged by make ir on the final layout, with a vectorless power at
 an activity of 0.5 and each macro at its Liberty power. That power is 164 mW,
-of which the macros take 63 mW, against 96 mW in sign-off's power step on the
-workload, so the figures below read high. Sign-off's own power and drop checks
-cannot read the specification's limits (see the README).
+of which the macros take 63 mW, against 97.9 mW in sign-off's power step
+(signoff-4) on the workload, so the figures below read high. Sign-off's own
+power and drop checks cannot read the specification's limits (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -566,12 +566,50 @@ cannot read the specification's limits (see the README).
      - 3.82%
      - 3.86%
      - distance banks 8 and 0, west corners
-   * - ir-1, make ir on the signoff-3 layout
+   * - ir-1, make ir on layout-5
      - 8 VDD, 7 VSS
      - Liberty
      - 1.84%
      - 1.81%
      - core_clk leaf buffer at (63.5, 113.7) um; north edge at (114.6, 126.9) um
+
+The hot spots of the first full-power run, and those of later runs, are
+listed with the drop before and after the fix that addressed each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Hot spot, found in
+     - Before
+     - After the wide M8 and M9 straps (signoff-2)
+     - After the 15-bump array (ir-1)
+   * - VDD
+     - distance bank 8, south-west macro (6.6, 36.3) um, signoff-1
+     - 19.8%
+     - 3.82%
+     - 1.30%
+   * - VSS
+     - distance bank 0, north-west macro (6.6, 92.1) um, signoff-1
+     - 15.5%
+     - 3.86%
+     - 1.38%
+   * - VDD
+     - core_clk leaf buffer (63.5, 113.7) um, ir-1
+     - 2.09% with the first plan's bumps (make ir)
+     - n/a
+     - 1.84%, no fix needed
+   * - VSS
+     - rename input buffer (114.6, 126.9) um, ir-1
+     - 2.27% with the first plan's bumps (make ir)
+     - n/a
+     - 1.81%, no fix needed
+
+The first two columns of figures come from sign-off's drop check with 2.5 mW
+added to each macro, the last from make ir with each macro at its Liberty
+power, so the steps are not one analysis. On the same layout and with make
+ir alone, the first plan's bumps give 3.47% at both macro corners, and the
+15-bump array 1.30% and 1.38% (runs: Static IR drop and hot spots).
 
 At 1.25 times the power the drop is 2.30% on VDD and 2.27% on VSS, against
 3%, so 0.70% of the supply is left.

@@ -130,3 +130,13 @@ each run follow the table.
      - n/a
      - n/a
      - Static IR drop and hot spots
+   * - signoff-4
+     - dbc63cf
+     - make signoff from a clean checkout
+     - +29.6
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 12,952
+     - Fourth whole sign-off, from a clean checkout

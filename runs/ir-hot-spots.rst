@@ -147,3 +147,30 @@ rail, 50 um from the nearest bumps of its own: the VDD map peaks at the VSS
 bump (63.8, 114.8), between the VDD bumps at (13.8, 114.8) and (113.8,
 114.8), and the VSS map at the north edge above the VDD bump (113.8, 114.8). The maps are
 doc/images/ir_VDD.png and doc/images/ir_VSS.png.
+
+Other alignments of the bump array
+----------------------------------
+
+make ir-alignments ran the same analysis on the design with its clock tree
+(layout-5's cts stage) for the chip's array moved against the die by 0 to
+45 um in 5 um steps in x and y, with either rail at the moved site: 200
+alignments and 400 rail figures, reported and not signed off. Three
+alignments meet 2.4% on both rails: the signed-off one (1.80% VDD, 1.70% VSS
+on this design), the same sites with VDD on the centre (1.68% and 1.82%),
+and 25 um off in x with VDD at the site (2.35% and 2.37%). An offset in x
+leaves four columns on the die and an offset in y two rows, so most
+alignments give the block 8 bumps, 4 a rail.
+
+.. code-block:: text
+
+   ir report x00-y00-VSS VDD 1.80% ...
+   ir report x45-y05-VSS VDD 6.41% ...
+   ir report x45-y45-VDD VDD 6.47% ...
+   ir report x25-y25-VDD VSS 3.69% ...
+
+The first plan's alignment (x25-y25-VDD) and the worst alignment of each
+polarity (x45-y05-VSS and x45-y45-VDD) were then run with make ir's analysis
+on the final layout with only the feed points moved (Fersmite-VP integration
+notes, Power): 3.64% and 3.79%, 6.58% and 4.30%, 6.58% and 4.37% on VDD and
+VSS. Sign-off's power and drop checks could not be run at these alignments
+either, for the reason given above.

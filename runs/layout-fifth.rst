@@ -123,6 +123,13 @@ the training queue and ends at distance bank 5's address, and its delay is
 registers sit between their pins on the north edge and the window that takes
 most of their fan-out.
 
+The pins are on their planned edges (make check), but the pin placer puts mm_*
+at x 116.8 to 117.8 um, at the west end of the verify pins (x 107.8 to 195.2
+um), rather than at their centre, and rn_pc at x 111 to 125 um, above the east
+end of the SRAM block rather than above the hashes. Neither costs the port
+budgets, whose timing models read back with +191 ps (mm_*) and +156 ps (rn_*)
+of setup margin at SS, and neither was moved.
+
 Global routing ended with 407 gcell edges over their adjusted capacity by 426
 tracks in all, each within its layer's real tracks:
 

@@ -15,16 +15,15 @@ macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 
 The picture shows M1, M2 and M4 of the routed GDS. doc/images/units.png shows
 the placed cells by unit, and doc/images/ir_VDD.png and ir_VSS.png the static
-drop of each rail (make image). The figures below come from the whole sign-off run signoff-3 on
-layout-5 (commit 0dc09e5), recorded in runs/signoff.csv, and the project's own
-checks on the same layout.
+drop of each rail (make image). This is release 1.0 (doc/release.rst). The
+figures below come from signoff-4, make signoff from a clean checkout of
+commit dbc63cf, recorded in runs/signoff.csv, and the project's own checks in
+that run. Later commits change documents only.
 
-**The block is not signed off.** The sign-off command reported SIGNOFF FAIL on signoff-3, whose
-only failed item was the record of the previous run's power figure, since
-corrected.
-Its power and drop checks cannot read the specification's limits, which add
-0.0 mW to each macro, and stay open as tool rows in signoff/pending. The
-project's own drop check stands in and passes.
+**The block is not signed off.** The sign-off command reports SIGNOFF OPEN on
+signoff-4, with 27 checks passed. Its power and drop checks cannot read the
+specification's limits, which add 0.0 mW to each macro, and stay open as tool
+rows in signoff/pending. The project's own drop check stands in and passes.
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ project's own drop check stands in and passes.
 | die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um) | met |
 | signal and supply layers | signals to M7, M8 and M9 power | sign-off routing check passes | met |
 | static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 1.84% VDD, 1.81% VSS (own check, make ir); 2.30% and 2.27% at 1.25 times | met by the own check; **open** in sign-off (tool) |
-| power on the virus | drives the drop | 164 mW vectorless (own check, macros 63 mW); sign-off's power step 96.3 mW before it stops | measured |
+| power on the virus | drives the drop | 164 mW vectorless (own check, macros 63 mW); 97.9 mW in sign-off's power step on the workload before it stops (signoff-4) | measured |
 | DRC | no class beyond a stock block's | no marker beyond the stock classes | met |
 | LVS, equivalence, crossings, electrical | clean | pass | met |
 | throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload | met |
