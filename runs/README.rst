@@ -140,3 +140,13 @@ each run follow the table.
      - 0
      - 12,952
      - Fourth whole sign-off, from a clean checkout
+   * - release-1
+     - dbc63cf
+     - sign-off with the release bars
+     - +29.6
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 12,952
+     - Release run

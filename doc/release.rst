@@ -1,0 +1,112 @@
+Fersmite-VP release 1.0
+=======================
+
+Release 1.0 is the block as built from a clean checkout of commit dbc63cf by
+make signoff and make views. Its layout is layout-5 and its whole sign-off run
+is signoff-4. Later commits change documents only. The block is not signed
+off. The sign-off command reported SIGNOFF OPEN on signoff-4, with 27 checks
+passed and its power and drop checks open as tool rows, and SIGNOFF FAIL on
+the release run release-1, where nothing may be open and the same two checks
+fail. The project's own drop check stands in for them and passes.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, one module per file
+     - rtl/, frozen at cf04b70
+   * - testbench, reference model, test cases, proofs
+     - tb/, model/, tests/
+   * - constraints by mode
+     - constraints/fersmite_vp.sdc, and one SDC a mode among the views
+   * - synthesis, scan, floorplan, power grid, placement, clock tree,
+       routing, ECO and finishing scripts
+     - tools/synth.tcl, flow/
+   * - GDS, routed netlist, LEF abstract, Liberty and SPEF at SS, TT and FF
+     - make views, into build/fersmite_vp/views
+   * - static drop per rail, its maps and worst instances
+     - make ir, into build/fersmite_vp/ir; doc/images/ir_VDD.png and
+       ir_VSS.png
+   * - specification, design review, integration notes
+     - Fersmite-VP plan, Fersmite-VP interface, Fersmite-VP design review,
+       Fersmite-VP integration notes
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - From
+   * - setup slack at SS (func, mbist, shift)
+     - +29.6, +31.8 and +590 ps
+     - signoff-4
+   * - hold slack at FF
+     - +20.5 ps
+     - signoff-4
+   * - clock insertion and skew at SS
+     - 314.9 ps at most, 34.1 ps
+     - make checks on layout-5
+   * - SLVT share
+     - 13.7% of cells
+     - make checks on layout-5
+   * - static drop, VDD and VSS
+     - 1.84% and 1.81%; 2.30% and 2.27% at 1.25 times the power
+     - make ir on layout-5 (ir-1)
+   * - power on the virus
+     - 97.9 mW, 63.1 mW of it in the macros
+     - sign-off's power step on signoff-4, before it stopped
+   * - die, core and utilization
+     - 227.66 x 129.60 um (29,505 um2), 223.34 x 125.28 um, 73.3%
+     - signoff-4
+   * - cells
+     - 62,009 synthesized, 93,332 placed
+     - signoff-4
+   * - DRC, LVS, antenna
+     - no marker beyond the stock classes, LVS clean, no antenna rules in the
+       kit
+     - signoff-4
+   * - coverage and mutants
+     - 99.3% of lines, 98.1% of branches; 28 of 30 and 20 of 20
+     - signoff-4
+   * - throughput and latency
+     - 8 uops and 4 predictions a cycle, 6 cycles
+     - +test=workload in signoff-4
+
+Listed misses and unchecked items
+---------------------------------
+
+- Sign-off's power and drop checks (signoff/pending, tool rows). The
+  specification's limits add 0.0 mW to each macro, and the command computes
+  the power, then stops: "power.macro_mw: fakeram7_256x34 must be a macro of
+  the layout, with a power above zero". make ir stands in, with a vectorless
+  power of 164 mW, about 1.7 times the 97.9 mW of the workload, so the
+  workload's own activity does not drive the drop that is judged.
+- The drop at other alignments of the bump array (make ir-alignments) is
+  reported, not signed off, and was made with make ir's analysis alone.
+- 13 lookup paths into the macros still carry hold buffers, up to 84 ps on
+  the worst path of the block (distance bank 6).
+- The fakeram abstract ends 21 signal pins of each macro 24 nm from its own
+  supply pins, and the block's wires end on those pins. The macros are
+  streamed as empty cells, so the deck does not see that spacing; a real
+  SRAM's layout must be checked against the block's wires at chip assembly.
+- Four units sit outside their planned regions (rename capture, training,
+  APB and control, MBIST), with no cost found and no region added.
+- The scan capture check compares only the 20 SRAM bypass registers. The
+  other flops' captured values are shifted out unchecked, the apb_clk chain
+  gets no capture edge, and capture timing is not simulated.
+- MBIST is simulated with stuck-at-1 cells only. Coupling faults, stuck-at-0
+  cells and faults on the macro pins are not modelled, and the testbench
+  leaves the read data to the engine's fail bits.
+- The SDC and GDS read-backs of make views have not been seen to fail on a
+  bad input. The written SDCs name internal register clock pins as the
+  reference of their port budgets and have been read only by the router's
+  own timer.
+- The macros have typical views only, so every figure that rests on them is
+  an estimate.

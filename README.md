@@ -15,8 +15,8 @@ macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 
 The picture shows M1, M2 and M4 of the routed GDS. doc/images/units.png shows
 the placed cells by unit, and doc/images/ir_VDD.png and ir_VSS.png the static
-drop of each rail (make image). This is release 1.0 (doc/release.rst). The
-figures below come from signoff-4, make signoff from a clean checkout of
+drop of each rail (make image). This is release 1.0 (Fersmite-VP release 1.0).
+The figures below come from signoff-4, make signoff from a clean checkout of
 commit dbc63cf, recorded in runs/signoff.csv, and the project's own checks in
 that run. Later commits change documents only.
 
@@ -86,6 +86,10 @@ Known weaknesses, not listed as misses:
 - Four units do not sit in their planned regions (rename capture, training,
   APB and control, MBIST). No path or congestion cost was found, and no
   region was added (runs: Fifth layout).
+
+The release run (`signoff run --release`, release-1) fails on the same two
+checks, since a release takes no open item. The release note,
+Fersmite-VP release 1.0, lists every miss and unchecked item.
 
 ## Layout of the repository
 
