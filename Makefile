@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir ir-alignments hold-audit image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -83,21 +83,14 @@ equivalence:
 	@test -n "$(LAST_NETLIST)" || (echo "no layout netlist in $(BUILD)"; exit 1)
 	$(PROVE_EQUAL) $(LAST_NETLIST) $(BUILD)/stages $(BUILD)/equivalence $(RTL)
 
-# Static drop of the final layout from the bumps, standing in for sign-off's drop analysis, which cannot
-# read the specification's limits; the maps land beside the layout picture.
-IR_DIR := $(BUILD)/ir
-ir: $(BUILD)/final.gds bumps
-	IR_DESIGN=$(BUILD)/final.odb IR_BUMPS=signoff/fersmite_vp.bumps.toml IR_OUT=$(IR_DIR) \
-	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir.log 2>&1; status=$$?; grep "^ir " $(BUILD)/ir.log; exit $$status
-
 # where hold repair put its buffers on the macro inputs, the BIST paths and the lookup path
 hold-audit: $(BUILD)/final.gds
 	SIGNOFF_MODE=func HOLD_AUDIT_DIR=$(BUILD)/hold_audit $(PNR) scripts/hold_audit.tcl > $(BUILD)/hold_audit.log 2>&1 \
 	  || (tail -5 $(BUILD)/hold_audit.log; exit 1)
 	@grep -A6 "^hold buffers by what they drive" $(BUILD)/hold_audit/hold_audit.rpt
 
-# drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and both rails at the
-# site, on the design with its clock tree; reported, not signed off
+# an estimate of the drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and
+# both rails at the site, on the design with its clock tree, to find the worst alignments; reported, not signed off
 ALIGNMENTS := $(BUILD)/alignments
 ir-alignments: $(BUILD)/cts.odb $(BUILD)/pdn.odb
 	@rm -rf $(ALIGNMENTS) && mkdir -p $(ALIGNMENTS)
@@ -105,9 +98,16 @@ ir-alignments: $(BUILD)/cts.odb $(BUILD)/pdn.odb
 	  python3 scripts/bump_sources.py $(BUILD)/pdn.def $(ALIGNMENTS)/x$$dx-y$$dy-$$rail.toml \
 	    --offset $$dx $$dy --centre $$rail > /dev/null || exit 1; \
 	done; done; done
-	IR_DESIGN=$(BUILD)/cts.odb IR_BUMPS='$(ALIGNMENTS)/*.toml' IR_OUT=$(BUILD)/ir_alignments IR_REPORT_ONLY=1 \
+	IR_DESIGN=$(BUILD)/cts.odb IR_BUMPS='$(ALIGNMENTS)/*.toml' IR_OUT=$(BUILD)/ir_alignments \
 	  $(PNR) scripts/ir_check.tcl > $(BUILD)/ir_alignments.log 2>&1
 	@grep "^ir report" $(BUILD)/ir_alignments.log | sort -t' ' -k5 -g | tail -4
+
+# sign-off's power and drop checks on the final layout at the first plan's alignment and at the worst alignment of
+# each polarity from make ir-alignments, with only the feed points moved; reported, not signed off
+SIGNOFF_ALIGNMENTS := x25-y25-VDD x45-y05-VSS x45-y45-VDD
+signoff-alignments: $(BUILD)/final.gds
+	@rm -rf $(BUILD)/signoff_alignments
+	python3 scripts/signoff_alignments.py $(CONFIG) $(BUILD)/pdn.def $(BUILD)/signoff_alignments $(SIGNOFF_ALIGNMENTS)
 
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
@@ -157,12 +157,14 @@ views: $(BUILD)/final.gds
 	rm -f $(VIEWS)/check/dropped_net_SS.spef; \
 	exit $$status
 
-# pictures for the README and the run records: wires, placed units and the drop of each rail
-image: $(BUILD)/final.gds ir
+# pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
+# drop analysis, so a sign-off run of this layout comes first
+SIGNOFF_IR := build/signoff/fersmite_vp/ir
+image: $(BUILD)/final.gds
 	$$PYTHON_EXE scripts/layout_image.py $(BUILD)/final.gds doc/images/layout.png
 	$$PYTHON_EXE scripts/unit_image.py $(BUILD)/final.def doc/images/units.png > $(BUILD)/units.txt
 	for rail in VDD VSS; do \
-	  $$PYTHON_EXE scripts/ir_map.py $(IR_DIR)/$$rail.voltage.csv $(BUILD)/final.def signoff/fersmite_vp.bumps.toml \
+	  $$PYTHON_EXE scripts/ir_map.py $(SIGNOFF_IR)/$$rail.voltage.csv $(BUILD)/final.def signoff/fersmite_vp.bumps.toml \
 	    $$rail doc/images/ir_$$rail.png || exit 1; \
 	done
 
@@ -185,14 +187,12 @@ check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 	@grep "^check FAIL: die" $(BUILD)/check_case.log
 	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
 	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
-	scripts/expect_fail.sh $(BUILD)/cases/ir.log "^ir FAIL fersmite_vp.bumps VDD" env IR_DESIGN=$(BUILD)/final.odb \
-	  IR_BUMPS=signoff/fersmite_vp.bumps.toml IR_OUT=$(BUILD)/cases/ir IR_LIMIT_PCT=1.0 $(PNR) scripts/ir_check.tcl
 
 # the command's verdict and the project's own checks are all reported before make fails
 signoff: $(BUILD)/final.gds bumps
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) check checks ir || status=1; \
+	$(MAKE) check checks || status=1; \
 	exit $$status
 
 clean:

@@ -1,9 +1,9 @@
+# Estimate of the static drop of each rail from the bumps of each alignment in IR_BUMPS, at a vectorless
+# power, for the sweep over the chip's bump array; sign-off judges the drop, and this only ranks alignments.
 source flow/settings.tcl
 set design $::env(IR_DESIGN)
 set bump_files [lsort [glob $::env(IR_BUMPS)]]
-set report_only [expr {[info exists ::env(IR_REPORT_ONLY)] && $::env(IR_REPORT_ONLY)}]
 set out_dir $::env(IR_OUT)
-set limit_pct [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 2.4}]
 file mkdir $out_dir
 
 set ::clock_tree_built 1
@@ -28,7 +28,6 @@ set_power_activity -input -activity 0.5
 report_power -scene slow
 
 # feed points of the bumps: a 2 um square on an M9 strap at each
-set status 0
 foreach bump_file $bump_files {
   set alignment [file rootname [file tail $bump_file]]
   set bumps [read [open $bump_file]]
@@ -70,17 +69,6 @@ foreach bump_file $bump_files {
       exit 1
     }
     set pct [expr {100.0 * $worst / 0.63}]
-    set verdict [expr {$pct <= $limit_pct ? "pass" : "FAIL"}]
-    if {$verdict eq "FAIL" && !$report_only} {
-      set status 1
-    }
-    if {$report_only} {
-      set verdict "report"
-    }
-
-    # static drop is linear in the current, so the margin at 1.25 times the power is read off directly
-    puts [format "ir %s %s %s %.2f%% (%.1f mV) at %s, limit %.2f%%; %.2f%% at 1.25 times the power" \
-      $verdict $alignment $net_name $pct [expr {$worst * 1000}] $place $limit_pct [expr {1.25 * $pct}]]
+    puts [format "ir report %s %s %.2f%% (%.1f mV) at %s" $alignment $net_name $pct [expr {$worst * 1000}] $place]
   }
 }
-exit $status

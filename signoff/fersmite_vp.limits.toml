@@ -9,12 +9,10 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# the macros' Liberty already charges about 3.0 mW to each macro at 893 ps on its clock pin, and about
-# 3.1 mW in all, which is above the 2.5 mW a macro of the specification, so nothing is added on top
+# no macro_mw: the macros' Liberty already charges about 3.1 mW to each macro at 893 ps,
+# above the specification's 2.5 mW, so nothing is added on top
 [power]
 corner = "SS"
-macro_mw.fakeram7_256x34 = 0.0
-macro_mw.fakeram7_256x32 = 0.0
 
 [[timing.clock]]
 name = "*"
