@@ -11,6 +11,7 @@ fersmite_vp,exceptions,13
 fersmite_vp,hold_slack_ns,0.020524
 fersmite_vp,max_delays_ns,5.293
 fersmite_vp,period_ns,0.893
+fersmite_vp,power_mw,97.9462
 fersmite_vp,setup_slack_ns,0.029581
 fersmite_vp,synth_cells,62009
 fersmite_vp,timed_endpoints,73373
