@@ -220,8 +220,9 @@ Review of the power plan
        integration notes give the drop at the first plan's alignment and at
        the worst alignment in both polarities, from runs with only the feed
        points moved.
-     - make ir-alignments and the drop check at the three alignments
-       (Fersmite-VP integration notes, Power)
+     - make ir-alignments to find the worst alignments, and sign-off's power
+       and drop checks at the three alignments (make signoff-alignments;
+       Fersmite-VP integration notes, Power)
    * - 4
      - Five columns and three rows need a die of at least 220 by 120 um. A
        smaller die gives a 3 by 3 array and the failing case again.

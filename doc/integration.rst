@@ -297,31 +297,38 @@ package above them are the chip's share.
      - Bumps
      - VDD drop
      - VSS drop
+     - At 1.25 times the power
    * - on a VSS site (the rule)
      - 8 VDD, 7 VSS
-     - 1.84%
-     - 1.81%
+     - 0.88%
+     - 1.15%
+     - 1.10% and 1.43%
    * - first plan's array, 25 um off in x and y, VDD below left
      - 4 VDD, 4 VSS
-     - 3.64%
-     - 3.79%
+     - 2.31%
+     - 2.57%
+     - 2.88% and 3.21%
    * - worst with a VSS site at the offset: 45 um in x, 5 um in y
      - 4 VDD, 4 VSS
-     - 6.58%
-     - 4.30%
+     - 4.03%
+     - 2.76%
+     - 5.04% and 3.45%
    * - worst with a VDD site at the offset: 45 um in x and y
      - 4 VDD, 4 VSS
-     - 6.58%
-     - 4.37%
+     - 3.89%
+     - 2.89%
+     - 4.86% and 3.62%
 
-The worst alignments were found over offsets of 0 to 45 um in 5 um steps in x
-and y, with either rail at the offset site, on the design with its clock tree
-(make ir-alignments), and each row was then run on the final layout with only
-the feed points moved. Every figure comes from make ir's vectorless power of
-164 mW, about 1.7 times the 97.9 mW of sign-off's power step (signoff-4) on
-the workload, so they read high. Only the first row is signed off. At 1.25
-times the power it is 2.30% on VDD and 2.27% on VSS, so 0.70% of the supply is
-left to the block against its limit.
+Every figure is sign-off's drop check on the final layout of release 1.0
+(layout-5), with sign-off's power on the workload, 97.9 mW, and only the feed
+points moved. The first row is the whole sign-off run signoff-5; the others
+are make signoff-alignments, one `signoff run --only power,ir` each, and are
+reported, not signed off. The worst alignments were found with a vectorless
+estimate over offsets of 0 to 45 um in 5 um steps in x and y, with either
+rail at the offset site, on the design with its clock tree (make
+ir-alignments). Only the rule's alignment meets the limit: the first plan's
+array misses it on VSS by 0.21% at 1.25 times the power, and the worst
+alignments on VDD by up to 2.04%.
 
 Views
 -----
@@ -357,8 +364,8 @@ models are written without the input driver, which the top supplies.
      - fersmite_vp_SS.spef, fersmite_vp_TT.spef, fersmite_vp_FF.spef
      - every driver with a load annotated
    * - drop maps
-     - build/fersmite_vp/ir/VDD.voltage.csv, VSS.voltage.csv (make ir), and
-       doc/images/ir_VDD.png, ir_VSS.png
+     - build/signoff/fersmite_vp/ir/VDD.voltage.csv, VSS.voltage.csv (sign-off's
+       drop check), and doc/images/ir_VDD.png, ir_VSS.png (make image)
      - not read back
 
 The platform's extraction rules hold one model, so the three SPEF files carry

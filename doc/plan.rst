@@ -539,11 +539,10 @@ drop scales with current, so the budget is 2.4% of 0.63 V, 15.1 mV per rail,
 at the virus power at the slow corner. The block is one level, and the whole
 budget is counted from its bumps.
 
-The drop is judged by make ir on the final layout, with a vectorless power at
-an activity of 0.5 and each macro at its Liberty power. That power is 164 mW,
-of which the macros take 63 mW, against 97.9 mW in sign-off's power step
-(signoff-4) on the workload, so the figures below read high. Sign-off's own
-power and drop checks cannot read the specification's limits (see the README).
+The drop is judged by sign-off's drop check on the final layout, fed from the
+bumps' points, with the power of sign-off's power check on the workload at the
+slow corner and each macro at its Liberty power. Earlier rows came from other
+analyses and other macro powers, as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -566,12 +565,18 @@ power and drop checks cannot read the specification's limits (see the README).
      - 3.82%
      - 3.86%
      - distance banks 8 and 0, west corners
-   * - ir-1, make ir on layout-5
+   * - ir-1, vectorless estimate (164 mW) on layout-5
      - 8 VDD, 7 VSS
      - Liberty
      - 1.84%
      - 1.81%
      - core_clk leaf buffer at (63.5, 113.7) um; north edge at (114.6, 126.9) um
+   * - signoff-5, sign-off on layout-5
+     - 8 VDD, 7 VSS
+     - Liberty
+     - 0.88%
+     - 1.15%
+     - core_clk leaf buffer at (63.5, 113.7) um; rename input buffer at (114.5, 126.9) um
 
 The hot spots of the first full-power run, and those of later runs, are
 listed with the drop before and after the fix that addressed each.
@@ -584,35 +589,44 @@ listed with the drop before and after the fix that addressed each.
      - Before
      - After the wide M8 and M9 straps (signoff-2)
      - After the 15-bump array (ir-1)
+     - Final, sign-off on layout-5 (signoff-5)
    * - VDD
      - distance bank 8, south-west macro (6.6, 36.3) um, signoff-1
      - 19.8%
      - 3.82%
      - 1.30%
+     - 0.45%
    * - VSS
      - distance bank 0, north-west macro (6.6, 92.1) um, signoff-1
      - 15.5%
      - 3.86%
      - 1.38%
+     - 0.64%
    * - VDD
      - core_clk leaf buffer (63.5, 113.7) um, ir-1
-     - 2.09% with the first plan's bumps (make ir)
+     - 2.09% with the first plan's bumps (estimate)
      - n/a
      - 1.84%, no fix needed
+     - 0.88%, the rail's worst
    * - VSS
      - rename input buffer (114.6, 126.9) um, ir-1
-     - 2.27% with the first plan's bumps (make ir)
+     - 2.27% with the first plan's bumps (estimate)
      - n/a
      - 1.81%, no fix needed
+     - 1.15%, the rail's worst, at (114.5, 126.9) um
 
 The first two columns of figures come from sign-off's drop check with 2.5 mW
-added to each macro, the last from make ir with each macro at its Liberty
-power, so the steps are not one analysis. On the same layout and with make
-ir alone, the first plan's bumps give 3.47% at both macro corners, and the
-15-bump array 1.30% and 1.38% (runs: Static IR drop and hot spots).
+added to each macro, the third from the vectorless estimate (then make ir,
+now scripts/ir_check.tcl) with each macro at its Liberty power, and the last
+from sign-off's drop check with each macro at its Liberty power and the
+workload's activity (its maps read by scripts/ir_at.py, the worst point within
+1.5 um of each place), so the steps are not one analysis. On the same layout
+and with the estimate alone, the first plan's bumps give 3.47% at both macro
+corners, and the 15-bump array 1.30% and 1.38% (runs: Static IR drop and hot
+spots).
 
-At 1.25 times the power the drop is 2.30% on VDD and 2.27% on VSS, against
-3%, so 0.70% of the supply is left.
+At 1.25 times the power sign-off's drop is 1.10% on VDD and 1.43% on VSS,
+against 3%, so 1.57% of the supply is left on the worse rail.
 
 Sizing of D
 -----------

@@ -1,3 +1,101 @@
+Fersmite-VP release 1.0.1
+=========================
+
+Release 1.0.1 is the block as built from a clean checkout of commit 3ac54cd by
+make signoff. Its layout is that of release 1.0, layout-5 (the final DEF has
+the same SHA-256, 12380c28...), and its whole sign-off run is signoff-5, which
+ended in SIGNOFF PASS with 29 checks passed and five not applicable. The
+release run release-2 (`signoff run --release` on the same layout) ended in
+SIGNOFF PASS, with the release bars applied. Later commits change documents
+only. The block is signed off.
+
+What changed since release 1.0
+------------------------------
+
+- The specification's limits no longer add a power to the macros: each
+  macro is charged its Liberty power, about 3.1 mW at 893 ps. Sign-off's
+  power and drop checks therefore run, and their two tool rows have left
+  signoff/pending, which now lists nothing.
+- The project's own drop check (make ir) stood in for sign-off's drop check
+  and is gone from make signoff. Its vectorless analysis remains only as the
+  estimate that ranks bump alignments (make ir-alignments).
+- make signoff-alignments runs sign-off's own power and drop checks at the
+  first plan's bump alignment and at the worst alignment of each polarity,
+  with only the feed points moved.
+- The drop maps are drawn from sign-off's drop analysis.
+- runs/signoff.csv records sign-off's power.
+
+No RTL, constraint, flow or layout file changed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - From
+   * - power on the workload at SS
+     - 97.9 mW, 63.1 mW of it in the macros
+     - signoff-5
+   * - static drop, VDD and VSS
+     - 0.88% (5.56 mV) and 1.15% (7.23 mV); 1.10% and 1.43% at 1.25 times
+       the power, against 3%
+     - signoff-5
+   * - drop at the first plan's alignment, VDD and VSS
+     - 2.31% and 2.57%; 2.88% and 3.21% at 1.25 times the power
+     - make signoff-alignments on layout-5
+   * - drop at the worst alignments, VDD and VSS
+     - 4.03% and 2.76% (VSS site at the offset), 3.89% and 2.89% (VDD site)
+     - make signoff-alignments on layout-5
+   * - setup slack at SS (func, mbist, shift)
+     - +29.6, +31.8 and +590 ps
+     - signoff-5
+   * - hold slack at FF
+     - +20.5 ps
+     - signoff-5
+   * - clock insertion and skew at SS
+     - 314.9 ps at most, 34.1 ps
+     - make signoff (own checks) in signoff-5
+   * - SLVT share
+     - 13.7% of cells
+     - make signoff (own checks) in signoff-5
+   * - die, cells, standard-cell area
+     - 29,505 um2; 62,009 synthesized and 93,332 placed; 12,952 um2
+     - signoff-5
+   * - DRC, LVS
+     - no marker beyond the stock classes, LVS clean
+     - signoff-5
+   * - coverage and mutants
+     - 99.3% of lines, 98.1% of branches; 28 of 30 and 20 of 20
+     - signoff-5
+
+Listed weaknesses and unchecked items
+-------------------------------------
+
+- The drop limit holds only at the integration rule's alignment. The first
+  plan's alignment exceeds 3% at 1.25 times the power on VSS (3.21%), and
+  the worst alignments on both rails.
+- 13 lookup paths into the macros still carry hold buffers, up to 84 ps on
+  the worst path of the block (distance bank 6).
+- The fakeram abstract ends 21 signal pins of each macro 24 nm from its own
+  supply pins, and the block's wires end on those pins. The macros are
+  streamed as empty cells, so the deck does not see that spacing; a real
+  SRAM's layout must be checked against the block's wires at chip assembly.
+- Four units sit outside their planned regions (rename capture, training,
+  APB and control, MBIST), with no cost found and no region added.
+- The scan capture check compares only the 20 SRAM bypass registers. The
+  other flops' captured values are shifted out unchecked, the apb_clk chain
+  gets no capture edge, and capture timing is not simulated.
+- MBIST is simulated with stuck-at-1 cells only. Coupling faults, stuck-at-0
+  cells and faults on the macro pins are not modelled.
+- The SDC and GDS read-backs of make views have not been seen to fail on a
+  bad input. make views ran on the release's layout after signoff-5: 139
+  read-back checks passed, none failed.
+- The macros have typical views and a Liberty power only, so every figure
+  that rests on them, the power and the drop included, is an estimate.
+
 Fersmite-VP release 1.0
 =======================
 

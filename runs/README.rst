@@ -122,7 +122,7 @@ each run follow the table.
      - Third whole sign-off
    * - ir-1
      - 0dc09e5
-     - drop of layout-5 (make ir)
+     - drop estimate of layout-5 (make ir, since removed)
      - n/a
      - n/a
      - n/a
@@ -150,3 +150,34 @@ each run follow the table.
      - 0
      - 12,952
      - Release run
+   * - signoff-5
+     - 3ac54cd
+     - make signoff from a clean checkout
+     - +29.6
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 12,952
+     - Fifth whole sign-off, from a clean checkout
+   * - align-1
+     - 3ac54cd
+     - sign-off's power and drop at three bump alignments of layout-5 (make
+       signoff-alignments)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Static IR drop and hot spots
+   * - release-2
+     - 3ac54cd
+     - sign-off with the release bars
+     - +29.6
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 12,952
+     - Second release run

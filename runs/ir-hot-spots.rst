@@ -174,3 +174,45 @@ on the final layout with only the feed points moved (Fersmite-VP integration
 notes, Power): 3.64% and 3.79%, 6.58% and 4.30%, 6.58% and 4.37% on VDD and
 VSS. Sign-off's power and drop checks could not be run at these alignments
 either, for the reason given above.
+
+Sign-off's drop on the final layout
+-----------------------------------
+
+The corrected limits charge each macro its Liberty power and nothing more, and
+sign-off's power and drop checks run again. On layout-5, in the whole run
+signoff-5, sign-off's power check gives 97.9 mW on the workload at the slow
+corner, 63.1 mW of it in the macros, and its drop check, fed from the 15
+bumps' points, gives 0.88% (5.56 mV) on VDD and 1.15% (7.23 mV) on VSS. At 1.25
+times the power that is 1.10% and 1.43%, against 3%. This is the final "after"
+figure of the hot-spot list (Fersmite-VP plan, Power grid and bumps).
+
+.. code-block:: text
+
+   drop/VDD  0.88238 % (at most 2.4), 5.56 mV at clkbuf_leaf_99_core_clk (63.45, 113.67)
+   drop/VSS  1.1479 % (at most 2.4), 7.23 mV at input12222 (114.453, 126.9)
+
+The worst places are those of ir-1: the VDD map peaks at the core_clk leaf
+buffer over the VSS bump (63.8, 114.8), and the VSS map at the rename input
+buffer on the north edge above the VDD bump (113.8, 114.8). scripts/ir_at.py
+reads sign-off's maps at the macro corners of signoff-1: 0.45% on VDD at
+distance bank 8 (6.6, 36.3) and 0.64% on VSS at distance bank 0 (6.6, 92.1).
+The vectorless estimate of ir-1 read 1.84% and 1.81% on the same layout, about
+twice sign-off's figures, since its power was 164 mW.
+
+The first plan's alignment and the worst alignment of each polarity were run
+again with sign-off's own power and drop checks (make signoff-alignments, each
+`signoff run --only power,ir` in a folder of its own, with only the feed
+points moved), in place of the estimate's figures above:
+
+.. code-block:: text
+
+   alignment x25-y25-VDD VDD 2.31% (14.5 mV) at clkbuf_leaf_56_core_clk (4.374, 7.83); 2.88% at 1.25 times the power
+   alignment x25-y25-VDD VSS 2.57% (16.2 mV) at clkbuf_leaf_112_core_clk (4.482, 125.28); 3.21% at 1.25 times the power
+   alignment x45-y05-VSS VDD 4.03% (25.4 mV) at clkbuf_leaf_118_core_clk (12.636, 112.05); 5.04% at 1.25 times the power
+   alignment x45-y05-VSS VSS 2.76% (17.4 mV) at input12558 (3.753, 61.02); 3.45% at 1.25 times the power
+   alignment x45-y45-VDD VDD 3.89% (24.5 mV) at u_tables.g_dist[8].u_bank.u_macro (6.625, 36.288); 4.86% at 1.25 times the power
+   alignment x45-y45-VDD VSS 2.89% (18.2 mV) at clkbuf_leaf_112_core_clk (4.482, 125.28); 3.62% at 1.25 times the power
+
+In each, the worst point of both rails lies within 13 um of the west edge,
+where the SRAM block stands, and no alignment meets 3% at 1.25 times the
+power on both rails. The alignment rule of the integration notes stands.

@@ -14,16 +14,18 @@ macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 ![Layout: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/layout.png)
 
 The picture shows M1, M2 and M4 of the routed GDS. doc/images/units.png shows
-the placed cells by unit, and doc/images/ir_VDD.png and ir_VSS.png the static
-drop of each rail (make image). This is release 1.0 (Fersmite-VP release 1.0).
-The figures below come from signoff-4, make signoff from a clean checkout of
-commit dbc63cf, recorded in runs/signoff.csv, and the project's own checks in
-that run. Later commits change documents only.
+the placed cells by unit, and doc/images/ir_VDD.png and ir_VSS.png sign-off's
+static drop of each rail (make image). This is release 1.0.1 (Fersmite-VP
+release 1.0.1), whose layout is that of release 1.0 (layout-5). The figures
+below come from signoff-5, make signoff from a clean checkout of commit
+3ac54cd, recorded in runs/signoff.csv, and the project's own checks in that
+run. Later commits change documents only.
 
-**The block is not signed off.** The sign-off command reports SIGNOFF OPEN on
-signoff-4, with 27 checks passed. Its power and drop checks cannot read the
-specification's limits, which add 0.0 mW to each macro, and stay open as tool
-rows in signoff/pending. The project's own drop check stands in and passes.
+**The block is signed off.** The sign-off command reports SIGNOFF PASS on
+signoff-5, with 29 checks passed and the other five not applicable (no frozen
+region, no antenna rules in the kit, no rebuilt view, no hardened level, no
+listed fault), and SIGNOFF PASS on the release run release-2, with the release
+bars applied. signoff/pending lists nothing.
 
 ## Targets and results
 
@@ -41,8 +43,8 @@ rows in signoff/pending. The project's own drop check stands in and passes.
 | starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1) from 63%; 73.3% after layout | met |
 | die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um) | met |
 | signal and supply layers | signals to M7, M8 and M9 power | sign-off routing check passes | met |
-| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 1.84% VDD, 1.81% VSS (own check, make ir); 2.30% and 2.27% at 1.25 times | met by the own check; **open** in sign-off (tool) |
-| power on the virus | drives the drop | 164 mW vectorless (own check, macros 63 mW); 97.9 mW in sign-off's power step on the workload before it stops (signoff-4) | measured |
+| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.88% VDD, 1.15% VSS (sign-off); 1.10% and 1.43% at 1.25 times | met |
+| power on the virus | drives the drop | 97.9 mW on the workload at SS, 63.1 mW of it in the macros (sign-off) | measured |
 | DRC | no class beyond a stock block's | no marker beyond the stock classes | met |
 | LVS, equivalence, crossings, electrical | clean | pass | met |
 | throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload | met |
@@ -56,24 +58,15 @@ rows in signoff/pending. The project's own drop check stands in and passes.
 Closed: the RTL, the reference model and an eleven-run testbench that passes
 on the RTL and on the netlists; constraints for the three modes; synthesis,
 scan, floorplan, power grid, placement, clock tree, routing, the ECO stage
-and the GDS at full size; timing, electrical, clocks, DRC, LVS, equivalence,
-crossings, gate-level simulation, coverage and mutants in sign-off; the
-project's own scan shift and capture, reset, MBIST, clock, SLVT, latency and
-drop checks under `make signoff`; and the hand-off views, each read back
+and the GDS at full size; every check of sign-off, power and drop included;
+the project's own scan shift and capture, reset, MBIST, clock, SLVT and
+latency checks under `make signoff`; and the hand-off views, each read back
 (make views).
 
-Open, and listed in signoff/pending:
+Open: nothing is listed in signoff/pending.
 
-- Sign-off's power and drop checks (tool rows). The specification's limits
-  add 0.0 mW to each macro, because the macros' Liberty already charges
-  3.1 mW each, above the specification's 2.5 mW. The command computes the
-  power and then stops with "power.macro_mw: fakeram7_256x34 must be a macro
-  of the layout, with a power above zero", and the drop check needs its
-  result. make ir (scripts/ir_check.tcl) stands in. It uses a vectorless
-  power, not the workload's activity, which reads about 1.7 times sign-off's
-  power, so its drop reads high.
-
-Known weaknesses, not listed as misses:
+Known weaknesses, not listed as misses (Fersmite-VP release 1.0.1 lists
+every unchecked item):
 
 - 13 S2 paths still carry hold buffers, placed for training paths that join
   them in the bank arbiter; the worst path (distance bank 6) has 84 ps of
@@ -86,10 +79,10 @@ Known weaknesses, not listed as misses:
 - Four units do not sit in their planned regions (rename capture, training,
   APB and control, MBIST). No path or congestion cost was found, and no
   region was added (runs: Fifth layout).
-
-The release run (`signoff run --release`, release-1) fails on the same two
-checks, since a release takes no open item. The release note,
-Fersmite-VP release 1.0, lists every miss and unchecked item.
+- The drop limit holds only at the integration rule's bump alignment. The
+  first plan's alignment and the worst of each polarity exceed 3% at 1.25
+  times the power in sign-off's own drop check (Fersmite-VP integration
+  notes, Power).
 
 ## Layout of the repository
 
@@ -99,7 +92,7 @@ Fersmite-VP release 1.0, lists every miss and unchecked item.
 | tb/, model/, tests/ | testbench, Python reference model, generated and own test cases, check benches, proofs |
 | constraints/ | the SDC for the func, shift and mbist modes |
 | flow/ | layout stages from floorplan to GDS and the hand-off views, in OpenROAD commands |
-| scripts/ | the project's own checks, the drop check, the hold audit and the pictures |
+| scripts/ | the project's own checks, the drop estimate of the alignment sweep, the hold audit and the pictures |
 | signoff/ | sign-off configuration, the locked limits, the bump feed points and the open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | doc/ | specification (Fersmite-VP plan, Fersmite-VP interface), design review, integration notes, release note |
@@ -118,7 +111,8 @@ tools/README.rst.
     make gds                          # synthesis to GDS under build/fersmite_vp, ECO included
     make signoff                      # the whole sign-off and the project's own checks
     make views                        # GDS, netlist, SDC, LEF, Liberty and SPEF, each read back
-    make ir ir-alignments             # static drop, and the drop at other bump alignments
+    make ir-alignments                # estimate of the drop over bump alignments, to find the worst
+    make signoff-alignments           # sign-off's power and drop at the first plan's and the worst alignments
     make hold-audit image proof       # hold buffer audit, pictures, mutant proofs
 
 Each stage is redone only when the content of its inputs changes.
