@@ -40,7 +40,7 @@ $(BUILD)/scan.key: $(BUILD)/pdn.key flow/scan.tcl $(SETTINGS) FORCE
 	$(key)
 $(BUILD)/place.key: $(BUILD)/scan.key flow/place.tcl $(SETTINGS) FORCE
 	$(key)
-$(BUILD)/cts.key: $(BUILD)/place.key flow/cts.tcl $(SETTINGS) FORCE
+$(BUILD)/cts.key: $(BUILD)/place.key flow/cts.tcl flow/restitch.tcl $(SETTINGS) FORCE
 	$(key)
 $(BUILD)/route.key: $(BUILD)/cts.key flow/route.tcl $(SETTINGS) FORCE
 	$(key)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/restitch.tcl
 load_stage $build_dir/place.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -12,8 +13,13 @@ set ::clock_tree_built 1
 uplevel #0 [list source $sdc_file]
 estimate_parasitics -placement
 
+# chains in the tree's order, then the new scan wires repaired
+restitch_chains $core_chains
+estimate_parasitics -placement
+repair_design
+
 repair_timing -setup
-repair_hold 25
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

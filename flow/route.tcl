@@ -7,7 +7,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_hold 25
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -610,8 +610,8 @@ foreach branch {"training, ahead of select" "lookup, ahead of select" "bist, ahe
 table "macro input buffers by branch of the bist select" [concat branch total $places] $branch_rows
 
 # timing tables
-# the margin is the one that cts.tcl and route.tcl give repair_timing -hold
-set repair_margin 25.0
+# the margin is the one that cts.tcl and route.tcl give repair_timing -hold (flow/settings.tcl)
+set repair_margin $hold_margin
 set timing_rows {}
 set cause_rows {}
 foreach class {addr wd we ce} {
