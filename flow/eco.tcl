@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets that lost a hold buffer on the lookup path
+foreach name $::repair_hold_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict set nets $name $net
+  }
+}
 dict for {name current} $before {
   if {[$block findInst $name] eq "NULL"} {
     lappend changed "removed $name [lindex $current 0]"

@@ -74,24 +74,50 @@ proc save_stage {name} {
 
 # Hold repair stays off the lookup path into the macros. Training rows join the lookup address in the bank
 # arbiter, and buffers on the shared nets would slow the S2 path for a hold need that only the training
-# write buffer has, so those nets are held first and the remaining misses are repaired without them.
+# write buffer has. Hold buffers that an earlier repair left on the shared cells are taken out first, the
+# shared nets are held while the misses are repaired on the training leg, and only the misses left then are
+# repaired without them. ::repair_hold_nets names the nets that lost a buffer, for the ECO's routing.
 proc repair_hold {margin} {
   set macro_inputs [get_pins -quiet {*u_macro/addr_in* *u_macro/we_in *u_macro/ce_in}]
   set lookup_cells [get_fanout -flat -only_cells -from [get_pins -quiet u_capture.*/QN]]
-  set shared_cells [get_fanin -flat -only_cells -to $macro_inputs]
   set lookup_names [dict create]
   foreach cell $lookup_cells {
     dict set lookup_names [get_full_name $cell] 1
   }
-  set held {}
-  foreach cell $shared_cells {
-    if {[dict exists $lookup_names [get_full_name $cell]]} {
-      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        lappend held [get_nets -quiet -of_objects $pin]
+  set shared {}
+  set stray {}
+  foreach cell [get_fanin -flat -only_cells -to $macro_inputs] {
+    set name [get_full_name $cell]
+    if {[dict exists $lookup_names $name]} {
+      if {[regexp {^hold\d+$} $name]} {
+        lappend stray $name
+      } else {
+        lappend shared $name
       }
     }
   }
-  puts "repair_hold: [llength $held] nets of the lookup path held"
+  set ::repair_hold_nets {}
+  if {[llength $stray]} {
+    foreach name $stray {
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+          lappend ::repair_hold_nets [get_full_name $net]
+        }
+      }
+    }
+    remove_buffers {*}$stray
+    if {[llength [get_cells -quiet $stray]]} {
+      error "repair_hold: hold buffers on the lookup path were not removed"
+    }
+  }
+  set held {}
+  foreach name $shared {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      lappend held [get_nets -quiet -of_objects $pin]
+    }
+  }
+  puts "repair_hold: [llength $stray] hold buffers taken off the lookup path, [llength $held] of its nets held"
   set_dont_touch $held
   repair_timing -hold -hold_margin $margin
   unset_dont_touch $held
