@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -88,6 +88,30 @@ hold-audit: $(BUILD)/final.gds
 	SIGNOFF_MODE=func HOLD_AUDIT_DIR=$(BUILD)/hold_audit $(PNR) scripts/hold_audit.tcl > $(BUILD)/hold_audit.log 2>&1 \
 	  || (tail -5 $(BUILD)/hold_audit.log; exit 1)
 	@grep -A6 "^hold buffers by what they drive" $(BUILD)/hold_audit/hold_audit.rpt
+
+# each endpoint's hold slack at FF with the placement estimate, with the router's extraction and with sign-off's
+# parasitics of the same layout, from which the hold repair margin of flow/settings.tcl is set; the layout's
+# sign-off run comes first, and the layout is taken as built
+HOLD_MARGIN := $(BUILD)/hold_margin
+hold-margin:
+	@rm -rf $(HOLD_MARGIN) && mkdir -p $(HOLD_MARGIN)
+	@for file in $(BUILD)/final.odb $(BUILD)/eco.spef $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
+	  test -s $$file || { echo "hold-margin: no $$file"; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  for source in placement router signoff; do \
+	    case $$source in \
+	      placement) fast=placement; slow=placement ;; \
+	      router) fast=$(BUILD)/eco.spef; slow=$(BUILD)/eco.spef ;; \
+	      signoff) fast=$(SIGNOFF_PARASITICS)/FF.spef; slow=$(SIGNOFF_PARASITICS)/SS.spef ;; \
+	    esac; \
+	    SIGNOFF_MODE=$$mode SLACK_DB=$(BUILD)/final.odb SLACK_SPEF_FAST=$$fast SLACK_SPEF_SLOW=$$slow \
+	      SLACK_OUT=$(HOLD_MARGIN)/$${source}_$$mode.txt $(PNR) scripts/endpoint_slack.tcl \
+	      > $(HOLD_MARGIN)/$${source}_$$mode.log 2>&1 || { tail -5 $(HOLD_MARGIN)/$${source}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/hold_margin.py $(foreach mode,func shift,$(foreach source,placement router,\
+	  $(HOLD_MARGIN)/$(source)_$(mode).txt:$(HOLD_MARGIN)/signoff_$(mode).txt))
 
 # an estimate of the drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and
 # both rails at the site, on the design with its clock tree, to find the worst alignments; reported, not signed off
