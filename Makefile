@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin scan-hold ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -112,6 +112,20 @@ hold-margin:
 	done
 	python3 scripts/hold_margin.py $(foreach mode,func shift,$(foreach source,placement router,\
 	  $(HOLD_MARGIN)/$(source)_$(mode).txt:$(HOLD_MARGIN)/signoff_$(mode).txt))
+
+# scan-input hold paths in shift mode at FF: for each chain step, shared clock net or not, hold buffers and
+# slack, with the worst and a typical buffered path; on the final layout with sign-off's parasitics, and on
+# the clock tree stage with the placement estimate that its repair reads
+scan-hold:
+	@for file in $(BUILD)/final.odb $(BUILD)/cts.odb $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
+	  test -s $$file || { echo "scan-hold: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(BUILD)/scan_hold && mkdir -p $(BUILD)/scan_hold
+	SIGNOFF_MODE=shift SCAN_HOLD_DB=$(BUILD)/final.odb SCAN_HOLD_SPEF_DIR=$(SIGNOFF_PARASITICS) SCAN_HOLD_OUT=$(BUILD)/scan_hold/final \
+	  $(PNR) scripts/scan_hold_paths.tcl > $(BUILD)/scan_hold/final.log 2>&1 || { tail -5 $(BUILD)/scan_hold/final.log; exit 1; }
+	SIGNOFF_MODE=shift SCAN_HOLD_DB=$(BUILD)/cts.odb SCAN_HOLD_SPEF_DIR=placement SCAN_HOLD_OUT=$(BUILD)/scan_hold/cts \
+	  $(PNR) scripts/scan_hold_paths.tcl > $(BUILD)/scan_hold/cts.log 2>&1 || { tail -5 $(BUILD)/scan_hold/cts.log; exit 1; }
+	@grep -h "^scan hold paths" $(BUILD)/scan_hold/final.log $(BUILD)/scan_hold/cts.log
 
 # an estimate of the drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and
 # both rails at the site, on the design with its clock tree, to find the worst alignments; reported, not signed off

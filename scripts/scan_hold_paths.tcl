@@ -1,13 +1,18 @@
 # Scan-input hold paths of a layout at the fast corner in shift mode: for each scan flop, whether its chain
 # neighbour shares its clock net, how many hold buffers lie between them, the two clock arrivals and the
 # hold slack; then the worst path and a typical buffered one in full. SCAN_HOLD_DB is the database,
-# SCAN_HOLD_SPEF_DIR a folder with SS.spef and FF.spef written from it (sign-off's parasitics), and
-# SCAN_HOLD_OUT the folder for hops.txt and paths.rpt.
+# SCAN_HOLD_SPEF_DIR a folder with SS.spef and FF.spef written from it (sign-off's parasitics), or
+# "placement" for the placement estimate that the clock tree stage repairs with, and SCAN_HOLD_OUT the
+# folder for hops.txt and paths.rpt.
 source flow/settings.tcl
 set ::clock_tree_built 1
 load_stage $::env(SCAN_HOLD_DB)
-read_spef -corner fast $::env(SCAN_HOLD_SPEF_DIR)/FF.spef
-read_spef -corner slow $::env(SCAN_HOLD_SPEF_DIR)/SS.spef
+if {$::env(SCAN_HOLD_SPEF_DIR) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef -corner fast $::env(SCAN_HOLD_SPEF_DIR)/FF.spef
+  read_spef -corner slow $::env(SCAN_HOLD_SPEF_DIR)/SS.spef
+}
 set out_dir $::env(SCAN_HOLD_OUT)
 file mkdir $out_dir
 set block [ord::get_db_block]
