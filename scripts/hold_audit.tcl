@@ -15,7 +15,11 @@ load_stage $db_file
 # parasitics
 # extract_parasitics alone leaves the timer without the wires, so they pass through a SPEF file;
 # a sign-off SPEF can stand in, but only one written from this same database
-if {[info exists ::env(HOLD_AUDIT_SPEF_DIR)]} {
+if {[string match *cts.odb $db_file] || [string match *place.odb $db_file]} {
+  # a stage before routing has no wires to extract: the placement estimate that its repair read
+  estimate_parasitics -placement
+  set rc_source "placement estimate"
+} elseif {[info exists ::env(HOLD_AUDIT_SPEF_DIR)]} {
   read_spef -corner slow $::env(HOLD_AUDIT_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(HOLD_AUDIT_SPEF_DIR)/FF.spef
   set rc_source "SPEF from $::env(HOLD_AUDIT_SPEF_DIR)"
