@@ -326,11 +326,18 @@ Scan
 
 Scan uses 16 chains on core_clk, balanced to within 10% of each other, and one
 chain (16) on apb_clk, whose length is that of its domain. Chains are stitched
-in placement order after the first global placement. Shift runs at 100 MHz on
-both clocks.
+in placement order after the first global placement, and stitched again after
+clock tree synthesis (flow/restitch.tcl). The second stitching takes each
+clock's flops in the clock tree's depth-first order, with the latest-arriving
+branch first at each node and the flops of one clock net in order of
+distance, and cuts core_clk's order into the 16 chains. A chain step then
+shares its clock net wherever it can, and a step from one branch to another
+goes to an earlier clock, so scan inputs need little hold delay. The scan
+ports and their buffers stay as the first stitching placed them. Shift runs at
+100 MHz on both clocks.
 
-Stitching by placement gives 16 chains of 757 or 758 flops on core_clk and
-one chain of 61 flops on apb_clk.
+Both stitchings give 16 chains of 757 or 758 flops on core_clk and one chain
+of 61 flops on apb_clk.
 
 Flops are swapped to SDFH, which has only the QN output, so every chain
 inverts at each flop. In scan_mode:
@@ -361,13 +368,28 @@ cycles. No lookup or training takes place until it ends.
 The register that drives bist_active feeds the kit buffer u_select_buf, whose
 output holds the mbist mode's case analysis. Hold on the macro inputs (50 ps,
 estimate) is repaired on the BIST and training branches ahead of the select,
-never on the lookup path.
+never on the lookup path. Hold buffers that an earlier repair left on the
+lookup path are taken off before each hold repair.
 
 Timing budgets
 --------------
 
 The budgets apply at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Hold is
 met at the fast corner too, with 8 ps of uncertainty.
+
+Hold repair aims at 10 ps of slack at the clock tree, routing and ECO stages
+(flow/settings.tcl). The margin is measured rather than taken from a stock
+figure: on layout-5, make hold-margin compared each endpoint's hold slack at
+FF with sign-off's parasitics of the same layout. Over the 18,059 func and
+19,028 shift endpoints under 60 ps, the router's extraction, with which the
+ECO stage makes the last repair, read at most 9.3 ps above sign-off (mean
+0.8 ps, 99th percentile 3.1 ps), and the placement estimate of the clock tree
+stage up to 24.2 ps above (mean 0.3 ps, 99th percentile 6.7 ps). 10 ps covers
+the largest difference on extracted wires; what the estimate misses at the
+earlier stages is mended at the ECO. On layout-6 the same comparison gave up
+to 10.55 ps (func), with sign-off's worst hold slack at +12.4 ps. Hold repair may use the kit's hold cells
+(HB1 to HB4), which give more delay for their area than buffers and are
+barred from every other step.
 
 A stage of 893 ps loses 27 ps of setup uncertainty, about 45 ps of OCV and
 about 90 ps of flop overhead (clock-to-output, setup and the scan mux), which

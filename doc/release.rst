@@ -1,3 +1,115 @@
+Fersmite-VP release 1.1
+=======================
+
+Release 1.1 is the block as built from a clean checkout of commit 624f4f6 by
+make signoff. Its layout is layout-6 and its whole sign-off run is signoff-6,
+which ended in SIGNOFF PASS with 29 checks passed and five not applicable. The
+release run release-3 (`signoff run --release` on the same layout) ended in
+SIGNOFF PASS, with the release bars applied. Later commits change documents
+only. The block is signed off. Release 1.0.1 stays buildable from its
+commit, 3ac54cd (tag v1.0.1).
+
+What changed since release 1.0.1
+--------------------------------
+
+Release 1.1 changes the flow only; the RTL, the testbench and the
+constraints are those of release 1.0.1.
+
+- The scan chains are stitched again after clock tree synthesis, in the
+  clock tree's depth-first order with the latest branch first, and cut into
+  the plan's 16 core_clk chains of 757 or 758 flops (flow/restitch.tcl).
+- Hold repair aims at 10 ps instead of 25 ps, the largest difference
+  measured between the router's extraction and sign-off's hold slack at FF
+  on layout-5 (make hold-margin; Fersmite-VP plan, Timing budgets).
+- Hold repair may use the kit's hold cells (HB1 to HB4), which are barred
+  from every other step.
+- Hold buffers that the setup repair leaves on the lookup path into the
+  macros are taken off before the held hold repair, and the ECO routes the
+  nets that lost one again.
+- make hold-margin and make scan-hold report the measurements behind these
+  changes; the hold audit also reads the clock tree stage.
+
+The reasons and the runs are in runs/, "Hold buffers and the scan chains".
+
+Figures beside release 1.0.1
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-6)
+     - Release 1.0.1 (signoff-5)
+   * - hold cells in all, on scan inputs (make hold-audit)
+     - 3,121 and 103 (targets 5,000 and 1,500)
+     - 19,541 and 14,298
+   * - standard-cell area
+     - 11,526 um2 (target 11,900 um2)
+     - 12,952 um2
+   * - power on the workload at SS
+     - 94.1 mW, 63.1 mW of it in the macros
+     - 97.9 mW, 63.1 mW of it in the macros
+   * - setup slack at SS (func, mbist, shift)
+     - +39.2, +43.5 and +592 ps
+     - +29.6, +31.8 and +590 ps
+   * - hold slack at FF
+     - +12.4 ps
+     - +20.5 ps
+   * - clock insertion and skew at SS (own check)
+     - 320.2 ps at most, 40.0 ps
+     - 314.9 ps at most, 34.1 ps
+   * - SLVT share
+     - 12.6% of cells
+     - 13.7% of cells
+   * - static drop, VDD and VSS, and at 1.25 times the power
+     - 0.89% and 1.07%; 1.12% and 1.34%
+     - 0.88% and 1.15%; 1.10% and 1.43%
+   * - die, cells
+     - 29,505 um2; 62,009 synthesized and 77,006 placed
+     - 29,505 um2; 62,009 synthesized and 93,332 placed
+   * - DRC, LVS
+     - no marker beyond the stock classes, LVS clean
+     - the same
+   * - coverage and mutants
+     - 99.3% of lines, 98.1% of branches; 28 of 30 and 20 of 20
+     - 99.3% of lines, 98.1% of branches; 28 of 30 and 20 of 20
+   * - scan, MBIST on the final netlist
+     - 17 chains shift, capture through 20 bypass registers, MBIST clean and
+       both stuck bits found
+     - 17 chains shift, capture through 20 bypass registers, MBIST clean and
+       both stuck bits found
+
+Listed weaknesses and unchecked items
+-------------------------------------
+
+- On layout-6 the router's extraction read up to 10.55 ps above sign-off's
+  hold slack at FF (func), 0.55 ps more than the 10 ps repair margin taken
+  from layout-5. Sign-off's worst hold slack is +12.4 ps, so nothing missed,
+  but the margin was not raised.
+- The floorplan check's chain lengths are read at placement, before the
+  chains are stitched again; the final chains are checked by the scan shift
+  check on the final netlist.
+- The drop limit holds only at the integration rule's alignment, as in
+  release 1.0.1; the other alignments were not run again on layout-6.
+- The fakeram abstract ends 21 signal pins of each macro 24 nm from its own
+  supply pins, and the block's wires end on those pins. The macros are
+  streamed as empty cells, so the deck does not see that spacing; a real
+  SRAM's layout must be checked against the block's wires at chip assembly.
+- On layout-5 four units sat outside their planned regions (rename capture,
+  training, APB and control, MBIST), with no cost found and no region added.
+  Layout-6's unit picture is drawn, but it was not compared with the regions
+  again.
+- The scan capture check compares only the 20 SRAM bypass registers. The
+  other flops' captured values are shifted out unchecked, the apb_clk chain
+  gets no capture edge, and capture timing is not simulated.
+- MBIST is simulated with stuck-at-1 cells only. Coupling faults, stuck-at-0
+  cells and faults on the macro pins are not modelled.
+- The SDC and GDS read-backs of make views have not been seen to fail on a
+  bad input. make views ran on layout-6: 139
+  read-back checks passed, none failed.
+- The macros have typical views and a Liberty power only, so every figure
+  that rests on them, the power and the drop included, is an estimate.
+
 Fersmite-VP release 1.0.1
 =========================
 

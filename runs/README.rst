@@ -181,3 +181,63 @@ each run follow the table.
      - 0
      - 12,952
      - Second release run
+   * - hold-t1
+     - 08ffef8, re-stitching taken out
+     - clock tree (hold margin 10 ps alone)
+     - +41.5
+     - n/a
+     - +5.6
+     - n/a
+     - n/a
+     - n/a
+     - Hold buffers and the scan chains
+   * - hold-t2
+     - eeafa8a
+     - clock tree (and chains stitched on the tree)
+     - +40.6
+     - n/a
+     - +6.0
+     - n/a
+     - n/a
+     - n/a
+     - Hold buffers and the scan chains
+   * - layout-6-buffers
+     - eeafa8a
+     - GDS, ECO included (hold buffers, no hold cells)
+     - +33.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 11,868 (router's design area less the macros)
+     - Hold buffers and the scan chains
+   * - layout-6
+     - 5e608e3
+     - GDS, ECO included (hold cells)
+     - +21.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 11,680 (router's design area less the macros)
+     - Hold buffers and the scan chains
+   * - signoff-6
+     - 624f4f6
+     - make signoff from a clean checkout
+     - +39.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 11,526
+     - Sixth whole sign-off, from a clean checkout
+   * - release-3
+     - 624f4f6
+     - sign-off with the release bars
+     - +39.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 11,526
+     - Third release run

@@ -15,74 +15,83 @@ macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 
 The picture shows M1, M2 and M4 of the routed GDS. doc/images/units.png shows
 the placed cells by unit, and doc/images/ir_VDD.png and ir_VSS.png sign-off's
-static drop of each rail (make image). This is release 1.0.1 (Fersmite-VP
-release 1.0.1), whose layout is that of release 1.0 (layout-5). The figures
-below come from signoff-5, make signoff from a clean checkout of commit
-3ac54cd, recorded in runs/signoff.csv, and the project's own checks in that
-run. Later commits change documents only.
+static drop of each rail (make image), all of layout-6. This is release 1.1
+(Fersmite-VP release 1.1), layout-6. Its figures come from signoff-6, make
+signoff from a clean checkout of commit 624f4f6, recorded in
+runs/signoff.csv, and the project's own checks in that run. Release 1.0.1
+(Fersmite-VP release 1.0.1; layout-5, signoff-5 at commit 3ac54cd, tag
+v1.0.1) stays buildable from its commit, and its figures stand beside 1.1's
+below. Later commits change documents only.
 
 **The block is signed off.** The sign-off command reports SIGNOFF PASS on
-signoff-5, with 29 checks passed and the other five not applicable (no frozen
+signoff-6, with 29 checks passed and the other five not applicable (no frozen
 region, no antenna rules in the kit, no rebuilt view, no hardened level, no
-listed fault), and SIGNOFF PASS on the release run release-2, with the release
-bars applied. signoff/pending lists nothing.
+listed fault), and SIGNOFF PASS on the release run release-3, with the
+release bars applied.
+signoff/pending lists nothing. Release 1.0.1 passed the same way (signoff-5
+and release-2).
 
 ## Targets and results
 
-| Target | Limit | Result | Status |
-|---|---|---|---|
-| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | worst slack +29.6 ps (func), +31.8 ps (mbist), +590 ps (shift) | met |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | worst slack +20.5 ps (FF) | met |
-| apb_clk and scan shift | 10 ns | met in every mode and corner (63 of 63 slack items) | met |
-| modes | func, shift, mbist | all three timed at SS, TT and FF | met |
-| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps) | as listed | sign-off sdc and slack checks pass; timing models read back with +156 to +191 ps setup margin at SS | met |
-| insertion delay | 380 ps | 314.9 ps at SS (own check), 276 ps mean arrival (sign-off) | met |
-| skew | 60 ps | 34.1 ps at SS (own check), 33 ps (sign-off) | met |
-| clock pin slew at TT | 60 ps | 23 ps (sign-off) | met |
-| SLVT share | 28% of cells | 13.7% | met |
-| starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1) from 63%; 73.3% after layout | met |
-| die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um) | met |
-| signal and supply layers | signals to M7, M8 and M9 power | sign-off routing check passes | met |
-| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.88% VDD, 1.15% VSS (sign-off); 1.10% and 1.43% at 1.25 times | met |
-| power on the virus | drives the drop | 97.9 mW on the workload at SS, 63.1 mW of it in the macros (sign-off) | measured |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes | met |
-| LVS, equivalence, crossings, electrical | clean | pass | met |
-| throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload | met |
-| rename-to-prediction latency | at most 6 cycles | 6 cycles | met |
-| window depth | 96 to 256 | 256 | met |
-| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20 | met |
-| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift; capture through all 20 bypass registers; MBIST clean, and a stuck bit found in a distance and a confidence bank; every macro reached by all 14 passes | met |
+| Target | Limit | Release 1.1 (signoff-6) | Release 1.0.1 (signoff-5) | Status |
+|---|---|---|---|---|
+| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | +39.2 ps (func), +43.5 ps (mbist), +592 ps (shift) | +29.6 ps (func), +31.8 ps (mbist), +590 ps (shift) | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.4 ps (FF), +18.2 ps (TT), +30.6 ps (SS) | +20.5 ps (FF), +32.0 ps (TT), +42.6 ps (SS) | met |
+| apb_clk and scan shift | 10 ns | met in every mode and corner (63 of 63 slack items) | the same | met |
+| modes | func, shift, mbist | all three timed at SS, TT and FF | the same | met |
+| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps) | as listed | sign-off sdc and slack checks pass; timing models read back with +155.8 to +200.8 ps setup margin at SS | the same checks; +156.4 to +191.0 ps | met |
+| insertion delay | 380 ps | 320.2 ps at SS (own check), 277 ps mean arrival (sign-off) | 314.9 ps at SS (own check), 276 ps mean arrival (sign-off) | met |
+| skew | 60 ps | 40.0 ps at SS (own check), 38 ps (sign-off) | 34.1 ps at SS (own check), 33 ps (sign-off) | met |
+| clock pin slew at TT | 60 ps | 25 ps (sign-off) | 23 ps (sign-off) | met |
+| SLVT share | 28% of cells | 12.6% | 13.7% | met |
+| starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1) from 63%; 68.2% after layout | the same core; 73.3% after layout | met |
+| die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um) | the same | met |
+| signal and supply layers | signals to M7, M8 and M9 power | sign-off routing check passes | the same | met |
+| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.89% VDD, 1.07% VSS; 1.12% and 1.34% at 1.25 times | 0.88% VDD, 1.15% VSS; 1.10% and 1.43% at 1.25 times | met |
+| power on the workload | below release 1.0.1's | 94.1 mW at SS, 63.1 mW of it in the macros | 97.9 mW at SS, 63.1 mW of it in the macros | met |
+| hold buffers (make hold-audit) | at most 5,000, at most 1,500 on scan inputs | 3,121 hold cells, 103 on scan inputs | 19,541, 14,298 on scan inputs | met |
+| standard-cell area | at most 11,900 um2 | 11,526 um2 | 12,952 um2 | met |
+| hold buffers on S2 paths within 50 ps of the worst setup slack | none | no S2 path carries one | 13 S2 paths carried them, 84 ps on the worst | met |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes | the same | met |
+| LVS, equivalence, crossings, electrical | clean | pass | pass | met |
+| throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload | the same | met |
+| rename-to-prediction latency | at most 6 cycles | 6 cycles | 6 cycles | met |
+| window depth | 96 to 256 | 256 | 256 | met |
+| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20 | 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20 | met |
+| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift; capture through all 20 bypass registers; MBIST clean, both stuck bits found; every macro reached by all 14 passes | 17 chains shift; capture through all 20 bypass registers; MBIST clean, both stuck bits found; every macro reached by all 14 passes | met |
 
 ## What is closed and what is open
 
 Closed: the RTL, the reference model and an eleven-run testbench that passes
 on the RTL and on the netlists; constraints for the three modes; synthesis,
-scan, floorplan, power grid, placement, clock tree, routing, the ECO stage
-and the GDS at full size; every check of sign-off, power and drop included;
-the project's own scan shift and capture, reset, MBIST, clock, SLVT and
-latency checks under `make signoff`; and the hand-off views, each read back
-(make views).
+scan, floorplan, power grid, placement, clock tree with the chains stitched
+again on it, routing, the ECO stage and the GDS at full size; every check of
+sign-off, power and drop included; the project's own scan shift and
+capture, reset, MBIST, clock, SLVT and latency checks under `make signoff`;
+and the hand-off views, each read back (make views).
 
 Open: nothing is listed in signoff/pending.
 
-Known weaknesses, not listed as misses (Fersmite-VP release 1.0.1 lists
-every unchecked item):
+Known weaknesses, not listed as misses (Fersmite-VP release 1.1 lists every
+unchecked item):
 
-- 13 S2 paths still carry hold buffers, placed for training paths that join
-  them in the bank arbiter; the worst path (distance bank 6) has 84 ps of
-  them (runs: Hold buffers on the macro inputs).
+- On layout-6 the router's extraction read up to 10.55 ps above sign-off's
+  hold slack at FF, above the 10 ps hold repair margin taken from layout-5.
+  Sign-off's worst hold slack is +12.4 ps, so nothing missed, but the margin
+  was not raised (runs: Hold buffers and the scan chains).
 - The fakeram abstract ends 21 of each macro's signal pins 24 nm from its own
   supply pins, and the router's wires end on those pins. The macros are
   streamed as empty cells, as the kit's flow does, so the deck does not see
   them; a real SRAM's layout must be checked against the block's wires at
   chip assembly (runs: Fifth layout).
-- Four units do not sit in their planned regions (rename capture, training,
-  APB and control, MBIST). No path or congestion cost was found, and no
-  region was added (runs: Fifth layout).
+- On layout-5 four units sat outside their planned regions (rename capture,
+  training, APB and control, MBIST), with no path or congestion cost found
+  and no region added (runs: Fifth layout). Layout-6's unit picture is drawn,
+  but it was not compared with the regions again.
 - The drop limit holds only at the integration rule's bump alignment. The
   first plan's alignment and the worst of each polarity exceed 3% at 1.25
-  times the power in sign-off's own drop check (Fersmite-VP integration
-  notes, Power).
+  times the power in sign-off's own drop check on layout-5 (Fersmite-VP
+  integration notes, Power); they were not run again on layout-6.
 
 ## Layout of the repository
 
@@ -114,6 +123,7 @@ tools/README.rst.
     make ir-alignments                # estimate of the drop over bump alignments, to find the worst
     make signoff-alignments           # sign-off's power and drop at the first plan's and the worst alignments
     make hold-audit image proof       # hold buffer audit, pictures, mutant proofs
+    make hold-margin scan-hold        # flow against sign-off hold slack, scan-input hold paths
 
 Each stage is redone only when the content of its inputs changes.
 
