@@ -1,16 +1,16 @@
 # units: ps and fF
-# SIGNOFF_MODE picks func, shift or mbist; the layout runs in mode flow, which is func with scan_en left free
+# SIGNOFF_MODE picks func, shift, capture or mbist; the layout runs in mode flow, which is func with scan_en left free
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {![info exists mode]} {
   set mode func
 }
-if {$mode ni {func shift mbist flow}} {
+if {$mode ni {func shift capture mbist flow}} {
   error "unknown mode $mode"
 }
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set core_period 10000
 } else {
   set core_period 893
@@ -35,6 +35,12 @@ switch $mode {
     # shift: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
     # shift runs in test mode, with the reset synchronizers bypassed and the macros disabled
+    set_case_analysis 1 [get_ports scan_mode]
+  }
+  capture {
+    # capture: every scan flop takes its functional input
+    set_case_analysis 0 [get_ports scan_en]
+    # test mode stays on, so the reset pins drive the registers and the bypass registers stand in for the macros
     set_case_analysis 1 [get_ports scan_mode]
   }
   mbist {
@@ -84,7 +90,7 @@ set core_scan_out [get_ports $core_scan_out]
 set apb_scan_in [get_ports {scan_in[16]}]
 set apb_scan_out [get_ports {scan_out[16]}]
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set rename_in 4000
   set verify_in 4000
   set prediction_out 4000
@@ -133,20 +139,31 @@ if {$mode eq "flow"} {
 }
 
 # resets
-# both resets are asserted asynchronously; the bound covers the wire to the synchronizers, and in shift the test-mode bypass
-# to every register, which is why it follows the shift period there
-if {$mode eq "shift"} {
-  set reset_bound 4000
+if {$mode eq "capture"} {
+  # in capture the synchronizers are bypassed and each reset pin is a synchronous input of its own clock's registers,
+  # held by the tester like any other input, so it gets the test port budget with setup and hold
+  set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$apb_outside -max 4000 [get_ports apb_rst_n]
+  set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 } else {
-  set reset_bound 400
+  # both resets are asserted asynchronously; the bound covers the wire to the synchronizers, and in shift the
+  # test-mode bypass to every register, which is why it follows the shift period there
+  if {$mode eq "shift"} {
+    set reset_bound 4000
+  } else {
+    set reset_bound 400
+  }
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+  # the synchronizers release the resets, so no hold relation with the pins exists
+  set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 }
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-# the synchronizers release the resets, so no hold relation with the pins exists
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # clock crossings
 # core_clk and apb_clk are asynchronous; every crossing goes through a two-flop synchronizer or is held by a request
-# and acknowledge handshake, so the bound is one core_clk period, which keeps the held word ahead of its request
+# and acknowledge handshake, so the bound is one core_clk period, which keeps the held word ahead of its request.
+# In capture each pattern pulses one clock only, and the other clock's registers keep their loaded values, so the
+# same bound and the same missing hold relation hold there
 set_max_delay 893 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 893 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # the receiving synchronizer resolves any hold miss in one cycle, so the asynchronous crossings have no hold relation

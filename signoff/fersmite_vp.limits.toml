@@ -14,9 +14,10 @@ top_supply_layer = "M9"
 [power]
 corner = "SS"
 
+# test clocks: shift and stuck-at capture both run at 100 MHz on core_clk and apb_clk
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -39,7 +40,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

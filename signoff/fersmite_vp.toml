@@ -15,6 +15,10 @@ name = "shift"
 sdc = ["constraints/fersmite_vp.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/fersmite_vp.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/fersmite_vp.sdc"]
 
@@ -46,7 +50,7 @@ reason = "flops are swapped to scan flops and stitched by placement after synthe
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers, so the pins drive every register directly in test"
 
 [[crossing]]
