@@ -248,7 +248,7 @@ project's own checks in signoff-5 and signoff-6.
      - 320.2 ps, 40.0 ps
    * - mean clock arrival, skew, clock slew (sign-off)
      - 276 ps, 33 ps, 23 ps
-     - SIGNOFF_320.2 ps, 40.0 ps
+     - 277 ps, 38 ps, 25 ps
    * - wire length
      - 851,804 um
      - 868,630 um
