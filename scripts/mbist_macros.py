@@ -83,8 +83,8 @@ def write_stuck(out, instance_name, spec, found):
         raise MacroError(f"{spec}: row {row} or bit {bit} lies outside the {width}-bit word")
     name = "stuck_" + spec.replace(":", "_")
     with open(os.path.join(out, name + ".args"), "w") as handle:
-        handle.write(f"+stuck_macro={instance_name}.{instance}\n")
-        handle.write(f"+stuck_row={row}\n+stuck_bit={bit}\n")
+        handle.write(f"+fault_macro={instance_name}.{instance}\n+fault_kind=stuck\n")
+        handle.write(f"+fault_word={row}\n+fault_bit={bit}\n+fault_value=1\n")
         handle.write(f"+expect_fail={1 << fail_bit:05x}\n")
     print(f"mbist: {parts[0]} bank {parts[1]} ({instance}) bit {bit} of row {row} stuck, fail bit {fail_bit}, in {name}.args")
 
