@@ -19,7 +19,7 @@ SIM = timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --build-threads 
 NETLIST_SIM = $(SIM) -nospecify
 
 MACRO_MODELS = tb/models/fakeram7_256x34.sv tb/models/fakeram7_256x32.sv
-STUCK_MODELS = tests/models/fakeram7_256x34_stuck.sv tests/models/fakeram7_256x32_stuck.sv
+FAULT_MODELS = tests/models/fakeram7_fault.sv
 MBIST_STUCK ?= distance:11:200:33 confidence:2
 BYPASS_REGISTERS ?= 20
 SCAN_CHAIN_ARGS = $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS),--clock core_clk:0-15 --clock apb_clk:16)
@@ -83,7 +83,7 @@ check-mbist: $(CHECKS)/cells/cells.f
 	  --out $(CHECKS)/mbist
 	@grep -h "^MBIST" $(CHECKS)/mbist/clean.log
 	@status=0; for spec in $(MBIST_STUCK); do name=stuck_$$(echo $$spec | tr : _); \
-	  $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(STUCK_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
+	  $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(FAULT_MODELS) tests/mbist_tb.sv $(FINAL_NETLIST) \
 	    -f $(CHECKS)/mbist/$$name.args --top mbist_tb > $(CHECKS)/mbist/$$name.log 2>&1 || { status=1; tail -30 $(CHECKS)/mbist/$$name.log; }; \
 	  grep -q "^MBIST PASS" $(CHECKS)/mbist/$$name.log || status=1; \
 	  grep -h "^MBIST" $(CHECKS)/mbist/$$name.log | sed "s/^/$$spec: /"; \
@@ -138,7 +138,7 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
 	scripts/expect_fail.sh $(CHECKS)/cases/reset.log "ERROR .*pd_valid" $(SIM) \
 	  -f $(CHECKS)/kit_cells/cells.f tests/cases/reset_unknown.sv tests/reset_tb.sv --top reset_tb
 	scripts/expect_fail.sh $(CHECKS)/cases/mbist.log "fail bits 40000, expected 00000" $(SIM) \
-	  -f $(CHECKS)/kit_cells/cells.f $(RTL) $(STUCK_MODELS) tests/mbist_tb.sv \
+	  -f $(CHECKS)/kit_cells/cells.f $(RTL) $(FAULT_MODELS) tests/mbist_tb.sv \
 	  -f tests/cases/mbist_expect_clean.args --top mbist_tb
 	scripts/expect_fail.sh $(CHECKS)/cases/vt.log "SLVT 66.67% of cells, above" \
 	  $(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v --top $(TOP) --max-slvt-pct $(SLVT_MAX_PCT)
