@@ -362,6 +362,16 @@ sticky fail bit. A run takes 5,376 cycles of macro accesses (10 operations a
 word, two backgrounds, and the final zero write). APB starts the run and reads
 the fail bits and the done bit (Fersmite-VP interface, MBIST).
 
+The test is judged by fault class on the final netlist, with one fault a run
+in one macro of each type (runs: Memory BIST by fault class). It detects
+stuck-at, transition and address decoder faults, coupling faults between two
+words, and stuck data and address pins. It misses a write enable or chip
+enable stuck at 1, because the engine drives the expected word on the data
+inputs during reads and holds the enable high through the whole run. Within
+one word, idempotent coupling that forces the aggressor's new value and state
+coupling that needs the two bits different are missed between bits at an
+even distance, because both backgrounds give such bits equal values.
+
 After every core reset the same engine writes zeros to all 20 macros in 256
 cycles. No lookup or training takes place until it ends.
 

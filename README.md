@@ -21,7 +21,9 @@ signoff from a clean checkout of commit 624f4f6, recorded in
 runs/signoff.csv, and the project's own checks in that run. Release 1.0.1
 (Fersmite-VP release 1.0.1; layout-5, signoff-5 at commit 3ac54cd, tag
 v1.0.1) stays buildable from its commit, and its figures stand beside 1.1's
-below. Later commits change documents only.
+below. Later commits change documents, and add the check of the MBIST by
+fault class with its fault model (make check-mbist-classes), which changes no
+layout or figure above.
 
 **The block is signed off.** The sign-off command reports SIGNOFF PASS on
 signoff-6, with 29 checks passed and the other five not applicable (no frozen
@@ -88,6 +90,12 @@ unchecked item):
   training, APB and control, MBIST), with no path or congestion cost found
   and no region added (runs: Fifth layout). Layout-6's unit picture is drawn,
   but it was not compared with the regions again.
+- The MBIST misses some fault classes at this word width, seen on the final
+  netlist of layout-6 in 154 runs that each matched the written expectation:
+  a write enable or a chip enable stuck at 1, and idempotent (<up; 1>,
+  <down; 0>) and state (<0; 0>, <1; 1>) coupling between two bits of one word
+  at an even distance. The RTL is frozen, so these stay as listed weaknesses
+  (runs: Memory BIST by fault class).
 - The drop limit holds only at the integration rule's bump alignment. The
   first plan's alignment and the worst of each polarity exceed 3% at 1.25
   times the power in sign-off's own drop check on layout-5 (Fersmite-VP
@@ -124,6 +132,7 @@ tools/README.rst.
     make signoff-alignments           # sign-off's power and drop at the first plan's and the worst alignments
     make hold-audit image proof       # hold buffer audit, pictures, mutant proofs
     make hold-margin scan-hold        # flow against sign-off hold slack, scan-input hold paths
+    make check-mbist-classes          # MBIST on the final netlist with each memory fault class in turn
 
 Each stage is redone only when the content of its inputs changes.
 
