@@ -418,7 +418,7 @@ switch $check {
     }
     read_verilog $views_dir/fersmite_vp.v
     note "netlist $views_dir/fersmite_vp.v at [join $corners {, }], each written constraint file read alone"
-    foreach mode {func shift mbist} {
+    foreach mode {func shift capture mbist} {
       set sdc_file $views_dir/fersmite_vp_$mode.sdc
       need_file $sdc_file
       link_design fersmite_vp
