@@ -149,7 +149,7 @@ signoff-alignments: $(BUILD)/final.gds
 
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
-# (pins under obstructions) and on a SPEF copy without one net
+# (pins under obstructions), on a SPEF copy without one net and on a func SDC copy with core_clk at 1000 ps
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 views: $(BUILD)/final.gds
@@ -193,6 +193,12 @@ views: $(BUILD)/final.gds
 	  env VIEW_CHECK=spef VIEW_CORNER=SS VIEW_SPEF=$(VIEWS)/check/dropped_net_SS.spef VIEW_REPORT=$(VIEWS)/check/dropped_net.rpt \
 	  $(PNR) scripts/read_views.tcl || status=1; \
 	rm -f $(VIEWS)/check/dropped_net_SS.spef; \
+	python3 tests/cases/sdc_clock_period.py $(VIEWS)/fersmite_vp_func.sdc $(VIEWS)/check/relaxed_clock_func.sdc \
+	  --clock core_clk --period 1000 || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/relaxed_clock.log \
+	  "^readback FAIL .*relaxed_clock_func.sdc times as the project's constraints in mode func$$" \
+	  env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODE=func VIEW_SDC=$(VIEWS)/check/relaxed_clock_func.sdc \
+	  VIEW_REPORT=$(VIEWS)/check/relaxed_clock.rpt $(PNR) scripts/read_views.tcl || status=1; \
 	exit $$status
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's

@@ -418,8 +418,15 @@ switch $check {
     }
     read_verilog $views_dir/fersmite_vp.v
     note "netlist $views_dir/fersmite_vp.v at [join $corners {, }], each written constraint file read alone"
-    foreach mode {func shift capture mbist} {
+    set modes {func shift capture mbist}
+    if {[info exists ::env(VIEW_MODE)]} {
+      set modes [list $::env(VIEW_MODE)]
+    }
+    foreach mode $modes {
       set sdc_file $views_dir/fersmite_vp_$mode.sdc
+      if {[info exists ::env(VIEW_SDC)]} {
+        set sdc_file $::env(VIEW_SDC)
+      }
       need_file $sdc_file
       link_design fersmite_vp
       foreach corner $corners {
