@@ -149,7 +149,8 @@ signoff-alignments: $(BUILD)/final.gds
 
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
-# (pins under obstructions), on a SPEF copy without one net and on a func SDC copy with core_clk at 1000 ps
+# (pins under obstructions), on a SPEF copy without one net, on a func SDC copy with core_clk at 1000 ps and on a
+# GDS copy with an M9 shape 1 um past the east edge
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 views: $(BUILD)/final.gds
@@ -199,6 +200,12 @@ views: $(BUILD)/final.gds
 	  "^readback FAIL .*relaxed_clock_func.sdc times as the project's constraints in mode func$$" \
 	  env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODE=func VIEW_SDC=$(VIEWS)/check/relaxed_clock_func.sdc \
 	  VIEW_REPORT=$(VIEWS)/check/relaxed_clock.rpt $(PNR) scripts/read_views.tcl || status=1; \
+	$$PYTHON_EXE tests/cases/gds_stray_shape.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/check/stray_shape.gds \
+	  --layer 90/0 --beyond 1 || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/stray_shape.log "^readback FAIL GDS outline .* abstract " \
+	  $$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/check/stray_shape.gds $(VIEWS)/fersmite_vp.lef \
+	  $(VIEWS)/check/stray_shape.rpt || status=1; \
+	rm -f $(VIEWS)/check/stray_shape.gds; \
 	exit $$status
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
