@@ -351,8 +351,10 @@ models are written without the input driver, which the top supplies.
      - fersmite_vp.v, with fill and tap cells
      - with each SPEF in the timer
    * - constraints
-     - fersmite_vp_func.sdc, fersmite_vp_shift.sdc, fersmite_vp_mbist.sdc
-     - each alone on the netlist, for the same slack as the block's SDC
+     - fersmite_vp_func.sdc, fersmite_vp_shift.sdc, fersmite_vp_capture.sdc,
+       fersmite_vp_mbist.sdc
+     - each alone on the netlist, for the same worst setup and hold slack as
+       the block's SDC
    * - abstract
      - fersmite_vp.lef
      - every port bit a pin, no obstruction over a pin, three straps of the
@@ -373,6 +375,63 @@ the same wires. The timing models give the same input checks as the block to
 within 0.1 ps. Their output arcs read up to 16 ps worse on setup and 21 ps on
 hold than the block itself, which is the clock-path credit that a model
 cannot carry.
+
+Every read-back is also run once on a bad input, and make views fails unless
+the read-back fails on it with the message below. The copies are made from the
+views of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bad input
+     - Failure
+   * - timing model
+     - SS model with 300 ps added to every pd_valid[0] arc
+     - prediction out: setup margin -141.5 ps at SS
+   * - abstract
+     - the abstract as written, before the pins are cut out of the
+       obstructions
+     - 1276 pin shapes under an obstruction of their layer
+   * - parasitics
+     - SS file without its first net that has a load
+     - 1 drivers with a load have no parasitics
+   * - constraints
+     - func file with the core_clk period at 1000 ps instead of 893 ps
+     - the func file no longer times as the project's constraints (setup
+       103.81 ps, 25.88 ps when written)
+   * - layout
+     - GDS with an M9 shape reaching 1 um past the east edge
+     - GDS outline 228.664 x 129.600 um, abstract 227.664 x 129.600 um
+
+These figures and those below are from make views on layout-6 at commit
+554f26d, in which 140 read-back checks passed and none failed. The missed
+faults below were tried once on the same views, each with the read-back run
+by hand.
+
+The constraints read-back compares only the worst setup and hold slack of
+each mode over the three corners, and its message names the mode, not the
+constraint. A fault that leaves the worst paths alone is not seen. A func file
+without the rename budgets (all 656 set_input_delay lines of the rn_* ports)
+read back with 25.88 ps setup and 12.48 ps hold, the same as written, and
+passed. To catch it, the read-back would have to compare each port's setup
+and hold slack, or the count of unconstrained endpoints, with the session that
+wrote the file.
+
+The layout read-back compares only the top cell, the outline and the cell
+count. A GDS with the apb_paddr[1] label on M4 moved 50 um east and 25 um
+north, into the core, passed, and so did a GDS without M3 (layer 30/0) in any cell. To catch these,
+the read-back would have to find a label of each abstract pin on its layer's
+label datatype over one of its pin shapes, and shapes on every layer of the
+abstract's pins and obstructions.
+
+The capture view reads back with the same slack as written, but that slack
+misses hold. With the router's extraction in the views' SPEF files, capture
+has a worst hold slack of -20.11 ps at SS, the removal check of both APB
+reset synchronizer flops from apb_rst_n (-20.11 and -20.00 ps, -40.11 ps in
+total). The other endpoints of the mode meet hold. The capture mode was added
+after signoff-6, which timed func, shift and mbist only, and no recorded
+sign-off run has timed capture on layout-6.
 
 Open items
 ----------

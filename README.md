@@ -88,6 +88,14 @@ unchecked item):
   training, APB and control, MBIST), with no path or congestion cost found
   and no region added (runs: Fifth layout). Layout-6's unit picture is drawn,
   but it was not compared with the regions again.
+- The capture mode, added after signoff-6, misses hold on layout-6 by
+  20.11 ps at SS with the router's extraction, at the removal check of the
+  APB reset synchronizer from apb_rst_n. No recorded sign-off run has timed
+  capture (Fersmite-VP integration notes, Views).
+- The SDC read-back compares only each mode's worst slack and passed a func
+  view without the rename budgets. The GDS read-back compares only the top
+  cell, outline and cell count and passed a moved pin label and a dropped M3
+  (Fersmite-VP integration notes, Views).
 - The drop limit holds only at the integration rule's bump alignment. The
   first plan's alignment and the worst of each polarity exceed 3% at 1.25
   times the power in sign-off's own drop check on layout-5 (Fersmite-VP
