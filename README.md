@@ -96,6 +96,14 @@ unchecked item):
   <down; 0>) and state (<0; 0>, <1; 1>) coupling between two bits of one word
   at an even distance. The RTL is frozen, so these stay as listed weaknesses
   (runs: Memory BIST by fault class).
+- The capture mode, added after signoff-6, misses hold on layout-6 by
+  20.11 ps at SS with the router's extraction, at the removal check of the
+  APB reset synchronizer from apb_rst_n. No recorded sign-off run has timed
+  capture (Fersmite-VP integration notes, Views).
+- The SDC read-back compares only each mode's worst slack and passed a func
+  view without the rename budgets. The GDS read-back compares only the top
+  cell, outline and cell count and passed a moved pin label and a dropped M3
+  (Fersmite-VP integration notes, Views).
 - The drop limit holds only at the integration rule's bump alignment. The
   first plan's alignment and the worst of each polarity exceed 3% at 1.25
   times the power in sign-off's own drop check on layout-5 (Fersmite-VP
