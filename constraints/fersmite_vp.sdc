@@ -155,8 +155,15 @@ if {$mode eq "capture"} {
     set reset_bound 400
   }
   set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-  # the synchronizers release the resets, so no hold relation with the pins exists
-  set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+  if {$mode eq "flow"} {
+    # the layout repairs removal at the synchronizers against the capture mode's budget, where the pins are
+    # timed inputs, while scan_mode at 0 keeps the bypass paths out of its repair
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+  } else {
+    # the synchronizers release the resets, so no hold relation with the pins exists
+    set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+  }
 }
 
 # clock crossings

@@ -54,8 +54,8 @@ set clock_layers M4-M7
 
 # ECO on the routed database, in ps; the router's own extraction reads close to sign-off's but not on it
 set eco_setup_margin 10
-set eco_hold_margin 10
-set hold_margin 10
+set eco_hold_margin 11
+set hold_margin 11
 
 proc load_stage {db_file} {
   global sdc_file platform
