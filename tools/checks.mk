@@ -25,7 +25,7 @@ BYPASS_REGISTERS ?= 20
 SCAN_CHAIN_ARGS = $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS),--clock core_clk:0-15 --clock apb_clk:16)
 
 CLOCK_CORNERS ?= SS TT FF
-CLOCK_MODES ?= func shift mbist
+CLOCK_MODES ?= func shift capture mbist
 CLOCK_MAX_INSERTION_PS ?= 380
 CLOCK_MAX_SKEW_PS ?= 60
 SLVT_MAX_PCT ?= 28
