@@ -312,10 +312,21 @@ Modes
      - 10 ns
      - 10 ns
      - scan_en 1, scan_mode 1
+   * - capture
+     - 10 ns
+     - 10 ns
+     - scan_en 0, scan_mode 1
    * - mbist
      - 893 ps
      - 10 ns
      - scan_en 0, scan_mode 0, output Y of the buffer u_select_buf at 1
+
+Capture times the paths that exist only with scan_mode at 1 and scan_en at 0:
+the macro inputs into the bypass registers, the bypass registers into the
+read logic, and the reset pins into every register through the synchronizers'
+bypass. In capture each reset pin is an input of its own clock with the test
+port budget. Each capture pulse is given on one clock only, so the crossings
+keep the func bound of one core_clk period and no hold relation.
 
 In mbist mode the BIST engine owns the macro inputs, so only its address and
 data paths reach the macros and are timed there. The layout is timed in func
@@ -387,17 +398,24 @@ Timing budgets
 The budgets apply at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Hold is
 met at the fast corner too, with 8 ps of uncertainty.
 
-Hold repair aims at 10 ps of slack at the clock tree, routing and ECO stages
+Hold repair aims at 11 ps of slack at the clock tree, routing and ECO stages
 (flow/settings.tcl). The margin is measured rather than taken from a stock
-figure: on layout-5, make hold-margin compared each endpoint's hold slack at
-FF with sign-off's parasitics of the same layout. Over the 18,059 func and
-19,028 shift endpoints under 60 ps, the router's extraction, with which the
-ECO stage makes the last repair, read at most 9.3 ps above sign-off (mean
+figure: make hold-margin compares each endpoint's hold slack at FF with
+sign-off's parasitics of the same layout. On layout-5, over the 18,059 func
+and 19,028 shift endpoints under 60 ps, the router's extraction, with which
+the ECO stage makes the last repair, read at most 9.3 ps above sign-off (mean
 0.8 ps, 99th percentile 3.1 ps), and the placement estimate of the clock tree
-stage up to 24.2 ps above (mean 0.3 ps, 99th percentile 6.7 ps). 10 ps covers
-the largest difference on extracted wires; what the estimate misses at the
-earlier stages is mended at the ECO. On layout-6 the same comparison gave up
-to 10.55 ps (func), with sign-off's worst hold slack at +12.4 ps. Hold repair may use the kit's hold cells
+stage up to 24.2 ps above (mean 0.3 ps, 99th percentile 6.7 ps). On layout-6
+the router's extraction read up to 10.55 ps above sign-off (func). The margin
+is the larger of the two, rounded up to the next picosecond. What the
+estimate misses at the earlier stages is mended at the ECO.
+
+The layout's own constraints (mode flow) give the reset pins a minimum input
+delay of 0 at their own clock, as the capture mode does, so that hold repair
+also mends removal at the reset synchronizers. Layout-6 missed it there by up
+to 21.5 ps in capture, because its flow had no hold relation on the pins.
+
+Hold repair may use the kit's hold cells
 (HB1 to HB4), which give more delay for their area than buffers and are
 barred from every other step.
 
