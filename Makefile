@@ -13,7 +13,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin scan-hold ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -126,6 +126,16 @@ scan-hold:
 	SIGNOFF_MODE=shift SCAN_HOLD_DB=$(BUILD)/cts.odb SCAN_HOLD_SPEF_DIR=placement SCAN_HOLD_OUT=$(BUILD)/scan_hold/cts \
 	  $(PNR) scripts/scan_hold_paths.tcl > $(BUILD)/scan_hold/cts.log 2>&1 || { tail -5 $(BUILD)/scan_hold/cts.log; exit 1; }
 	@grep -h "^scan hold paths" $(BUILD)/scan_hold/final.log $(BUILD)/scan_hold/cts.log
+
+# worst setup at SS and hold at FF of the path groups that only the capture mode times, with sign-off's parasitics
+capture-paths:
+	@for file in $(BUILD)/final.odb $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
+	  test -s $$file || { echo "capture-paths: no $$file"; exit 1; }; \
+	done
+	SIGNOFF_MODE=capture CAPTURE_DB=$(BUILD)/final.odb CAPTURE_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	  $(PNR) scripts/capture_paths.tcl > $(BUILD)/capture_paths.log 2>&1 || { tail -5 $(BUILD)/capture_paths.log; exit 1; }
+	@test $$(grep -c "^capture paths:" $(BUILD)/capture_paths.log) = 6
+	@grep "^capture paths:" $(BUILD)/capture_paths.log
 
 # an estimate of the drop at other alignments of the chip's bump array, over a 50 um period in 5 um steps and
 # both rails at the site, on the design with its clock tree, to find the worst alignments; reported, not signed off
