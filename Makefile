@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include scripts/atpg.mk
 
 BUILD := build/fersmite_vp
 export BUILD_DIR := $(BUILD)

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+import chain
+import circuit
+import engine
+import faults as fault_list
+import liberty
+import output
+import sim
+import units
+
+RELAXATIONS = ["scan_mode", "scan_en", "ports", "unknowns", "clocks"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="fersmite_vp")
+    parser.add_argument("--simulator", required=True, help="the built fault simulator library")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--conflicts", type=int, default=2000, help="SAT conflict limit per fault")
+    parser.add_argument("--random-min-new", type=int, default=128,
+                        help="random patterns stop after a batch of 64 that detects fewer new faults")
+    parser.add_argument("--treatments", default="forced,held")
+    parser.add_argument("--sat-budget", type=int, default=0,
+                        help="most SAT calls for targets in one treatment, 0 for no limit; faults left over stay undetected")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    os.makedirs(arguments.out, exist_ok=True)
+    log_file = open(os.path.join(arguments.out, "atpg.log"), "w")
+
+    def log(text):
+        line = f"[{time.time() - started:7.1f} s] {text}"
+        print(line, flush=True)
+        log_file.write(line + "\n")
+        log_file.flush()
+
+    try:
+        model = circuit.build(arguments.netlist, arguments.top, arguments.flow_home, None)
+    except (circuit.ModelError, liberty.LibertyError, OSError) as error:
+        log(f"atpg FAIL: {error}")
+        return 1
+    log(f"model: {len(model.kind)} nodes, {len(model.flops)} scan flops on {len(model.chains)} chains, "
+        f"{len(model.xsources)} unknown sources")
+
+    faults = fault_list.enumerate_faults(model)
+    fault_list.mark_shift(model, faults)
+    members = fault_list.collapse(model, faults)
+    fault_list.structural_classes(model, faults, members)
+    representatives = [faults[index] for index in sorted(members)]
+    log(f"faults: {len(faults)} uncollapsed, {len(members)} collapsed")
+    unit_of = units.attribute(model)
+
+    simulator = sim.Simulator(arguments.simulator, model, arguments.threads)
+    held = engine.held_values(model)
+
+    # chain test, the same flush in both treatments
+    chain_started = time.time()
+    flush = chain.Flush(model, simulator, held)
+    shift_faults = [fault for fault in representatives if fault.shift and fault.status is None]
+    dead = [fault for fault in shift_faults if fault.dead_clock]
+    enabled = [fault for fault in shift_faults if not fault.dead_clock]
+    cones = flush.enable_cones(fault_list.enable_terminals(model))
+    extra = {fault.index: cones[(fault.instance, fault.pin)] for fault in enabled if (fault.instance, fault.pin) in cones}
+    chain_detected = set()
+    order, found = flush.run(enabled, extra)
+    chain_detected |= {fault.index for fault, seen in zip(order, found) if seen}
+    order, found = flush.run_dead_clock(dead)
+    chain_detected |= {fault.index for fault, seen in zip(order, found) if seen}
+    chain_seconds = time.time() - chain_started
+    log(f"chain test: {len(flush.scan_in_nodes)} chains, {flush.cycles} shift cycles; {len(chain_detected)} of "
+        f"{len(shift_faults)} shift-only fault classes seen at scan_out ({chain_seconds:.0f} s)")
+
+    free = engine.free_mode(model)
+    modes = {"free": free}
+    treatments = {}
+    for name in arguments.treatments.split(","):
+        treatment = engine.Treatment(model, name)
+        treatments[name] = treatment
+        modes[name] = treatment.mode
+        for relax in RELAXATIONS:
+            modes[f"{name}:{relax}"] = engine.relaxed_mode(model, treatment, relax)
+    pool = engine.start_pool(model, modes, arguments.threads)
+
+    # shift-only faults the flush did not see: proved untestable only where nothing observes them
+    shift_left = [fault for fault in shift_faults if fault.index not in chain_detected]
+    no_path = set()
+    for fault in shift_left:
+        cone, reached = engine.sat.forward_cone(model, fault.node, set(free.observed) | set(model.scan_outs.values()))
+        if not reached:
+            no_path.add(fault.index)
+
+    results = {}
+    free_cache = {}
+    for name, treatment in treatments.items():
+        treatment_started = time.time()
+        known_unsat = set()
+        if name == "held" and "forced" in results:
+            # the held treatment only takes choices away, so what the forced one cannot test it cannot either
+            known_unsat = results["forced"]["unsat"]
+        capture = engine.Capture(model, simulator, treatment, arguments.seed, pool, arguments.conflicts,
+                                 arguments.random_min_new, log, known_unsat, arguments.sat_budget)
+        simulator.observe(treatment.observed)
+        targets = [fault for fault in representatives if fault.status is None and not fault.shift]
+        remaining = capture.random_phase(targets)
+        unsat = capture.deterministic_phase(remaining, name)
+        lost = engine.compact(capture, targets, log)
+
+        # protocol-untestable faults: redundant if untestable with every input free, else blocked
+        needed = [fault for fault in unsat if fault.index not in free_cache]
+        tasks = [(fault.index, fault.node, fault.inject, "free", arguments.conflicts) for fault in needed]
+        for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
+            free_cache[index] = result[0]
+        blocked = [fault for fault in unsat if free_cache[fault.index] == "sat"]
+        causes = {}
+        for relax in RELAXATIONS:
+            open_faults = [fault for fault in blocked if fault.index not in causes]
+            tasks = [(fault.index, fault.node, fault.inject, f"{name}:{relax}", arguments.conflicts)
+                     for fault in open_faults]
+            for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
+                if result[0] == "sat":
+                    causes[index] = relax
+        seconds = time.time() - treatment_started
+
+        status = {}
+        for fault in representatives:
+            if fault.status in ("tied", "unused"):
+                status[fault.index] = (fault.status, None, "")
+            elif fault.status == "masked":
+                status[fault.index] = ("redundant", None, "masked by a pin on the same net")
+            elif fault.shift:
+                if fault.index in chain_detected:
+                    status[fault.index] = ("chain", "chain", "")
+                elif fault.index in no_path:
+                    status[fault.index] = ("redundant", None, "no observation point")
+                else:
+                    status[fault.index] = ("undetected", None, "shift-only, not seen by the flush")
+            else:
+                state = capture.status.get(fault.index)
+                if state == "detected":
+                    status[fault.index] = ("detected", capture.first[fault.index], "")
+                elif state == "unsat":
+                    verdict = free_cache[fault.index]
+                    if verdict == "unsat":
+                        status[fault.index] = ("redundant", None, "")
+                    elif verdict == "sat":
+                        status[fault.index] = ("blocked", None, causes.get(fault.index, "several constraints"))
+                    else:
+                        status[fault.index] = ("undetected", None, "protocol-untestable, free check aborted")
+                elif state == "aborted":
+                    status[fault.index] = ("aborted", None, "conflict limit")
+                elif state == "lost":
+                    status[fault.index] = ("undetected", None, "lost in compaction")
+                else:
+                    status[fault.index] = ("undetected", None, "")
+        per_fault = {}
+        for fault in faults:
+            per_fault[fault.index] = status[fault.representative]
+        results[name] = {
+            "capture": capture, "status": per_fault, "seconds": seconds, "treatment": treatment,
+            "unsat": {fault.index for fault in unsat}, "lost": lost,
+        }
+        log(f"{name}: {len(capture.patterns.clocks)} patterns ({capture.random_patterns} random), "
+            f"{capture.sat_calls} SAT calls, {capture.validation_failures} validation failures, {seconds:.0f} s")
+
+    pool.close()
+    pool.join()
+
+    # files
+    for name, result in results.items():
+        output.write_patterns(os.path.join(arguments.out, f"patterns_{name}.txt"), model, result, arguments,
+                              simulator)
+        output.write_stil(os.path.join(arguments.out, f"patterns_{name}.stil"), model, result, arguments, flush)
+    output.write_faults(os.path.join(arguments.out, "faults.txt"), model, faults, results, unit_of, arguments)
+    total_seconds = time.time() - started
+    output.write_report(os.path.join(arguments.out, "report.txt"), model, faults, members, results, unit_of,
+                        flush, chain_seconds, total_seconds, arguments)
+    simulator.close()
+    log(f"atpg done in {total_seconds:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

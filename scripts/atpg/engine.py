@@ -1,0 +1,335 @@
+import multiprocessing
+
+import numpy as np
+
+import circuit
+import sat
+import sim
+
+CONTROLS = ("scan_mode", "scan_en")
+APB_SLOTS = 0x8080808080808080
+SAT_BATCH = 128
+
+# set before the workers are forked, so that every worker reads the same model
+WORKER = {}
+
+
+def functional_inputs(model):
+    return [bit for bit in model.input_ports
+            if bit not in circuit.CLOCKS and bit not in CONTROLS and not bit.startswith("scan_in[")]
+
+
+def held_values(model):
+    return {bit: (1 if bit.endswith("rst_n") else 0) for bit in functional_inputs(model)}
+
+
+class Treatment:
+    def __init__(self, model, name):
+        self.name = name
+        inputs = functional_inputs(model)
+        held = held_values(model)
+        if name == "forced":
+            self.set_inputs = inputs
+            self.hold = {}
+            self.outputs = sorted(model.outputs, key=model.output_ports.index)
+        else:
+            self.set_inputs = []
+            self.hold = held
+            self.outputs = []
+        self.observed = [flop["capture"] for flop in model.flops] + [model.outputs[bit] for bit in self.outputs]
+        fixed = {model.inputs["scan_mode"]: 1, model.inputs["scan_en"]: 0}
+        for bit, value in self.hold.items():
+            fixed[model.inputs[bit]] = value
+        unknown = set(model.xsources) | {model.inputs[f"scan_in[{index}]"] for index in range(len(model.chains))}
+        self.mode = sat.Mode(model, self.observed, fixed, unknown, True)
+
+
+def free_mode(model):
+    """Every input free, both clocks free and every output measured: an untestable fault here is redundant."""
+    observed = [flop["capture"] for flop in model.flops] + list(model.outputs.values())
+    return sat.Mode(model, observed, {}, set(), False)
+
+
+def relaxed_mode(model, treatment, relax):
+    """The protocol with one group of constraints lifted, to name what blocks a fault."""
+    observed = list(treatment.observed)
+    fixed = {model.inputs["scan_mode"]: 1, model.inputs["scan_en"]: 0}
+    for bit, value in treatment.hold.items():
+        fixed[model.inputs[bit]] = value
+    unknown = set(model.xsources) | {model.inputs[f"scan_in[{index}]"] for index in range(len(model.chains))}
+    clock_choice = True
+    if relax == "scan_mode":
+        del fixed[model.inputs["scan_mode"]]
+    elif relax == "scan_en":
+        del fixed[model.inputs["scan_en"]]
+    elif relax == "ports":
+        for bit in treatment.hold:
+            del fixed[model.inputs[bit]]
+        observed += list(model.outputs.values())
+    elif relax == "unknowns":
+        unknown = set()
+    elif relax == "clocks":
+        clock_choice = False
+    return sat.Mode(model, observed, fixed, unknown, clock_choice)
+
+
+def solve_task(task):
+    index, site, stuck, mode_name, conflicts = task
+    result = sat.solve(WORKER["model"], WORKER["modes"][mode_name], site, stuck, conflicts)
+    return index, result
+
+
+class Patterns:
+    """Kept capture patterns: the values of the set inputs, of every flop's QN before capture, and the clock."""
+
+    def __init__(self, model, treatment):
+        self.inputs = []
+        self.loads = []
+        self.clocks = []
+
+
+class Capture:
+    def __init__(self, model, simulator, treatment, seed, pool, conflicts, random_min_new, log, known_unsat=(),
+                 sat_budget=0):
+        self.known_unsat = set(known_unsat)
+        self.sat_budget = sat_budget
+        self.model = model
+        self.simulator = simulator
+        self.treatment = treatment
+        self.rng = np.random.default_rng(seed)
+        self.pool = pool
+        self.conflicts = conflicts
+        self.random_min_new = random_min_new
+        self.log = log
+        self.set_positions = [simulator.input_index[model.inputs[bit]] for bit in treatment.set_inputs]
+        self.load_positions = [simulator.input_index[flop["state"]] for flop in model.flops]
+        self.free_positions = np.array(self.set_positions + self.load_positions, dtype=np.int64)
+        self.patterns = Patterns(model, treatment)
+        self.first = {}
+        self.status = {}
+        self.random_batches = 0
+        self.random_patterns = 0
+        self.sat_calls = 0
+        self.sat_patterns = 0
+        self.validation_failures = 0
+        self.aborted = set()
+
+    # batches of 64 patterns as the simulator's input words
+    def base_words(self, apb_mask):
+        count = len(self.simulator.input_nodes)
+        one = np.zeros(count, dtype=np.uint64)
+        zero = np.zeros(count, dtype=np.uint64)
+        model = self.model
+
+        def set_word(bit, word_one, word_zero):
+            position = self.simulator.input_index[model.inputs[bit]]
+            one[position] = word_one
+            zero[position] = word_zero
+
+        set_word("scan_mode", sim.ALL, 0)
+        set_word("scan_en", 0, sim.ALL)
+        apb = np.uint64(apb_mask)
+        set_word("core_clk", ~apb, apb)
+        set_word("apb_clk", apb, ~apb)
+        for bit, value in self.treatment.hold.items():
+            set_word(bit, sim.ALL if value else 0, 0 if value else sim.ALL)
+        return one, zero
+
+    def words_of(self, batch):
+        """Input words of a list of patterns given as (set input bits, load bits, clock)."""
+        apb_mask = 0
+        for slot, (_, _, clock) in enumerate(batch):
+            if clock == "apb_clk":
+                apb_mask |= 1 << slot
+        one, zero = self.base_words(apb_mask)
+        bits = np.array([np.concatenate([inputs, loads]) for inputs, loads, _ in batch], dtype=np.uint64)
+        weights = (np.uint64(1) << np.arange(len(batch), dtype=np.uint64))[:, None]
+        ones = np.bitwise_or.reduce(bits * weights, axis=0)
+        zeros = np.bitwise_or.reduce((1 - bits) * weights, axis=0)
+        one[self.free_positions] = ones
+        zero[self.free_positions] = zeros
+        return one, zero
+
+    def keep(self, batch, faults, masks):
+        """Records first detections, keeping only the patterns that are first to detect some fault."""
+        detected = np.nonzero(masks)[0]
+        lowest = {}
+        for position in detected:
+            mask = int(masks[position])
+            lowest[position] = (mask & -mask).bit_length() - 1
+        used = sorted(set(lowest.values()))
+        number = {}
+        for slot in used:
+            number[slot] = len(self.patterns.clocks)
+            inputs, loads, clock = batch[slot]
+            self.patterns.inputs.append(inputs)
+            self.patterns.loads.append(loads)
+            self.patterns.clocks.append(clock)
+        for position, slot in lowest.items():
+            fault = faults[position]
+            self.first[fault.index] = number[slot]
+            self.status[fault.index] = "detected"
+        return len(detected)
+
+    def simulate(self, batch, faults):
+        one, zero = self.words_of(batch)
+        slots = (1 << len(batch)) - 1
+        sites = np.array([fault.node for fault in faults], dtype=np.int32)
+        stuck = np.array([fault.inject for fault in faults], dtype=np.int32)
+        return self.simulator.detect(one, zero, slots, sites, stuck)
+
+    def random_phase(self, targets):
+        remaining = list(targets)
+        set_count = len(self.set_positions)
+        flop_count = len(self.load_positions)
+        while remaining:
+            bits = self.rng.integers(0, 2, size=(64, set_count + flop_count), dtype=np.uint8)
+            batch = []
+            for slot in range(64):
+                clock = "apb_clk" if (APB_SLOTS >> slot) & 1 else "core_clk"
+                batch.append((bits[slot, :set_count], bits[slot, set_count:], clock))
+            masks = self.simulate(batch, remaining)
+            found = self.keep(batch, remaining, masks)
+            remaining = [fault for fault, mask in zip(remaining, masks) if mask == 0]
+            self.random_batches += 1
+            self.log(f"{self.treatment.name}: random batch {self.random_batches}: {found} detected, "
+                     f"{len(remaining)} left, {len(self.patterns.clocks)} patterns")
+            if found < self.random_min_new:
+                break
+        self.random_patterns = len(self.patterns.clocks)
+        return remaining
+
+    def fill(self, cube, clock):
+        inputs = self.rng.integers(0, 2, size=len(self.set_positions), dtype=np.uint8)
+        loads = self.rng.integers(0, 2, size=len(self.load_positions), dtype=np.uint8)
+        input_slot = {node: index for index, node in enumerate(self.set_nodes)}
+        for node, value in cube.items():
+            if node in input_slot:
+                inputs[input_slot[node]] = value
+            elif node in self.load_slot:
+                loads[self.load_slot[node]] = value
+        return inputs, loads, clock
+
+    def deterministic_phase(self, remaining, mode_name):
+        model = self.model
+        self.set_nodes = [model.inputs[bit] for bit in self.treatment.set_inputs]
+        self.load_slot = {flop["state"]: index for index, flop in enumerate(model.flops)}
+        # a seeded shuffle spreads each batch over the block, since neighbouring faults tend to need conflicting values
+        pending = [remaining[index] for index in self.rng.permutation(len(remaining))]
+        unsat = [fault for fault in pending if fault.index in self.known_unsat]
+        for fault in unsat:
+            self.status[fault.index] = "unsat"
+        pending = [fault for fault in pending if fault.index not in self.known_unsat]
+        self.tried = set()
+        position = 0
+        while position < len(pending):
+            if self.sat_budget and self.sat_calls >= self.sat_budget:
+                break
+            chunk = []
+            while position < len(pending) and len(chunk) < SAT_BATCH:
+                fault = pending[position]
+                position += 1
+                if fault.index not in self.status and fault.index not in self.tried:
+                    chunk.append(fault)
+                    self.tried.add(fault.index)
+            if not chunk:
+                break
+            tasks = [(fault.index, fault.node, fault.inject, mode_name, self.conflicts) for fault in chunk]
+            results = dict(self.pool.map(solve_task, tasks, chunksize=1))
+            self.sat_calls += len(tasks)
+
+            # compaction: each cube joins the first open pattern that agrees with it on clock and values
+            open_patterns = []
+            targets = []
+            for fault in chunk:
+                result = results[fault.index]
+                if result[0] == "unsat":
+                    unsat.append(fault)
+                    self.status[fault.index] = "unsat"
+                    continue
+                if result[0] == "aborted":
+                    self.aborted.add(fault.index)
+                    continue
+                _, cube, clock = result
+                for slot, (values, pattern_clock) in enumerate(open_patterns):
+                    if pattern_clock == clock and all(values.get(node, value) == value for node, value in cube.items()):
+                        values.update(cube)
+                        targets.append((fault, slot))
+                        break
+                else:
+                    open_patterns.append((dict(cube), clock))
+                    targets.append((fault, len(open_patterns) - 1))
+            if not open_patterns:
+                continue
+            filled = [self.fill(values, clock) for values, clock in open_patterns]
+            for first in range(0, len(filled), 64):
+                batch = filled[first:first + 64]
+                owned = [(fault, slot - first) for fault, slot in targets if first <= slot < first + 64]
+
+                # every pattern is checked on its own targets before a target counts as detected
+                masks = self.simulate(batch, [fault for fault, _ in owned])
+                for (fault, slot), mask in zip(owned, masks):
+                    if not (int(mask) >> slot) & 1:
+                        self.validation_failures += 1
+                        self.aborted.add(fault.index)
+                alive = [fault for fault in pending if fault.index not in self.status]
+                pending = alive
+                position = sum(1 for fault in alive if fault.index in self.tried)
+                masks = self.simulate(batch, alive)
+                self.keep(batch, alive, masks)
+            self.sat_patterns = len(self.patterns.clocks) - self.random_patterns
+            self.log(f"{self.treatment.name}: {self.sat_calls} SAT calls, {len(unsat)} unsatisfiable, "
+                     f"{len(self.aborted - set(self.status))} aborted, {len(self.patterns.clocks)} patterns, "
+                     f"{sum(1 for fault in pending if fault.index not in self.status) - position} faults queued")
+        for index in self.aborted:
+            if index not in self.status:
+                self.status[index] = "aborted"
+        return unsat
+
+
+def compact(capture, faults, log):
+    """Reverse-order fault simulation drops the patterns that later ones make needless, then a forward pass
+    numbers each fault's first detecting pattern again."""
+    patterns = capture.patterns
+    count = len(patterns.clocks)
+    detected = [fault for fault in faults if capture.status.get(fault.index) == "detected"]
+
+    def batch_of(indices):
+        return [(patterns.inputs[index], patterns.loads[index], patterns.clocks[index]) for index in indices]
+
+    needed = [False] * count
+    alive = detected
+    for end in range(count, 0, -64):
+        indices = list(range(max(0, end - 64), end))
+        masks = capture.simulate(batch_of(indices), alive)
+        for mask in masks:
+            if mask:
+                needed[indices[int(mask).bit_length() - 1]] = True
+        alive = [fault for fault, mask in zip(alive, masks) if mask == 0]
+    kept = [index for index in range(count) if needed[index]]
+    patterns.inputs = [patterns.inputs[index] for index in kept]
+    patterns.loads = [patterns.loads[index] for index in kept]
+    patterns.clocks = [patterns.clocks[index] for index in kept]
+    capture.random_patterns = sum(1 for index in kept if index < capture.random_patterns)
+
+    alive = detected
+    capture.first = {}
+    for start in range(0, len(kept), 64):
+        indices = list(range(start, min(start + 64, len(kept))))
+        masks = capture.simulate(batch_of(indices), alive)
+        for fault, mask in zip(alive, masks):
+            if mask:
+                mask = int(mask)
+                capture.first[fault.index] = start + (mask & -mask).bit_length() - 1
+        alive = [fault for fault, mask in zip(alive, masks) if mask == 0]
+    for fault in alive:
+        capture.status[fault.index] = "lost"
+    log(f"{capture.treatment.name}: compaction kept {len(kept)} of {count} patterns, {len(alive)} faults lost")
+    return len(alive)
+
+
+def start_pool(model, modes, threads):
+    WORKER["model"] = model
+    WORKER["modes"] = modes
+    context = multiprocessing.get_context("fork")
+    return context.Pool(threads)

@@ -1,0 +1,213 @@
+from pysat.solvers import Solver
+
+import circuit
+
+SOLVER = "cadical153"
+
+
+class Mode:
+    """What a SAT instance may choose: the protocol's constraints, or every input free."""
+
+    def __init__(self, model, observed, fixed, unknown, clock_choice, open_inputs=False):
+        self.open_inputs = open_inputs        # inputs may stay X, so that the cube holds only what is needed
+        self.observed = set(observed)
+        self.fixed = dict(fixed)              # input node -> 0 or 1
+        self.unknown = set(unknown)           # nodes that stay X
+        self.clock_choice = clock_choice      # one clock pulses, chosen by the solver
+        self.clocks = [model.inputs[clock] for clock in circuit.CLOCKS]
+
+
+class Encoder:
+    def __init__(self):
+        self.count = 1
+        self.clauses = [[1]]
+        self.true = 1
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def add(self, clause):
+        self.clauses.append(clause)
+
+    def conjunction(self, literals):
+        literals = [literal for literal in literals if literal != self.true]
+        if -self.true in literals:
+            return -self.true
+        if not literals:
+            return self.true
+        if len(literals) == 1:
+            return literals[0]
+        out = self.variable()
+        for literal in literals:
+            self.add([-out, literal])
+        self.add([out] + [-literal for literal in literals])
+        return out
+
+    def disjunction(self, literals):
+        return -self.conjunction([-literal for literal in literals])
+
+    def exclusive(self, first, second):
+        if first in (self.true, -self.true):
+            return -second if first == self.true else second
+        if second in (self.true, -self.true):
+            return -first if second == self.true else first
+        out = self.variable()
+        self.add([-out, first, second])
+        self.add([-out, -first, -second])
+        self.add([out, -first, second])
+        self.add([out, first, -second])
+        return out
+
+
+def ternary(value):
+    """(one, zero) literals of a value: binary values are a single literal."""
+    if len(value) == 1:
+        return value[0], -value[0]
+    return value
+
+
+def gate(encoder, kind, operands):
+    if kind == circuit.BUF:
+        return operands[0]
+    if kind == circuit.NOT:
+        if len(operands[0]) == 1:
+            return (-operands[0][0],)
+        return (operands[0][1], operands[0][0])
+    if all(len(operand) == 1 for operand in operands):
+        literals = [operand[0] for operand in operands]
+        if kind == circuit.AND:
+            return (encoder.conjunction(literals),)
+        if kind == circuit.OR:
+            return (encoder.disjunction(literals),)
+        if kind == circuit.XOR:
+            return (encoder.exclusive(literals[0], literals[1]),)
+        if kind == circuit.MUX:
+            select, low, high = literals
+            return (encoder.disjunction([encoder.conjunction([select, high]), encoder.conjunction([-select, low]),
+                                         encoder.conjunction([low, high])]),)
+    pairs = [ternary(operand) for operand in operands]
+    if kind == circuit.AND:
+        return (encoder.conjunction([one for one, _ in pairs]), encoder.disjunction([zero for _, zero in pairs]))
+    if kind == circuit.OR:
+        return (encoder.disjunction([one for one, _ in pairs]), encoder.conjunction([zero for _, zero in pairs]))
+    if kind == circuit.XOR:
+        (a1, a0), (b1, b0) = pairs
+        one = encoder.disjunction([encoder.conjunction([a1, b0]), encoder.conjunction([a0, b1])])
+        zero = encoder.disjunction([encoder.conjunction([a1, b1]), encoder.conjunction([a0, b0])])
+        return (one, zero)
+    if kind == circuit.MUX:
+        (s1, s0), (a1, a0), (b1, b0) = pairs
+        one = encoder.disjunction([encoder.conjunction([s1, b1]), encoder.conjunction([s0, a1]),
+                                   encoder.conjunction([a1, b1])])
+        zero = encoder.disjunction([encoder.conjunction([s1, b0]), encoder.conjunction([s0, a0]),
+                                    encoder.conjunction([a0, b0])])
+        return (one, zero)
+    raise ValueError(f"no encoding for node kind {kind}")
+
+
+def forward_cone(model, site, observed):
+    cone = set()
+    pending = [site]
+    while pending:
+        node = pending.pop()
+        if node in cone:
+            continue
+        cone.add(node)
+        pending.extend(model.fanout[node])
+    return cone, [node for node in cone if node in observed]
+
+
+def solve(model, mode, site, stuck, conflicts):
+    """Returns ("sat", cube, clock), ("unsat",) or ("aborted",) for one stuck-at fault."""
+    cone, reached = forward_cone(model, site, mode.observed)
+    if not reached:
+        return ("unsat",)
+    region = set()
+    pending = list(cone)
+    while pending:
+        node = pending.pop()
+        if node in region:
+            continue
+        region.add(node)
+        pending.extend(model.fanin[node])
+
+    encoder = Encoder()
+    true = encoder.true
+    clock_variable = encoder.variable() if mode.clock_choice else None
+    good = {}
+    inputs = {}
+    for node in sorted(region):
+        kind = model.kind[node]
+        if node in mode.unknown:
+            good[node] = (-true, -true)
+        elif kind == circuit.INPUT:
+            if node in mode.fixed:
+                good[node] = (true if mode.fixed[node] else -true,)
+            elif mode.clock_choice and node in mode.clocks:
+                good[node] = (clock_variable if node == mode.clocks[0] else -clock_variable,)
+            elif mode.open_inputs:
+                # both rails false is X, and the solver's first choice, so unneeded inputs stay open
+                one, zero = encoder.variable(), encoder.variable()
+                encoder.add([-one, -zero])
+                inputs[node] = (one, zero)
+                good[node] = (one, zero)
+            else:
+                variable = encoder.variable()
+                inputs[node] = variable
+                good[node] = (variable,)
+        elif kind == circuit.XSOURCE:
+            variable = encoder.variable()
+            inputs[node] = variable
+            good[node] = (variable,)
+        elif kind == circuit.CONST0:
+            good[node] = (-true,)
+        elif kind == circuit.CONST1:
+            good[node] = (true,)
+        else:
+            good[node] = gate(encoder, kind, [good[source] for source in model.fanin[node]])
+
+    faulty = {site: (true if stuck else -true,)}
+    for node in sorted(cone):
+        if node == site:
+            continue
+        operands = [faulty[source] if source in faulty else good[source] for source in model.fanin[node]]
+        faulty[node] = gate(encoder, model.kind[node], operands)
+
+    # a difference must run along a path of differing nodes from the site to a measured node
+    along = {node: encoder.variable() for node in cone}
+    for node in cone:
+        good_one, good_zero = ternary(good[node])
+        faulty_one, faulty_zero = ternary(faulty[node])
+        if len(good[node]) == 1 and len(faulty[node]) == 1:
+            difference = encoder.exclusive(good[node][0], faulty[node][0])
+        else:
+            difference = encoder.disjunction([encoder.conjunction([good_one, faulty_zero]),
+                                              encoder.conjunction([good_zero, faulty_one])])
+        encoder.add([-along[node], difference])
+        if node not in mode.observed:
+            encoder.add([-along[node]] + [along[target] for target in model.fanout[node] if target in cone])
+    encoder.add([along[site]])
+
+    with Solver(name=SOLVER, bootstrap_with=encoder.clauses) as solver:
+        solver.conf_budget(conflicts)
+        result = solver.solve_limited()
+        if result is None:
+            return ("aborted",)
+        if not result:
+            return ("unsat",)
+        assignment = solver.get_model()
+    positive = set(literal for literal in assignment if literal > 0)
+    cube = {}
+    for node, variable in inputs.items():
+        if isinstance(variable, tuple):
+            if variable[0] in positive:
+                cube[node] = 1
+            elif variable[1] in positive:
+                cube[node] = 0
+        else:
+            cube[node] = int(variable in positive)
+    clock = None
+    if clock_variable is not None:
+        clock = circuit.CLOCKS[0] if clock_variable in positive else circuit.CLOCKS[1]
+    return ("sat", cube, clock)
