@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--conflicts", type=int, default=2000, help="SAT conflict limit per fault")
-    parser.add_argument("--random-min-new", type=int, default=128,
+    parser.add_argument("--random-min-new", type=int, default=64,
                         help="random patterns stop after a batch of 64 that detects fewer new faults")
     parser.add_argument("--treatments", default="forced,held")
     parser.add_argument("--sat-budget", type=int, default=0,
@@ -116,7 +116,12 @@ def main():
                                  arguments.random_min_new, log, known_unsat, arguments.sat_budget)
         simulator.observe(treatment.observed)
         targets = [fault for fault in representatives if fault.status is None and not fault.shift]
-        remaining = capture.random_phase(targets)
+        if name == "held" and "forced" in results:
+            # the forced treatment's loads serve again with the inputs held, before any new pattern
+            remaining = capture.reuse(targets, results["forced"]["capture"].patterns)
+            remaining = capture.random_phase(remaining)
+        else:
+            remaining = capture.random_phase(targets)
         unsat = capture.deterministic_phase(remaining, name)
         lost = engine.compact(capture, targets, log)
 
@@ -126,14 +131,14 @@ def main():
         for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
             free_cache[index] = result[0]
         blocked = [fault for fault in unsat if free_cache[fault.index] == "sat"]
+        # what blocks a fault is named by the first constraint whose lifting frees it in constant propagation;
+        # this names a cause and proves nothing
         causes = {}
         for relax in RELAXATIONS:
-            open_faults = [fault for fault in blocked if fault.index not in causes]
-            tasks = [(fault.index, fault.node, fault.inject, f"{name}:{relax}", arguments.conflicts)
-                     for fault in open_faults]
-            for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
-                if result[0] == "sat":
-                    causes[index] = relax
+            screen = engine.Filter(model, modes[f"{name}:{relax}"])
+            for fault in blocked:
+                if fault.index not in causes and not screen.blocked(fault):
+                    causes[fault.index] = relax
         seconds = time.time() - treatment_started
 
         status = {}

@@ -104,6 +104,7 @@ class Capture:
         self.set_positions = [simulator.input_index[model.inputs[bit]] for bit in treatment.set_inputs]
         self.load_positions = [simulator.input_index[flop["state"]] for flop in model.flops]
         self.free_positions = np.array(self.set_positions + self.load_positions, dtype=np.int64)
+        self.reset_columns = [index for index, bit in enumerate(treatment.set_inputs) if bit.endswith("rst_n")]
         self.patterns = Patterns(model, treatment)
         self.first = {}
         self.status = {}
@@ -113,6 +114,9 @@ class Capture:
         self.sat_patterns = 0
         self.validation_failures = 0
         self.aborted = set()
+        self.retries = 0
+        self.screened = 0
+        self.reused = 0
 
     # batches of 64 patterns as the simulator's input words
     def base_words(self, apb_mask):
@@ -184,6 +188,10 @@ class Capture:
         flop_count = len(self.load_positions)
         while remaining:
             bits = self.rng.integers(0, 2, size=(64, set_count + flop_count), dtype=np.uint8)
+            # a reset pin at 0 clears most registers in scan_mode, so random patterns keep the resets released
+            # in all but one slot of eight
+            for position in self.reset_columns:
+                bits[:, position] = (self.rng.integers(0, 8, size=64) != 0).astype(np.uint8)
             batch = []
             for slot in range(64):
                 clock = "apb_clk" if (APB_SLOTS >> slot) & 1 else "core_clk"
@@ -197,6 +205,22 @@ class Capture:
             if found < self.random_min_new:
                 break
         self.random_patterns = len(self.patterns.clocks)
+        return remaining
+
+    def reuse(self, targets, patterns):
+        """Earlier patterns with this treatment's inputs applied, kept where they detect something."""
+        remaining = list(targets)
+        for start in range(0, len(patterns.clocks), 64):
+            batch = []
+            for index in range(start, min(start + 64, len(patterns.clocks))):
+                inputs = self.rng.integers(0, 2, size=len(self.set_positions), dtype=np.uint8)
+                batch.append((inputs, patterns.loads[index], patterns.clocks[index]))
+            masks = self.simulate(batch, remaining)
+            self.keep(batch, remaining, masks)
+            remaining = [fault for fault, mask in zip(remaining, masks) if mask == 0]
+        self.reused = len(self.patterns.clocks)
+        self.log(f"{self.treatment.name}: {self.reused} of {len(patterns.clocks)} earlier patterns kept, "
+                 f"{len(remaining)} faults left")
         return remaining
 
     def fill(self, cube, clock):
@@ -216,13 +240,17 @@ class Capture:
         self.load_slot = {flop["state"]: index for index, flop in enumerate(model.flops)}
         # a seeded shuffle spreads each batch over the block, since neighbouring faults tend to need conflicting values
         pending = [remaining[index] for index in self.rng.permutation(len(remaining))]
-        unsat = [fault for fault in pending if fault.index in self.known_unsat]
+        screen = Filter(self.model, self.treatment.mode)
+        self.screened = sum(1 for fault in pending if fault.index not in self.known_unsat and screen.blocked(fault))
+        unsat = [fault for fault in pending if fault.index in self.known_unsat or screen.blocked(fault)]
         for fault in unsat:
             self.status[fault.index] = "unsat"
-        pending = [fault for fault in pending if fault.index not in self.known_unsat]
+        pending = [fault for fault in pending if fault.index not in self.known_unsat and not screen.blocked(fault)]
         self.tried = set()
+        full_cubes = {}
+        retry = []
         position = 0
-        while position < len(pending):
+        while position < len(pending) or retry:
             if self.sat_budget and self.sat_calls >= self.sat_budget:
                 break
             chunk = []
@@ -232,15 +260,17 @@ class Capture:
                 if fault.index not in self.status and fault.index not in self.tried:
                     chunk.append(fault)
                     self.tried.add(fault.index)
-            if not chunk:
+            if not chunk and not retry:
                 break
             tasks = [(fault.index, fault.node, fault.inject, mode_name, self.conflicts) for fault in chunk]
-            results = dict(self.pool.map(solve_task, tasks, chunksize=1))
+            results = dict(self.pool.map(solve_task, tasks, chunksize=1)) if tasks else {}
             self.sat_calls += len(tasks)
 
             # compaction: each cube joins the first open pattern that agrees with it on clock and values
-            open_patterns = []
-            targets = []
+            retry = [item for item in retry if item[0].index not in self.status]
+            open_patterns = [(dict(cube), clock) for _, cube, clock in retry]
+            targets = [(fault, slot) for slot, (fault, _, _) in enumerate(retry)]
+            retry = []
             for fault in chunk:
                 result = results[fault.index]
                 if result[0] == "unsat":
@@ -250,7 +280,7 @@ class Capture:
                 if result[0] == "aborted":
                     self.aborted.add(fault.index)
                     continue
-                _, cube, clock = result
+                _, cube, clock, full_cubes[fault.index] = result
                 for slot, (values, pattern_clock) in enumerate(open_patterns):
                     if pattern_clock == clock and all(values.get(node, value) == value for node, value in cube.items()):
                         values.update(cube)
@@ -269,7 +299,13 @@ class Capture:
                 # every pattern is checked on its own targets before a target counts as detected
                 masks = self.simulate(batch, [fault for fault, _ in owned])
                 for (fault, slot), mask in zip(owned, masks):
-                    if not (int(mask) >> slot) & 1:
+                    if (int(mask) >> slot) & 1:
+                        continue
+                    if fault.index in full_cubes:
+                        # a shortened cube that misses its target is tried once more whole, in a pattern of its own
+                        retry.append((fault, full_cubes.pop(fault.index), batch[slot][2]))
+                        self.retries += 1
+                    else:
                         self.validation_failures += 1
                         self.aborted.add(fault.index)
                 alive = [fault for fault in pending if fault.index not in self.status]
@@ -311,6 +347,7 @@ def compact(capture, faults, log):
     patterns.loads = [patterns.loads[index] for index in kept]
     patterns.clocks = [patterns.clocks[index] for index in kept]
     capture.random_patterns = sum(1 for index in kept if index < capture.random_patterns)
+    capture.reused = sum(1 for index in kept if index < capture.reused)
 
     alive = detected
     capture.first = {}
@@ -333,3 +370,78 @@ def start_pool(model, modes, threads):
     WORKER["modes"] = modes
     context = multiprocessing.get_context("fork")
     return context.Pool(threads)
+
+
+def constants(model, fixed, unknown):
+    """Node values that the protocol holds in every pattern, None where a pattern can change them."""
+    values = [None] * len(model.kind)
+    for node, kind in enumerate(model.kind):
+        sources = [values[source] for source in model.fanin[node]]
+        if kind == circuit.INPUT:
+            value = fixed.get(node)
+        elif kind == circuit.CONST0:
+            value = 0
+        elif kind == circuit.CONST1:
+            value = 1
+        elif kind == circuit.XSOURCE:
+            value = None
+        elif kind == circuit.BUF:
+            value = sources[0]
+        elif kind == circuit.NOT:
+            value = None if sources[0] is None else 1 - sources[0]
+        elif kind == circuit.AND:
+            value = 0 if 0 in sources else (1 if None not in sources else None)
+        elif kind == circuit.OR:
+            value = 1 if 1 in sources else (0 if None not in sources else None)
+        elif kind == circuit.XOR:
+            value = None if None in sources else sources[0] ^ sources[1]
+        else:
+            select, low, high = sources
+            value = low if select == 0 else (high if select == 1 else (low if low is not None and low == high else None))
+        values[node] = value
+    return values
+
+
+def observable(model, values, observed):
+    """Nodes from which a change can reach a measured node past every gate that a constant does not block."""
+    reach = [False] * len(model.kind)
+    for node in observed:
+        reach[node] = True
+    for node in range(len(model.kind) - 1, -1, -1):
+        if reach[node]:
+            continue
+        for target in model.fanout[node]:
+            if not reach[target]:
+                continue
+            kind = model.kind[target]
+            sources = model.fanin[target]
+            others = [values[source] for source in sources if source != node]
+            if kind == circuit.AND and 0 in others:
+                continue
+            if kind == circuit.OR and 1 in others:
+                continue
+            if kind == circuit.MUX:
+                select = values[sources[0]]
+                if node == sources[0]:
+                    if values[sources[1]] is not None and values[sources[1]] == values[sources[2]]:
+                        continue
+                elif select is not None and node != (sources[2] if select else sources[1]):
+                    continue
+            reach[node] = True
+            break
+    return reach
+
+
+class Filter:
+    """Faults that a constant of the protocol leaves unexcited or unobservable, untestable without a SAT call."""
+
+    def __init__(self, model, mode):
+        fixed = dict(mode.fixed)
+        self.values = constants(model, fixed, mode.unknown)
+        self.reach = observable(model, self.values, mode.observed)
+
+    def blocked(self, fault):
+        value = self.values[fault.node]
+        if value is not None and value == fault.inject:
+            return True
+        return not self.reach[fault.node]

@@ -102,26 +102,22 @@ def write_stil(path, model, result, arguments, flush):
     def group(names):
         return "'" + " + ".join(quoted(name) for name in names) + "'"
 
+    reversed_flops = [np.array(list(reversed(flops)), dtype=np.int64) for flops in by_chain]
+    in_inversion = [np.array([model.flops[index]["in_inversion"] for index in flops], dtype=np.uint8)
+                    for flops in reversed_flops]
+    out_inversion = [np.array([model.flops[index]["out_inversion"] for index in flops], dtype=np.uint8)
+                     for flops in reversed_flops]
+
     def load_data(loads, chain):
         # the first bit shifted in ends in the last flop; shorter chains take leading padding
-        flops = by_chain[chain]
-        bits = ["0"] * (shift - len(flops))
-        for position in reversed(range(len(flops))):
-            flop = model.flops[flops[position]]
-            bits.append(str(int(loads[flops[position]]) ^ flop["in_inversion"]))
-        return "".join(bits)
+        bits = np.asarray(loads, dtype=np.uint8)[reversed_flops[chain]] ^ in_inversion[chain]
+        return "0" * (shift - len(bits)) + bits_text(bits)
 
     def unload_data(unload, chain):
-        flops = by_chain[chain]
-        bits = []
-        for position in reversed(range(len(flops))):
-            flop = model.flops[flops[position]]
-            value = unload[flops[position]]
-            if value == "X":
-                bits.append("X")
-            else:
-                bits.append("H" if int(value) ^ flop["out_inversion"] else "L")
-        return "".join(bits) + "X" * (shift - len(flops))
+        codes = np.frombuffer(unload.encode(), dtype=np.uint8)[reversed_flops[chain]]
+        flipped = np.where(codes == ord("X"), ord("X"),
+                           np.where((codes == ord("1")) ^ (out_inversion[chain] == 1), ord("H"), ord("L")))
+        return flipped.astype(np.uint8).tobytes().decode() + "X" * (shift - len(codes))
 
     lines = []
     lines.append("STIL 1.0;\n\n")
@@ -345,11 +341,14 @@ def write_report(path, model, faults, members, results, unit_of, flush, chain_se
         lines.append(f"patterns {name} {len(capture.patterns.clocks)}\n")
         for clock in circuit.CLOCKS:
             lines.append(f"patterns {name} {clock} {clocks.get(clock, 0)}\n")
-        lines.append(f"patterns {name} random {capture.random_patterns}\n")
+        lines.append(f"patterns {name} reused {capture.reused}\n")
+        lines.append(f"patterns {name} random {capture.random_patterns - capture.reused}\n")
         lines.append(f"patterns {name} deterministic {len(capture.patterns.clocks) - capture.random_patterns}\n")
         for fault_class in fault_list.CLASSES:
             lines.append(f"class {name} {fault_class} {counts[fault_class]}\n")
         lines.append(f"sat_calls {name} {capture.sat_calls}\n")
+        lines.append(f"sat_screened {name} {capture.screened}\n")
+        lines.append(f"sat_retries {name} {capture.retries}\n")
         lines.append(f"sat_validation_failures {name} {capture.validation_failures}\n")
         lines.append(f"compaction_lost {name} {result['lost']}\n")
         lines.append(f"sat_budget {name} {arguments.sat_budget}\n")

@@ -8,7 +8,8 @@ SOLVER = "cadical153"
 class Mode:
     """What a SAT instance may choose: the protocol's constraints, or every input free."""
 
-    def __init__(self, model, observed, fixed, unknown, clock_choice, open_inputs=False):
+    def __init__(self, model, observed, fixed, unknown, clock_choice, open_inputs=False, reference=None):
+        self.reference = reference or {}      # preferred input values, so that tests of different faults agree
         self.open_inputs = open_inputs        # inputs may stay X, so that the cube holds only what is needed
         self.observed = set(observed)
         self.fixed = dict(fixed)              # input node -> 0 or 1
@@ -190,6 +191,9 @@ def solve(model, mode, site, stuck, conflicts):
     encoder.add([along[site]])
 
     with Solver(name=SOLVER, bootstrap_with=encoder.clauses) as solver:
+        if mode.reference:
+            solver.set_phases([variable if mode.reference.get(node) else -variable
+                               for node, variable in inputs.items() if not isinstance(variable, tuple)])
         solver.conf_budget(conflicts)
         result = solver.solve_limited()
         if result is None:
@@ -198,16 +202,80 @@ def solve(model, mode, site, stuck, conflicts):
             return ("unsat",)
         assignment = solver.get_model()
     positive = set(literal for literal in assignment if literal > 0)
-    cube = {}
+
+    def value(literal):
+        return (literal in positive) if literal > 0 else (-literal not in positive)
+
+    def known(node):
+        one, zero = ternary(good[node])
+        return 1 if value(one) else (0 if value(zero) else None)
+
+    full = {}
     for node, variable in inputs.items():
-        if isinstance(variable, tuple):
-            if variable[0] in positive:
-                cube[node] = 1
-            elif variable[1] in positive:
-                cube[node] = 0
-        else:
-            cube[node] = int(variable in positive)
+        full[node] = int(variable in positive)
     clock = None
     if clock_variable is not None:
         clock = circuit.CLOCKS[0] if clock_variable in positive else circuit.CLOCKS[1]
-    return ("sat", cube, clock)
+    path = {node for node in cone if along[node] in positive}
+    cube = justify(model, good, known, inputs, full, cone, path, site)
+    return ("sat", cube, clock, full)
+
+
+def justify(model, good, known, inputs, full, cone, path, site):
+    """The inputs that the found test needs: the site's value, and the side inputs along the difference path,
+    each traced back through one controlling input where a gate is controlled."""
+    cube = {}
+    seen = set()
+    pending = [site]
+    whole = []
+    for node in path:
+        sources = model.fanin[node]
+        skipped = None
+        if model.kind[node] == circuit.MUX and sources[0] not in path and known(sources[0]) is not None:
+            skipped = sources[1] if known(sources[0]) else sources[2]
+        for source in sources:
+            if source in path or source == skipped:
+                continue
+            if source in cone:
+                whole.append(source)
+            else:
+                pending.append(source)
+    while whole:
+        node = whole.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        if node in inputs:
+            cube[node] = full[node]
+        whole.extend(model.fanin[node])
+    while pending:
+        node = pending.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        kind = model.kind[node]
+        if node in inputs:
+            cube[node] = full[node]
+            continue
+        sources = model.fanin[node]
+        if not sources:
+            continue
+        current = known(node)
+        if kind in (circuit.AND, circuit.OR) and current is not None:
+            controlling = 0 if kind == circuit.AND else 1
+            if current == controlling:
+                for source in sources:
+                    if known(source) == controlling:
+                        pending.append(source)
+                        break
+                else:
+                    pending.extend(sources)
+                continue
+        if kind == circuit.MUX:
+            select = known(sources[0])
+            if select is not None:
+                pending.append(sources[0])
+                pending.append(sources[2] if select else sources[1])
+                continue
+        pending.extend(sources)
+    return cube
