@@ -32,7 +32,9 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--conflicts", type=int, default=2000, help="SAT conflict limit per fault")
-    parser.add_argument("--random-min-new", type=int, default=64,
+    parser.add_argument("--free-conflicts", type=int, default=50000,
+                        help="SAT conflict limit per fault of the redundancy check with every input free")
+    parser.add_argument("--random-min-new", type=int, default=128,
                         help="random patterns stop after a batch of 64 that detects fewer new faults")
     parser.add_argument("--treatments", default="forced,held")
     parser.add_argument("--sat-budget", type=int, default=0,
@@ -127,7 +129,7 @@ def main():
 
         # protocol-untestable faults: redundant if untestable with every input free, else blocked
         needed = [fault for fault in unsat if fault.index not in free_cache]
-        tasks = [(fault.index, fault.node, fault.inject, "free", arguments.conflicts) for fault in needed]
+        tasks = [(fault.index, fault.node, fault.inject, "free", arguments.free_conflicts) for fault in needed]
         for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
             free_cache[index] = result[0]
         blocked = [fault for fault in unsat if free_cache[fault.index] == "sat"]

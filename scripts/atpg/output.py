@@ -301,7 +301,7 @@ def structural_cause(model, fault, status, cause, scan_mode_cells, tie_only):
             if fault.pin == "SE" and circuit.CLOCK_GATE.match(cell):
                 return "clock gate SE stuck at 0: flush cannot see a gate that the enable holds open"
             if fault.pin == "SE":
-                return "scan flop SE stuck at 0: the flush captures D equal to SI or unknown"
+                return "scan flop SE stuck at 0: the flop holds or takes D, and three-valued simulation keeps its power-up value unknown"
             return "shift-only fault not seen by the flush"
         return cause or "not proved either way"
     return ""
@@ -315,6 +315,7 @@ def write_report(path, model, faults, members, results, unit_of, flush, chain_se
     lines.append(f"seed {arguments.seed}\n")
     lines.append(f"threads {arguments.threads}\n")
     lines.append(f"sat_conflict_limit {arguments.conflicts}\n")
+    lines.append(f"sat_conflict_limit_free {arguments.free_conflicts}\n")
     lines.append(f"random_stop_new_faults {arguments.random_min_new}\n")
     lines.append(f"faults total {total}\n")
     lines.append(f"faults collapsed {len(members)}\n")
