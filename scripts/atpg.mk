@@ -15,7 +15,7 @@ ATPG_SECTIONS := "^faults total " "^faults collapsed " "^chain_test shift_cycles
   "^class $(name) detected " "^run_time $(name) " "^== classes, $(name) treatment" \
   "^== faults not detected by unit, $(name) treatment" "^== main causes by unit, $(name) treatment")
 
-.PHONY: patterns atpg-check
+.PHONY: patterns patterns-check atpg-check
 
 $(ATPG_SIMULATOR): scripts/atpg/faultsim.cpp
 	@mkdir -p $(dir $@)
@@ -36,6 +36,10 @@ patterns: atpg-check
 	$(PYTHON) scripts/atpg/atpg.py --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
 	  --out $(PATTERNS) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --conflicts $(ATPG_CONFLICTS) \
 	  --random-min-new $(ATPG_RANDOM_MIN_NEW) > $(PATTERNS)/atpg.out 2>&1 || { tail -20 $(PATTERNS)/atpg.out; exit 1; }
+	@$(MAKE) --no-print-directory patterns-check
+
+# files, report sections and the coverage target, also on their own for a finished run
+patterns-check:
 	@for file in report.txt faults.txt patterns_forced.txt patterns_held.txt patterns_forced.stil patterns_held.stil; do \
 	  test -s $(PATTERNS)/$$file || { echo "patterns: no $(PATTERNS)/$$file"; exit 1; }; \
 	done

@@ -154,6 +154,8 @@ def main():
                     status[fault.index] = ("chain", "chain", "")
                 elif fault.index in no_path:
                     status[fault.index] = ("redundant", None, "no observation point")
+                elif (fault.instance, fault.pin) in cones:
+                    status[fault.index] = ("undetected", None, "scan_en network stuck low")
                 else:
                     status[fault.index] = ("undetected", None, "shift-only, not seen by the flush")
             else:

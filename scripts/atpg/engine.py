@@ -316,7 +316,8 @@ class Capture:
             self.sat_patterns = len(self.patterns.clocks) - self.random_patterns
             self.log(f"{self.treatment.name}: {self.sat_calls} SAT calls, {len(unsat)} unsatisfiable, "
                      f"{len(self.aborted - set(self.status))} aborted, {len(self.patterns.clocks)} patterns, "
-                     f"{sum(1 for fault in pending if fault.index not in self.status) - position} faults queued")
+                     f"{sum(1 for fault in pending if fault.index not in self.status and fault.index not in self.tried)} "
+                     f"faults queued")
         for index in self.aborted:
             if index not in self.status:
                 self.status[index] = "aborted"

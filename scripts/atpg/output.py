@@ -299,7 +299,9 @@ def structural_cause(model, fault, status, cause, scan_mode_cells, tie_only):
     if status == "undetected":
         if fault.shift:
             if fault.pin == "SE" and circuit.CLOCK_GATE.match(cell):
-                return "clock gate SE stuck at 0: flush cannot see a gate that the enable holds open"
+                return "clock gate SE stuck at 0: the gated flops shift only while ENA is 1 and keep unknown values otherwise"
+            if cause == "scan_en network stuck low" and fault.pin != "SE":
+                return "scan_en buffer stuck at the disabling value: the flops it feeds keep unknown values in the flush"
             if fault.pin == "SE":
                 return "scan flop SE stuck at 0: the flop holds or takes D, and three-valued simulation keeps its power-up value unknown"
             return "shift-only fault not seen by the flush"

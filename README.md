@@ -21,7 +21,8 @@ signoff from a clean checkout of commit 624f4f6, recorded in
 runs/signoff.csv, and the project's own checks in that run. Release 1.0.1
 (Fersmite-VP release 1.0.1; layout-5, signoff-5 at commit 3ac54cd, tag
 v1.0.1) stays buildable from its commit, and its figures stand beside 1.1's
-below. Later commits change documents only.
+below. Later commits change documents and add the stuck-at pattern generator
+(make patterns), which reads the final netlist and changes no design file.
 
 **The block is signed off.** The sign-off command reports SIGNOFF PASS on
 signoff-6, with 29 checks passed and the other five not applicable (no frozen
@@ -58,6 +59,7 @@ and release-2).
 | rename-to-prediction latency | at most 6 cycles | 6 cycles | 6 cycles | met |
 | window depth | 96 to 256 | 256 | 256 | met |
 | testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20 | 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20 | met |
+| stuck-at test coverage, ports forced and measured (make patterns) | 98% | 98.96% on layout-6 (atpg-1) | not run | met |
 | scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift; capture through all 20 bypass registers; MBIST clean, both stuck bits found; every macro reached by all 14 passes | 17 chains shift; capture through all 20 bypass registers; MBIST clean, both stuck bits found; every macro reached by all 14 passes | met |
 
 ## What is closed and what is open
@@ -124,8 +126,17 @@ tools/README.rst.
     make signoff-alignments           # sign-off's power and drop at the first plan's and the worst alignments
     make hold-audit image proof       # hold buffer audit, pictures, mutant proofs
     make hold-margin scan-hold        # flow against sign-off hold slack, scan-input hold paths
+    make patterns                     # stuck-at patterns for the final netlist, in build/patterns
 
 Each stage is redone only when the content of its inputs changes.
+
+make patterns reads $(FINAL_NETLIST) and writes the pattern files of both port
+treatments, their STIL views, a per-fault file and report.txt into
+$(PATTERNS). It needs the python-sat package and g++, checks its own fault
+simulator against the kit's Liberty functions first, and fails when the test
+coverage with the ports forced falls below ATPG_MIN_TEST_COVERAGE (98). The
+generator and its figures are described in the run record (runs: Stuck-at
+patterns).
 
 ## Testing
 
