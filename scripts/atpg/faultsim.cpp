@@ -1,5 +1,4 @@
-// Three-valued, 64-slot parallel fault simulation of the capture model and of the chain flush.
-// A value is a pair of words: a set bit in 'one' means the slot is 1, in 'zero' that it is 0, neither is X.
+// a value is a pair of words: a set bit in 'one' means the slot is 1, in 'zero' that it is 0, neither is X.
 
 #include <algorithm>
 #include <atomic>
