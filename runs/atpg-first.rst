@@ -3,7 +3,8 @@ Stuck-at patterns
 
 atpg-1 is make patterns at commit 565eaa6 on the final netlist of layout-6
 (the release layout, final DEF 5c89028b...), with FINAL_NETLIST pointed at
-that build and 8 threads. A second run of the same commit wrote
+that build and 8 threads. A second run of the same commit, and a
+third at commit ea8e6be, which changes only the report's cause names, wrote
 byte-identical pattern files, STIL files and per-fault file. The generator reads the netlist and the kit's Liberty functions,
 builds the full-scan capture model of the block, settles the shift-only
 faults with a chain flush and then generates capture patterns, random first
@@ -33,7 +34,8 @@ cells aside.
    * - SAT limits
      - 2,000 conflicts a fault, 50,000 for the check with every input free
    * - run time, both treatments
-     - 602 s at 8 threads, 59 s of it the chain flush
+     - 602 s at 8 threads, 59 s of it the chain flush (603 s and 850 s in
+       the two later runs)
 
 The model check ran first and passed: 99 cell functions on 2,600 input points
 and 1,820 capture and output values of 315 flops and 140 outputs over four
