@@ -614,9 +614,10 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="CLOCK:FIRST-LAST, the chains on that clock")
     parser.add_argument("--count", type=int, default=17)
     parser.add_argument("--patterns", action="append", default=[], help="pattern file for the parallel check")
-    parser.add_argument("--serial", help="pattern file for the serial check")
+    parser.add_argument("--serial", action="append", default=[], help="pattern file for the serial check")
     parser.add_argument("--serial-per-clock", type=int, default=SERIAL_PER_CLOCK)
     parser.add_argument("--include", type=int, action="append", default=[], help="pattern that the serial sample must hold")
+    parser.add_argument("--runs", type=int, default=1, help="parallel runs that share each file's patterns")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -633,24 +634,38 @@ def main():
             name = os.path.splitext(os.path.basename(path))[0]
             differences = design.match_chains(patterns)
             written = convert(design, patterns, os.path.join(arguments.out, f"{name}.parallel.dat"))
+            with open(os.path.join(arguments.out, f"{name}.slices"), "w") as handle:
+                for run in range(arguments.runs):
+                    first = len(written) * run // arguments.runs
+                    last = len(written) * (run + 1) // arguments.runs - 1
+                    if last >= first:
+                        handle.write(f"{written[first][0]} {written[last][0]}\n")
             counts = {clock: sum(1 for _, item in written if item == clock) for clock in CLOCKS}
             print(f"pattern bench: {name} ({patterns.treatment}): {len(written)} patterns, "
                   + ", ".join(f"{counts[clock]} on {clock}" for clock in CLOCKS)
                   + f", {len(patterns.inputs)} inputs set, {len(patterns.holds)} held, {len(patterns.outputs)} outputs measured"
                   + (f", chain order differs from the trace in {len(differences)} places" if differences else ""))
-        if arguments.serial:
-            patterns = PatternFile(arguments.serial)
-            name = os.path.splitext(os.path.basename(arguments.serial))[0]
+        for path in arguments.serial:
+            patterns = PatternFile(path)
+            name = os.path.splitext(os.path.basename(path))[0]
             differences = design.match_chains(patterns)
-            for line in differences[:20]:
-                print(f"pattern bench: {line}", file=sys.stderr)
+            report = os.path.join(arguments.out, f"{name}.serial.differences")
+            data = os.path.join(arguments.out, f"{name}.serial.dat")
+            for stale in (report, data):
+                if os.path.exists(stale):
+                    os.remove(stale)
             if differences:
-                raise PatternError(f"{arguments.serial}: the flop lines differ from the traced chains in {len(differences)} places")
+                # the parallel data stays usable, and the serial check fails on this report
+                with open(report, "w") as handle:
+                    handle.write("".join(f"{line}\n" for line in differences))
+                print(f"pattern bench: {name}: the flop lines differ from the traced chains in {len(differences)} "
+                      f"places, such as {differences[0]}; no serial data written")
+                continue
             sample = serial_sample(patterns, arguments.serial_per_clock) | set(arguments.include)
-            written = convert(design, patterns, os.path.join(arguments.out, f"{name}.serial.dat"), sample)
+            written = convert(design, patterns, data, sample)
             missing = sorted(sample - {index for index, _ in written})
             if missing:
-                raise PatternError(f"{arguments.serial}: no pattern {missing[0]}")
+                raise PatternError(f"{path}: no pattern {missing[0]}")
             counts = {clock: sum(1 for _, item in written if item == clock) for clock in CLOCKS}
             print(f"pattern bench: {name} serial sample of {len(written)} patterns ("
                   + ", ".join(f"{counts[clock]} on {clock}" for clock in CLOCKS)
