@@ -149,3 +149,4 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
 	  CLOCK_REPORT=$(CHECKS)/cases/clock.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
 	@echo "cases: every check failed on its bad input"
+include tools/patterns.mk
