@@ -154,18 +154,20 @@ def judge(arguments):
                 break
         counts[mode][1] += 1
         label = f"{name} {instance} {pin} stuck-at-{value} ({unit.strip()}), {mode} {treatment}"
+        where = f"pattern {first}" if mode == "parallel" else "the serial sample"
         if failed and first_seen is not None:
             counts[mode][0] += 1
-            note = "the generator's first pattern" if first_seen == int(first) else f"before the generator's first, {first}"
-            print(f"fault detected: {label}: {failed.group(2)} mismatches, first at pattern {first_seen}, {note}")
+            detail = "" if mode == "parallel" else f", the first in pattern {first_seen}"
+            print(f"fault detected: {label}: {failed.group(2)} mismatches on {where}{detail}")
         elif passed:
             failures += 1
-            print(f"fault MISSED: {label}: the check passed on patterns up to {first}, which the generator says detect it")
+            print(f"fault MISSED: {label}: the check passed on {where}, and the generator's first detecting pattern is {first}")
         else:
             failures += 1
             print(f"fault NOT RUN: {label}: {log} has no verdict")
-    for mode, (detected, total) in counts.items():
-        print(f"pattern faults: {detected} of {total} faulty copies fail the {mode} check")
+    copies = len({entry[0] for entry in entries})
+    print(f"pattern faults: {copies} faulty copies, " + ", ".join(
+        f"{detected} of {total} {mode} runs failed as they must" for mode, (detected, total) in counts.items()))
     if counts["serial"][1] == 0:
         failures += 1
         print("pattern faults: no faulty copy was run through the serial check")
