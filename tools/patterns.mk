@@ -75,8 +75,9 @@ check-patterns: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 	  || { echo "patterns: the flipped bit was not reported as $$(cat $(PATTERN_CHECKS)/case/flipped.message)"; status=1; }; \
 	exit $$status
 
-# faulty netlist copies, each with one pin stuck, run on the patterns up to the one that the generator says
-# detects it first, PATTERN_RUNS at a time; one of them also through the serial sample
+# faulty netlist copies, each with one pin stuck, run on the pattern that the generator says detects it first,
+# PATTERN_RUNS at a time, and one of them also through the serial sample; the patterns of the parallel check
+# do not depend on each other, so a copy that fails one of them fails the whole check
 check-pattern-faults: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 	@test -s $(PATTERN_FAULT_FILE) || { echo "patterns: no $(PATTERN_FAULT_FILE)"; exit 1; }
 	@test -s $(PATTERN_BENCH)/patterns_forced.serial.dat || { echo "patterns: no serial sample of the forced file"; exit 1; }
@@ -85,8 +86,8 @@ check-pattern-faults: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/do
 	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) --serial-data $(PATTERN_BENCH)/patterns_forced.serial.dat \
 	  --count $(PATTERN_FAULT_COUNT) --seed $(PATTERN_FAULT_SEED) --out $(PATTERN_CHECKS)/faults
 	@start=$$(date +%s); \
-	while read name mode treatment last rest; do \
-	  range=; if [ $$mode = parallel ]; then range="+first=0 +last=$$last"; fi; \
+	while read name mode treatment first rest; do \
+	  range=; if [ $$mode = parallel ]; then range="+first=$$first +last=$$first"; fi; \
 	  echo "$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) $(PATTERN_BENCH)/$${mode}_tb.sv \
 	    $(PATTERN_CHECKS)/faults/$$name.v --top $${mode}_tb +data=$(PATTERN_BENCH)/patterns_$$treatment.$$mode.dat $$range \
 	    > $(PATTERN_CHECKS)/faults/$${name}_$${mode}_$$treatment.log 2>&1"; \
