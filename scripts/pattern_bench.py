@@ -598,8 +598,6 @@ def serial_sample(patterns, count):
     for clock, indices in by_clock.items():
         if len(indices) < count:
             raise PatternError(f"{patterns.path}: {len(indices)} patterns capture on {clock}, the serial check needs {count}")
-        if indices[0] == 0:
-            chosen.add(0)
         step = len(indices) / count
         picks = [indices[int(step * slot)] for slot in range(count)]
         chosen.update(picks)
@@ -648,20 +646,23 @@ def main():
         for path in arguments.serial:
             patterns = PatternFile(path)
             name = os.path.splitext(os.path.basename(path))[0]
-            differences = design.match_chains(patterns)
-            report = os.path.join(arguments.out, f"{name}.serial.differences")
+            problems = design.match_chains(patterns)
+            report = os.path.join(arguments.out, f"{name}.serial.problems")
             data = os.path.join(arguments.out, f"{name}.serial.dat")
             for stale in (report, data):
                 if os.path.exists(stale):
                     os.remove(stale)
-            if differences:
+            if not problems:
+                try:
+                    sample = serial_sample(patterns, arguments.serial_per_clock) | set(arguments.include)
+                except PatternError as error:
+                    problems = [str(error)]
+            if problems:
                 # the parallel data stays usable, and the serial check fails on this report
                 with open(report, "w") as handle:
-                    handle.write("".join(f"{line}\n" for line in differences))
-                print(f"pattern bench: {name}: the flop lines differ from the traced chains in {len(differences)} "
-                      f"places, such as {differences[0]}; no serial data written")
+                    handle.write("".join(f"{line}\n" for line in problems))
+                print(f"pattern bench: {name}: no serial data written, {len(problems)} problems, such as {problems[0]}")
                 continue
-            sample = serial_sample(patterns, arguments.serial_per_clock) | set(arguments.include)
             written = convert(design, patterns, data, sample)
             missing = sorted(sample - {index for index, _ in written})
             if missing:
