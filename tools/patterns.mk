@@ -53,9 +53,9 @@ check-patterns: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 	    --seconds $$(($$(date +%s) - start)) || status=1; \
 	done; \
 	for name in shift_step patterns_forced; do \
-	  if [ -e $(PATTERN_BENCH)/$$name.serial.differences ]; then \
-	    echo "patterns: $$name serial FAIL, the flop lines differ from the traced chains:"; \
-	    head -5 $(PATTERN_BENCH)/$$name.serial.differences; status=1; continue; \
+	  if [ -e $(PATTERN_BENCH)/$$name.serial.problems ]; then \
+	    echo "patterns: $$name serial FAIL, not run:"; \
+	    head -5 $(PATTERN_BENCH)/$$name.serial.problems; status=1; continue; \
 	  fi; \
 	  start=$$(date +%s); log=$(PATTERN_CHECKS)/run/serial_$$name.log; \
 	  $(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) $(PATTERN_BENCH)/serial_tb.sv $(FINAL_NETLIST) \
@@ -73,6 +73,13 @@ check-patterns: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 	grep -q -x -F -f $(PATTERN_CHECKS)/case/flipped.message $(PATTERN_CHECKS)/case/flipped.log \
 	  && echo "patterns: the flipped bit was reported as $$(cat $(PATTERN_CHECKS)/case/flipped.message)" \
 	  || { echo "patterns: the flipped bit was not reported as $$(cat $(PATTERN_CHECKS)/case/flipped.message)"; status=1; }; \
+	$(PYTHON) tests/cases/swap_chain_flops.py --patterns $(PATTERNS)/patterns_forced.txt --out $(PATTERN_CHECKS)/case/swapped.txt \
+	  || status=1; \
+	$(PYTHON) scripts/pattern_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) $(PATTERN_CHAIN_ARGS) \
+	  --serial $(PATTERN_CHECKS)/case/swapped.txt --out $(PATTERN_CHECKS)/case > $(PATTERN_CHECKS)/case/swapped.log 2>&1 || status=1; \
+	grep -q "^chain 3 position 100: " $(PATTERN_CHECKS)/case/swapped.serial.problems 2> /dev/null \
+	  && echo "patterns: the swapped flops stopped the serial check, $$(head -1 $(PATTERN_CHECKS)/case/swapped.serial.problems)" \
+	  || { echo "patterns: the swapped flops were not reported (see $(PATTERN_CHECKS)/case/swapped.log)"; status=1; }; \
 	exit $$status
 
 # faulty netlist copies, each with one pin stuck, run on the pattern that the generator says detects it first,
@@ -80,6 +87,9 @@ check-patterns: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 # do not depend on each other, so a copy that fails one of them fails the whole check
 check-pattern-faults: pattern-inputs $(CHECKS)/cells/cells.f $(PATTERN_BENCH)/done
 	@test -s $(PATTERN_FAULT_FILE) || { echo "patterns: no $(PATTERN_FAULT_FILE)"; exit 1; }
+	scripts/expect_fail.sh $(PATTERN_CHECKS)/faults_bad_line.log "faults_bad_line.txt:4: cannot parse" \
+	  $(PYTHON) scripts/pattern_faults.py draw --faults tests/cases/faults_bad_line.txt --netlist $(FINAL_NETLIST) \
+	  --top $(TOP) --serial-data $(PATTERN_BENCH)/patterns_forced.serial.dat --out $(PATTERN_CHECKS)/faults_bad_line
 	@test -s $(PATTERN_BENCH)/patterns_forced.serial.dat || { echo "patterns: no serial sample of the forced file"; exit 1; }
 	@rm -rf $(PATTERN_CHECKS)/faults
 	$(PYTHON) scripts/pattern_faults.py draw --faults $(PATTERN_FAULT_FILE) --netlist $(FINAL_NETLIST) --top $(TOP) \
