@@ -124,6 +124,8 @@ tools/README.rst.
     make signoff-alignments           # sign-off's power and drop at the first plan's and the worst alignments
     make hold-audit image proof       # hold buffer audit, pictures, mutant proofs
     make hold-margin scan-hold        # flow against sign-off hold slack, scan-input hold paths
+    make check-patterns               # stuck-at patterns of build/patterns on the final netlist, loaded in place and shifted
+    make check-pattern-faults         # faulty netlist copies, each run on the pattern said to detect it
 
 Each stage is redone only when the content of its inputs changes.
 
