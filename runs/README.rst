@@ -241,3 +241,13 @@ each run follow the table.
      - 0
      - 11,526
      - Third release run
+   * - patterns-1
+     - fb53852
+     - stuck-at patterns on layout-6's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - First check of the stuck-at patterns

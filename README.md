@@ -21,7 +21,7 @@ signoff from a clean checkout of commit 624f4f6, recorded in
 runs/signoff.csv, and the project's own checks in that run. Release 1.0.1
 (Fersmite-VP release 1.0.1; layout-5, signoff-5 at commit 3ac54cd, tag
 v1.0.1) stays buildable from its commit, and its figures stand beside 1.1's
-below. Later commits change documents only.
+below. Later commits change documents and add the scan pattern checks only.
 
 **The block is signed off.** The sign-off command reports SIGNOFF PASS on
 signoff-6, with 29 checks passed and the other five not applicable (no frozen
@@ -68,7 +68,9 @@ scan, floorplan, power grid, placement, clock tree with the chains stitched
 again on it, routing, the ECO stage and the GDS at full size; every check of
 sign-off, power and drop included; the project's own scan shift and
 capture, reset, MBIST, clock, SLVT and latency checks under `make signoff`;
-and the hand-off views, each read back (make views).
+the hand-off views, each read back (make views); and the generator's stuck-at
+patterns, simulated on the final netlist in place and through the chains, with
+20 injected faults each caught (runs: First check of the stuck-at patterns).
 
 Open: nothing is listed in signoff/pending.
 
