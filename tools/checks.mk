@@ -151,3 +151,4 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
 	@echo "cases: every check failed on its bad input"
 
 include tools/mbist_classes.mk
+include tools/patterns.mk

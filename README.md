@@ -21,8 +21,8 @@ signoff from a clean checkout of commit 624f4f6, recorded in
 runs/signoff.csv, and the project's own checks in that run. Release 1.0.1
 (Fersmite-VP release 1.0.1; layout-5, signoff-5 at commit 3ac54cd, tag
 v1.0.1) stays buildable from its commit, and its figures stand beside 1.1's
-below. Later commits change documents and add the MBIST by fault class and the
-stuck-at pattern generator, which read the final netlist.
+below. Later commits change documents and add the MBIST by fault class, the
+stuck-at pattern generator and its checks, which read the final netlist.
 
 **The block is signed off.** The sign-off command reports SIGNOFF PASS on
 signoff-6, with 29 checks passed and the other five not applicable (no frozen
@@ -70,7 +70,9 @@ scan, floorplan, power grid, placement, clock tree with the chains stitched
 again on it, routing, the ECO stage and the GDS at full size; every check of
 sign-off, power and drop included; the project's own scan shift and
 capture, reset, MBIST, clock, SLVT and latency checks under `make signoff`;
-and the hand-off views, each read back (make views).
+the hand-off views, each read back (make views); and the generator's stuck-at
+patterns, simulated on the final netlist in place and through the chains, with
+20 injected faults each caught (runs: First check of the stuck-at patterns).
 
 Open: nothing is listed in signoff/pending.
 
@@ -142,6 +144,8 @@ tools/README.rst.
     make hold-margin scan-hold        # flow against sign-off hold slack, scan-input hold paths
     make check-mbist-classes          # MBIST on the final netlist with each memory fault class in turn
     make patterns                     # stuck-at patterns for the final netlist, in build/patterns
+    make check-patterns               # stuck-at patterns of build/patterns on the final netlist, loaded in place and shifted
+    make check-pattern-faults         # faulty netlist copies, each run on the pattern said to detect it
 
 Each stage is redone only when the content of its inputs changes.
 
