@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -250,11 +250,24 @@ check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
 	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
 
-# the command's verdict and the project's own checks are all reported before make fails
+# the command's verdict and the project's own checks are all reported before make fails; the production test
+# checks read only the final netlist, so they run beside the sign-off command
 signoff: $(BUILD)/final.gds bumps
 	status=0; \
+	$(MAKE) production-test > $(BUILD)/production_test.log 2>&1 & tests=$$!; \
 	signoff run $(CONFIG) || status=1; \
+	wait $$tests || status=1; \
+	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|production test)" \
+	  $(BUILD)/production_test.log; \
 	$(MAKE) check checks || status=1; \
+	exit $$status
+
+# stuck-at patterns with both checks, and the MBIST by fault class, all on the final netlist
+production-test: $(BUILD)/final.gds
+	status=0; \
+	{ $(MAKE) patterns && $(MAKE) check-patterns && $(MAKE) check-pattern-faults; } || status=1; \
+	$(MAKE) check-mbist-classes || status=1; \
+	if [ $$status = 0 ]; then echo "production test PASS"; else echo "production test FAIL"; fi; \
 	exit $$status
 
 clean:

@@ -133,13 +133,13 @@ def mark_shift(model, faults):
 
 
 def tied_values(model):
-    """Node values with every input unknown but scan_mode at 1: what tie cells and scan_mode hold constant."""
+    """Node values that tie cells hold constant with every input unknown. A pin that only scan_mode holds is left to
+    the protocol's classes, since it is testable with scan_mode free."""
     values = [None] * len(model.kind)
-    scan_mode = model.inputs["scan_mode"]
     for node, kind in enumerate(model.kind):
         sources = [values[source] for source in model.fanin[node]]
         if kind == circuit.INPUT:
-            value = 1 if node == scan_mode else None
+            value = None
         elif kind == circuit.CONST0:
             value = 0
         elif kind == circuit.CONST1:
