@@ -259,6 +259,70 @@ chain's length (Fersmite-VP plan, Scan). In scan_mode the reset pins drive
 the block's resets directly, every SRAM is disabled, and each SRAM wrapper
 returns its bypass register as read data.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 15, scan_in[0] to scan_out[0] and so on
+     - core_clk
+     - 757 or 758 flops
+   * - 16
+     - apb_clk
+     - 61 flops
+
+make patterns writes the stuck-at patterns for the final netlist as STIL,
+build/patterns/patterns_forced.stil and patterns_held.stil, with the chain
+test as the first pattern. The files are generated and are not kept in the
+repository. Each pattern is applied as follows:
+
+1. Hold scan_mode at 1 for the whole test.
+2. With scan_en at 1, shift the load into all 17 chains at 100 MHz, both
+   clocks pulsing, and shift out the previous pattern's response at the same
+   time (758 cycles).
+3. Set scan_en to 0 and apply the pattern's inputs. Compare the measured
+   outputs once they have settled.
+4. Give one capture pulse on the pattern's clock, core_clk or apb_clk. The
+   other clock stays low.
+5. Set scan_en to 1 and shift the response out while the next load goes in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - With a core wrapper (forced)
+     - Without a wrapper (held)
+   * - scan_mode, scan_en, scan_in, core_clk, apb_clk
+     - driven by the tester
+     - driven by the tester
+   * - scan_out
+     - compared
+     - compared
+   * - core_rst_n, apb_rst_n
+     - set by each pattern
+     - held at 1
+   * - rn_*, vf_*, tr_*, apb_p* inputs
+     - set by each pattern
+     - held at 0
+   * - pd_*, mm_*, apb_p* outputs
+     - compared
+     - masked
+
+The patterns cover single stuck-at faults on the pins of the block's cells at
+the shift rate. They do not cover:
+
+- transition and other at-speed faults, because the block has no on-chip
+  clock controller and the capture pulse comes at 100 MHz;
+- the insides of the SRAM macros and their pins, which the bypass registers
+  leave unobserved, and which are left to the MBIST;
+- the reset synchronizer flops, which are not scan flops, and the
+  functional side of the gates that scan_mode holds (the reset bypass, the
+  macro enable hold and the read-data select).
+
+The coverage and the faults left undetected, by unit, are given in
+Fersmite-VP plan, Scan.
+
 MBIST runs through APB on a running core side:
 
 1. Write CTRL with mbist_run set.
@@ -388,26 +452,26 @@ views of the same run.
      - Failure
    * - timing model
      - SS model with 300 ps added to every pd_valid[0] arc
-     - prediction out: setup margin -141.5 ps at SS
+     - prediction out: setup margin -102.0 ps at SS
    * - abstract
      - the abstract as written, before the pins are cut out of the
        obstructions
-     - 1276 pin shapes under an obstruction of their layer
+     - 1275 pin shapes under an obstruction of their layer
    * - parasitics
      - SS file without its first net that has a load
      - 1 drivers with a load have no parasitics
    * - constraints
      - func file with the core_clk period at 1000 ps instead of 893 ps
      - the func file no longer times as the project's constraints (setup
-       103.81 ps, 25.88 ps when written)
+       111.10 ps, 27.06 ps when written)
    * - layout
      - GDS with an M9 shape reaching 1 um past the east edge
      - GDS outline 228.664 x 129.600 um, abstract 227.664 x 129.600 um
 
-These figures and those below are from make views on layout-6 at commit
-554f26d, in which 140 read-back checks passed and none failed. The missed
-faults below were tried once on the same views, each with the read-back run
-by hand.
+These figures are from make views on layout-7 at commit 66c542c, in which 140
+read-back checks passed and none failed. The missed faults below were tried
+once on the views of layout-6 at commit 554f26d, each with the read-back run
+by hand, and were not tried again on layout-7.
 
 The constraints read-back compares only the worst setup and hold slack of
 each mode over the three corners, and its message names the mode, not the
@@ -425,13 +489,10 @@ the read-back would have to find a label of each abstract pin on its layer's
 label datatype over one of its pin shapes, and shapes on every layer of the
 abstract's pins and obstructions.
 
-The capture view reads back with the same slack as written, but that slack
-misses hold. With the router's extraction in the views' SPEF files, capture
-has a worst hold slack of -20.11 ps at SS, the removal check of both APB
-reset synchronizer flops from apb_rst_n (-20.11 and -20.00 ps, -40.11 ps in
-total). The other endpoints of the mode meet hold. The capture mode was added
-after signoff-6, which timed func, shift and mbist only, and no recorded
-sign-off run has timed capture on layout-6.
+The capture view reads back with the same slack as written, +586.57 ps setup
+and +13.75 ps hold with the router's extraction. On layout-6 the same view
+missed hold by 20.11 ps at the removal check of the APB reset synchronizer,
+which layout-7 repairs (runs: Capture mode and the seventh layout).
 
 Open items
 ----------

@@ -362,6 +362,75 @@ inverts at each flop. In scan_mode:
 Every clock gate takes scan_en on its test enable. The reset synchronizers are
 not scan flops, and no chain ends on the first stage of a synchronizer.
 
+The stuck-at test is full scan. Each pattern shifts a load into all chains
+with scan_en at 1, applies the inputs with scan_en at 0, and gives one capture
+pulse on one clock, core_clk or apb_clk, while the other clock stays low. The
+capture mode times that cycle (see Modes). make patterns generates the
+patterns for the final netlist with the project's own generator: a chain
+flush first, then random patterns and then one SAT problem over each
+remaining fault's cone, with fault dropping. A fault is untestable only when
+it is proved so. Redundant faults are untestable with every input free,
+faults blocked by the protocol are untestable only because scan_mode,
+scan_en or a held port is fixed, and tied faults sit on pins that a tie cell
+holds. Test coverage counts the detected faults over all faults but the
+redundant, tied and unused ones, and must be at least 98% with the ports
+forced and measured.
+
+The figures below are those of the final netlist of layout-7 (runs: Stuck-at
+patterns). The faults are single stuck-at-0 and stuck-at-1 on every signal
+pin of every cell, fill, tap and decap cells aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ports forced and measured
+     - Inputs held, outputs masked
+   * - faults (after collapsing)
+     - 693,056 (507,445)
+     - 693,056 (507,445)
+   * - detected by capture patterns
+     - 538,531
+     - 521,662
+   * - detected by the chain flush
+     - 97,486
+     - 97,486
+   * - redundant, tied, unused
+     - 47,851, 16, 770
+     - 47,851, 16, 770
+   * - blocked by the protocol
+     - 5,107
+     - 21,978
+   * - aborted, undetected
+     - 3, 3,292
+     - 1, 3,292
+   * - fault coverage
+     - 91.77%
+     - 89.34%
+   * - test coverage
+     - 98.70%
+     - 96.08%
+   * - patterns (core_clk, apb_clk)
+     - 5,571 (5,475, 96)
+     - 5,461 (5,430, 31)
+
+Most redundant faults (about 40,000) come from synthesis, which joins two or
+three pins of a wide cell (OA332x1, AO32x1, AO332x1) to one net, so that one
+pin masks the other. The structure of the block costs the following:
+
+- the functional side of the gates that scan_mode holds, the reset bypass,
+  the macro enable hold and the read-data select, is blocked (about 5,000
+  faults, mostly in the tables);
+- the 1,764 macro input pins that the bypass fold leaves unobserved, the
+  reset synchronizer flops and the clock-tree cells that reach only the
+  macros count as redundant in the model, which takes the macros as black
+  boxes;
+- scan flop enables stuck at 0 (about 3,000 faults) stay undetected, because
+  such a flop holds or takes its data input during the flush and three-valued
+  simulation cannot name its power-up value;
+- without a wrapper, about 17,000 more faults need a port set or measured and
+  are blocked.
+
 MBIST
 -----
 

@@ -81,9 +81,16 @@ recorded again.
    * - static drop, VDD and VSS
      - 0.89%, 1.07%
      - 0.93%, 1.09%
+   * - SLVT share (make check-vt)
+     - 12.6% of 77,006 cells
+     - 17.2% of 78,320 cells
 
 The margin of 11 ps and the removal repair together added 879 hold cells and
-82 um2 of cell area. How they split between the two was not measured.
+82 um2 of cell area. How they split between the two was not measured. The
+power recovery after the clock tree moved 7,137 cells to a slower Vt, where
+layout-6's moved 9,958 (cts.log, RSZ-0051), so the SLVT share rose to 17.2%,
+within the 28% limit, and leakage with it. Why the recovery stopped earlier
+was not traced.
 
 Capture timing of signoff-7:
 
