@@ -126,3 +126,85 @@ synchronizers count as redundant although a test through the macros or over
 two clock cycles could reach them. The blocked faults are named by constant
 propagation with one protocol constraint lifted, which names a cause and
 proves nothing.
+
+Layout-7
+--------
+
+atpg-2 is make patterns on the final netlist of layout-7 with the generator
+of commit 66c542c, 8 threads, while a sign-off run shared the machine. From
+that commit a pin counts as tied only when a tie cell holds it. The pins that
+scan_mode alone holds, 1,959 faults in atpg-1, are testable with scan_mode
+free, so they now go through the protocol's SAT problems and end blocked by
+the protocol (or redundant, where even every input free does not test them).
+The model check passed with 100 cell functions on 2,578 input points and
+failed on the wrong OA211x2 function as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ports forced
+     - Ports held
+   * - faults (after collapsing)
+     - 693,056 (507,445)
+     - 693,056 (507,445)
+   * - detected by a capture pattern
+     - 538,531
+     - 521,662
+   * - detected by the chain test
+     - 97,486
+     - 97,486
+   * - redundant
+     - 47,851
+     - 47,851
+   * - tied
+     - 16
+     - 16
+   * - unused
+     - 770
+     - 770
+   * - blocked by the protocol
+     - 5,107
+     - 21,978
+   * - aborted
+     - 3
+     - 1
+   * - undetected
+     - 3,292
+     - 3,292
+   * - fault coverage
+     - 91.77%
+     - 89.34%
+   * - test coverage
+     - 98.70%
+     - 96.08%
+   * - patterns (core_clk, apb_clk)
+     - 5,571 (5,475, 96)
+     - 5,461 (5,430, 31)
+   * - run time
+     - 706 s
+     - 36 s
+
+The whole run took 844 s, 62 s of it the chain flush. Of the 3,292
+undetected faults, 3,020 are scan flop SE pins stuck at 0. A flop that holds
+its value through the flush would put a constant where the 0011 flush
+toggles, so most of these are likely caught in a real chain test, but the
+generator counts none of them without a three-valued difference.
+
+The faults not detected with the ports forced, by unit:
+
+.. code-block:: text
+
+   unit                       total  redundant       tied     unused    blocked    aborted undetected
+   window                     21133      19940          0        512          7          0        674
+   training                   13755      12354          0        114          3          1       1283
+   tables and arbitration     13220       8093          0        104       4923          2         98
+   rename and decode           3693       3686          0          0          0          0          7
+   crossbar                    1701       1432          0          0          2          0        267
+   APB and control             1444        769         16          0        160          0        499
+   aligner                     1052        920          0          0          0          0        132
+   lookup check                 470        428          0         40          1          0          1
+   repair buffers               284          2          0          0         10          0        272
+   verify lanes                 148        111          0          0          1          0         36
+   clock tree                    80         80          0          0          0          0          0
+   MBIST                         59         36          0          0          0          0         23
