@@ -191,3 +191,13 @@ What was not run or checked
 - check-mbist-classes is not part of make checks, so make signoff does not
   run it. check-script-cases was not run as a whole. Its MBIST cases and the
   new case were run on their own and failed as expected.
+
+Layout-7
+--------
+
+make check-mbist-classes on the final netlist of layout-7, at commit 66c542c,
+gave the same table as on layout-6, run for run:
+
+.. code-block:: text
+
+   mbist classes: 77 classes, 154 runs, 134 detected, 20 not detected, 0 failures, see build/checks/mbist_classes/table.txt

@@ -160,3 +160,24 @@ What was not checked
   The clock gates' latches close one delta after their clock rises, and no
   race between them and the flops was looked for beyond the checks passing.
 - The STIL files and their flush pattern were not read.
+
+Layout-7
+--------
+
+patterns-2 is the same two targets at commit 66c542c on the final netlist of
+layout-7, with the pattern files of atpg-2 (5,571 forced and 5,461 held
+capture patterns). Both passed, with 20 new faults drawn from that run's
+per-fault file:
+
+.. code-block:: text
+
+   patterns: patterns_forced parallel PASS, 5571 patterns, 68623578 bits compared (779940 output, 67843638 flop, 0 shifted out) in 500 s, 3 runs
+   patterns: patterns_held parallel PASS, 5461 patterns, 66504058 bits compared (0 output, 66504058 flop, 0 shifted out) in 446 s, 3 runs
+   patterns: patterns_forced serial PASS, 16 patterns, 197088 bits compared (2240 output, 0 flop, 194848 shifted out) in 6 s, 1 runs
+   pattern faults: 20 faults from 11 units, 538533 of 693056 faults of the file detected by a capture pattern, seed 1
+   pattern faults: 20 faulty copies, 40 of 40 parallel runs failed as they must, 1 of 1 serial runs failed as they must
+
+The injection draws from faults that either treatment detects by a capture
+pattern, 538,533, which is two more than the forced treatment alone (two
+faults that the forced treatment aborted and the held treatment detected).
+The flipped bit and the swapped chain flops failed as before.
