@@ -251,3 +251,83 @@ each run follow the table.
      - n/a
      - n/a
      - First check of the stuck-at patterns
+   * - atpg-1
+     - 565eaa6
+     - stuck-at patterns of layout-6's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Stuck-at patterns
+   * - mbist-classes-1
+     - 95e6caf
+     - MBIST by fault class on layout-6's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Memory BIST by fault class
+   * - capture-1
+     - c5c8832
+     - sign-off timing checks with the capture mode, layout-6
+     - +39.2
+     - 0
+     - -21.5 (capture removal at SS)
+     - 0
+     - 0
+     - 11,526
+     - Capture mode and the seventh layout
+   * - layout-7
+     - bafbca8
+     - GDS, ECO included (capture removal repair, 11 ps margin)
+     - +27.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 11,762 (router's design area less the macros)
+     - Capture mode and the seventh layout
+   * - signoff-7
+     - 302537b
+     - whole sign-off of layout-7
+     - +42.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,608
+     - Capture mode and the seventh layout
+   * - atpg-2
+     - 66c542c
+     - stuck-at patterns of layout-7's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Stuck-at patterns
+   * - patterns-2
+     - 66c542c
+     - pattern checks on layout-7's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - First check of the stuck-at patterns
+   * - mbist-classes-2
+     - 66c542c
+     - MBIST by fault class on layout-7's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Memory BIST by fault class

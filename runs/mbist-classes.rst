@@ -1,8 +1,8 @@
 Memory BIST by fault class
 ==========================
 
-make check-mbist-classes simulates the MBIST run of the testbench on the
-final netlist of layout-6 once for each memory fault class on a distance
+make check-mbist-classes (run mbist-classes-1, commit 95e6caf) simulates the
+MBIST run of the testbench on the final netlist of layout-6 once for each memory fault class on a distance
 macro (fakeram7_256x34) and once on a confidence macro (fakeram7_256x32).
 Each run places one fault in one macro through the fault model's plusargs,
 and the class's place in the list picks the bank, so the faults rotate over
