@@ -785,7 +785,7 @@ Sign-off names
    * - clocks (SDC names and ports)
      - core_clk, apb_clk
    * - modes
-     - func, shift, mbist
+     - func, shift, capture, mbist
    * - bench run of the power virus
      - +test=workload
 
