@@ -6,13 +6,13 @@ fersmite_vp,bench_uops_per_cycle,8
 fersmite_vp,cell_area_um2,11525.5
 fersmite_vp,core_area_um2,27980.5
 fersmite_vp,die_area_um2,29505.3
-fersmite_vp,excepted_endpoints,5000
-fersmite_vp,exceptions,13
+fersmite_vp,excepted_endpoints,5088
+fersmite_vp,exceptions,15
 fersmite_vp,hold_slack_ns,0.012429
 fersmite_vp,max_delays_ns,5.293
 fersmite_vp,period_ns,0.893
 fersmite_vp,power_mw,94.1017
 fersmite_vp,setup_slack_ns,0.039226
 fersmite_vp,synth_cells,62009
-fersmite_vp,timed_endpoints,73373
+fersmite_vp,timed_endpoints,99584
 fersmite_vp,wire_length_um,868630
