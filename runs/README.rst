@@ -331,3 +331,13 @@ each run follow the table.
      - n/a
      - n/a
      - Memory BIST by fault class
+   * - signoff-8
+     - f0135af
+     - make signoff from a clean checkout, production test included
+     - +42.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,608
+     - Eighth whole sign-off, from a clean checkout
