@@ -476,8 +476,10 @@ the ECO stage makes the last repair, read at most 9.3 ps above sign-off (mean
 0.8 ps, 99th percentile 3.1 ps), and the placement estimate of the clock tree
 stage up to 24.2 ps above (mean 0.3 ps, 99th percentile 6.7 ps). On layout-6
 the router's extraction read up to 10.55 ps above sign-off (func). The margin
-is the larger of the two, rounded up to the next picosecond. What the
-estimate misses at the earlier stages is mended at the ECO.
+is the larger of the two, rounded up to the next picosecond. On layout-7,
+built with that margin, the router's extraction read at most 8.06 ps above
+sign-off (func and shift, 99th percentile 3.3 ps). What the estimate misses
+at the earlier stages is mended at the ECO.
 
 The layout's own constraints (mode flow) give the reset pins a minimum input
 delay of 0 at their own clock, as the capture mode does, so that hold repair

@@ -140,3 +140,14 @@ macro rows. The four units run on 10 ns paths or are spread by their fan-out,
 as the fifth layout's record explains, and signoff-7 meets setup with
 +42.5 ps, so no region was added. The comparison was read from the picture
 and the centroid table; no path was traced per unit.
+
+Hold margin on layout-7
+-----------------------
+
+make hold-margin on layout-7 with signoff-7's parasitics measured the router's
+extraction against sign-off at FF. It stays inside the 11 ps margin:
+
+.. code-block:: text
+
+   hold margin build/fersmite_vp/hold_margin/router_func.txt: 18176 endpoints under 60 ps at sign-off; estimate minus sign-off mean +0.76, 99th percentile +3.29, largest +8.06 ps; worst hold +13.74 ps against +13.24 ps at sign-off
+   hold margin build/fersmite_vp/hold_margin/router_shift.txt: 19421 endpoints under 60 ps at sign-off; estimate minus sign-off mean +0.74, 99th percentile +3.30, largest +8.06 ps; worst hold +13.74 ps against +13.24 ps at sign-off
