@@ -1,3 +1,121 @@
+Fersmite-VP release 1.2
+=======================
+
+Release 1.2 is the block as built from a clean checkout of commit f0135af by
+make signoff. Its layout is layout-7 and its whole sign-off run is signoff-8,
+which ended in SIGNOFF PASS with 29 checks passed and five not applicable.
+The production test checks of the same make signoff passed: the stuck-at
+patterns with their parallel and serial checks and the injected faults, and
+the MBIST by fault class. The release run release-4 (`signoff run --release`
+on the same layout) ended in SIGNOFF PASS. The block is signed off. Releases
+1.1 (commit 624f4f6, tag v1.1) and 1.0.1 (commit 3ac54cd, tag v1.0.1) stay
+buildable from their commits.
+
+What changed since release 1.1
+------------------------------
+
+The RTL and the testbench are those of release 1.1.
+
+- The constraints have a fourth mode, capture (scan_mode 1, scan_en 0, both
+  clocks at 10 ns), in which the reset pins are inputs of their own clock
+  with the test port budget. Sign-off times it at SS, TT and FF.
+- Capture on layout-6 missed removal at the APB reset synchronizer by up to
+  21.5 ps. The layout's constraints now give the reset pins a minimum input
+  delay at their clock, so hold repair mends removal there, and the hold
+  repair margin is 11 ps, from the larger of layout-5's and layout-6's
+  measured differences between the router's extraction and sign-off.
+- make patterns generates stuck-at patterns for the final netlist with the
+  project's own generator, for the ports forced and measured and for the
+  ports held and masked, and writes them as STIL.
+- make check-patterns simulates every pattern in place and 16 of them
+  through the chains on the final netlist, and make check-pattern-faults
+  injects 20 detected faults, each in its own netlist copy.
+- make check-mbist-classes runs the MBIST on the final netlist once for each
+  of 77 memory fault classes on each macro type.
+- make signoff runs these beside the sign-off command and fails if any fails
+  or if the test coverage with the ports forced is below 98%.
+- The SDC and GDS read-backs of make views are each seen to fail on a bad
+  input.
+
+The reasons and the runs are in runs/, "Capture mode and the seventh
+layout", "Stuck-at patterns", "First check of the stuck-at patterns" and
+"Memory BIST by fault class".
+
+Figures beside release 1.1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (signoff-8)
+     - Release 1.1 (signoff-6)
+   * - setup slack at SS (func, mbist, shift, capture)
+     - +42.5, +45.6, +590 and +590 ps
+     - +39.2, +43.5 and +592 ps, capture not timed
+   * - hold slack at FF, TT and SS, every mode
+     - +13.2, +19.6 and +32.2 ps
+     - +12.4, +18.2 and +30.6 ps
+   * - capture removal at the reset synchronizers, SS
+     - met, +25.7 ps at FF on the worst reset path
+     - -21.5 ps (capture-1)
+   * - stuck-at test coverage, ports forced and held
+     - 98.70% and 96.08% (fault coverage 91.77% and 89.34%)
+     - not generated
+   * - patterns, forced and held
+     - 5,571 and 5,461, every one passing on the final netlist
+     - none
+   * - MBIST fault classes
+     - 154 runs, 134 detected and 20 not detected as expected
+     - stuck-at-1 only
+   * - hold cells in all, on scan inputs (make hold-audit)
+     - 4,000 and 164
+     - 3,121 and 103
+   * - standard-cell area
+     - 11,608 um2
+     - 11,526 um2
+   * - power on the workload at SS
+     - 95.2 mW, 63.1 mW of it in the macros
+     - 94.1 mW, 63.1 mW of it in the macros
+   * - clock insertion and skew at SS (own check)
+     - 328.6 ps at most, 35.1 ps
+     - 320.2 ps at most, 40.0 ps
+   * - SLVT share
+     - 17.2% of cells
+     - 12.6% of cells
+   * - static drop, VDD and VSS, and at 1.25 times the power
+     - 0.93% and 1.09%; 1.16% and 1.36%
+     - 0.89% and 1.07%; 1.12% and 1.34%
+   * - die, cells
+     - 29,505 um2; 62,009 synthesized and 78,320 placed
+     - 29,505 um2; 62,009 synthesized and 77,006 placed
+   * - DRC, LVS
+     - no marker beyond the stock classes, LVS clean
+     - the same
+   * - views
+     - 140 read-backs passed, five bad inputs failed as required
+     - 139 read-backs passed
+
+Not checked in release 1.2
+--------------------------
+
+- The generator treats the macros as black boxes and the four reset
+  synchronizer flops as unknown, so their pins count as redundant or
+  blocked, and 3,020 scan flop enables stuck at 0 stay undetected because
+  its three-valued chain flush cannot name their held value.
+- The STIL files were not read back by a STIL reader. The serial check
+  covers 16 forced patterns, and the held patterns are checked in place only.
+- The patterns cover no at-speed fault, since the block has no on-chip
+  clock controller, and the macros' insides are left to the MBIST.
+- The MBIST misses a write or chip enable stuck at 1 and some coupling
+  faults within a word (Fersmite-VP plan, MBIST). Linked, neighbourhood
+  pattern, disturb and retention faults are not modelled.
+- The SDC and GDS read-backs miss a removed port budget, a moved pin label and
+  a dropped layer (Fersmite-VP integration notes, Views).
+- The other bump alignments were not run again after layout-5.
+- The fakeram pin spacing must be checked at chip assembly, and the macros
+  have typical views only.
+
 Fersmite-VP release 1.1
 =======================
 

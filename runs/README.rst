@@ -341,3 +341,13 @@ each run follow the table.
      - 0
      - 11,608
      - Eighth whole sign-off, from a clean checkout
+   * - release-4
+     - f0135af
+     - sign-off with the release bars
+     - +42.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,608
+     - Fourth release run
