@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -70,6 +70,40 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish gds: $(BUILD)/final.gds
+
+# functional ECO on layout-7: the patch makes a copy of rtl/, model/ and tb/ in the build folder, which the
+# frozen synthesis script maps, and eco/*.tcl change layout-7's final database into the ECO database
+ECO := build/fersmite_vp_eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCH := eco/store_disable.patch
+ECO_CONFIG := signoff/fersmite_vp_eco.toml
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f tb/models/*.sv))
+
+$(ECO)/src.key: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(key)
+$(ECO)/src.stamp: $(ECO)/src.key
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@touch $@
+eco-source: $(ECO)/src.stamp
+
+$(ECO)/synth.key: $(ECO)/src.key $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(key)
+$(ECO)/synth.v: $(ECO)/synth.key $(ECO)/src.stamp
+	@rm -rf $(ECO)/stages
+	$(SYNTH) $(ECO) $(SYNTH_THREADS) $(SDC) fersmite_vp $(ECO_RTL) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
+	@grep -E "^cells|^registers|^area|^wns|^tns" $(ECO)/synth.log
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/eco.key: $(BUILD)/final.key $(ECO)/synth.key eco/eco.tcl flow/merge_gds.py $(SETTINGS) FORCE
+	$(key)
+$(ECO)/eco.gds: $(ECO)/eco.key $(BUILD)/final.gds $(ECO)/synth.v
+	ECO_DIR=$(ECO) $(PNR) eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
+	@grep "^eco:" $(ECO)/eco.log
+	$$PYTHON_EXE flow/merge_gds.py $(ECO)/eco.def $(ECO)/eco.gds
+eco-layout: $(ECO)/eco.gds
 
 # checks
 early: $(BUILD)/place.odb

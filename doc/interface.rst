@@ -197,12 +197,21 @@ A load is predicted when every condition below holds:
 - the distance word has good parity, its tag equals the load's tag, its
   confirmed bit is set and its distance is at least 1;
 - its confidence counter is at least CTRL.threshold;
+- the kind stored in the distance word is 0 (load), or CTRL.store_disable is 0;
 - for a window producer, the producer is within reach (see Window reach) and
   its window entry is valid;
 - the producer's kind equals the kind stored in the distance word;
 - the producer is older than the load by ROB age, that is
   (load ROB - producer ROB) mod 512 lies in 1 to 255;
 - the load's ROB index is not the held retry index (see Flush retry).
+
+A group presented in cycle t is judged by the CTRL.threshold and
+CTRL.store_disable that the core copy of CTRL holds in cycle t+2, so both come
+from one CTRL word. Because the producer's kind must equal the stored kind,
+store_disable stops exactly the predictions whose producer is a store, from the
+window and from the group alike, and predictions from loads go on. Training is
+not affected by store_disable, so store distances keep training while it is
+set and are predicted again once it is cleared.
 
 Window reach
 ~~~~~~~~~~~~
@@ -385,7 +394,8 @@ a write to a read-only register.
      - RW
      - core
      - 0x00000020
-     - [0] predict_enable, [1] train_enable, [7:4] threshold, [8] mbist_run
+     - [0] predict_enable, [1] train_enable, [2] store_disable (new in
+       release 1.3), [7:4] threshold, [8] mbist_run
    * - 0x008
      - STATUS
      - RO
