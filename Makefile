@@ -194,10 +194,11 @@ signoff-alignments: $(BUILD)/final.gds
 
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
-# (pins under obstructions), on a SPEF copy without one net, on a func SDC copy with core_clk at 1000 ps and on a
-# GDS copy with an M9 shape 1 um past the east edge
+# (pins under obstructions), on a SPEF copy without one net, on func SDC copies with core_clk at 1000 ps and without
+# the rn_* input delays, and on a GDS copy with an M9 shape 1 um past the east edge
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_CONSTRAINTS := $(SDC)
 views: $(BUILD)/final.gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/check
@@ -208,14 +209,14 @@ views: $(BUILD)/final.gds
 	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/check/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/check/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) flow/view_sdc.tcl > $(VIEWS)/check/view_sdc.log 2>&1 \
-	  || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
+	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" $(PNR) flow/view_sdc.tcl \
+	  > $(VIEWS)/check/view_sdc.log 2>&1 || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
 	@status=0; \
 	$$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/fersmite_vp.lef $(VIEWS)/readback_gds.rpt \
 	  > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \
 	for check in lef sdc; do \
-	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) scripts/read_views.tcl \
-	    > $(VIEWS)/check/readback_$$check.log 2>&1 || status=1; \
+	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" \
+	    $(PNR) scripts/read_views.tcl > $(VIEWS)/check/readback_$$check.log 2>&1 || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
 	  for check in liberty spef; do \
@@ -242,9 +243,19 @@ views: $(BUILD)/final.gds
 	python3 tests/cases/sdc_clock_period.py $(VIEWS)/fersmite_vp_func.sdc $(VIEWS)/check/relaxed_clock_func.sdc \
 	  --clock core_clk --period 1000 || status=1; \
 	scripts/expect_fail.sh $(VIEWS)/check/relaxed_clock.log \
-	  "^readback FAIL .*relaxed_clock_func.sdc times as the project's constraints in mode func$$" \
-	  env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODE=func VIEW_SDC=$(VIEWS)/check/relaxed_clock_func.sdc \
-	  VIEW_REPORT=$(VIEWS)/check/relaxed_clock.rpt $(PNR) scripts/read_views.tcl || status=1; \
+	  "^readback FAIL func clocks: .*, 1 changed, 0 extra: create_clock core_clk period 1000.0000 " \
+	  env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" VIEW_MODE=func \
+	  VIEW_SDC=$(VIEWS)/check/relaxed_clock_func.sdc VIEW_REPORT=$(VIEWS)/check/relaxed_clock.rpt \
+	  $(PNR) scripts/read_views.tcl || status=1; \
+	grep -q "^readback FAIL .*relaxed_clock_func.sdc times as the project's constraints in mode func$$" \
+	  $(VIEWS)/check/relaxed_clock.log || { echo "relaxed clock: the slack comparison did not fail"; status=1; }; \
+	python3 tests/cases/sdc_drop_delays.py $(VIEWS)/fersmite_vp_func.sdc $(VIEWS)/check/no_rename_delays_func.sdc \
+	  --command set_input_delay --ports "rn_*" || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/no_rename_delays.log \
+	  "^readback FAIL func port delays: .*, [1-9][0-9]* missing, 0 changed, 0 extra: missing set_input_delay rn_" \
+	  env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" VIEW_MODE=func \
+	  VIEW_SDC=$(VIEWS)/check/no_rename_delays_func.sdc VIEW_REPORT=$(VIEWS)/check/no_rename_delays.rpt \
+	  $(PNR) scripts/read_views.tcl || status=1; \
 	$$PYTHON_EXE tests/cases/gds_stray_shape.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/check/stray_shape.gds \
 	  --layer 90/0 --beyond 1 || status=1; \
 	scripts/expect_fail.sh $(VIEWS)/check/stray_shape.log "^readback FAIL GDS outline .* abstract " \

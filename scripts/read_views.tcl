@@ -408,16 +408,324 @@ switch $check {
 
   sdc {
     set corners $::env(VIEW_CORNERS)
+    set sources $::env(VIEW_CONSTRAINTS)
+    foreach path $sources {
+      need_file $path
+    }
     set record_file $views_dir/check/sdc_slack.tcl
     need_file $record_file
     source $record_file
+
+    # write_sdc output as items by kind, each a key and a value. The file runs in an interpreter that knows only
+    # the writer's commands and list, so that any other line fails the check instead of being skipped.
+    set path_options {-from -rise_from -fall_from -through -rise_through -fall_through -to -rise_to -fall_to -comment}
+    set value_options [dict create \
+      create_clock {-name -period -waveform -comment} \
+      create_generated_clock {-name -source -master_clock -divide_by -multiply_by -duty_cycle -edges -edge_shift \
+        -comment} \
+      set_input_delay {-clock -reference_pin} \
+      set_output_delay {-clock -reference_pin} \
+      set_false_path $path_options \
+      set_max_delay $path_options \
+      set_min_delay $path_options \
+      set_multicycle_path $path_options \
+      group_path [concat $path_options -name -weight] \
+      set_case_analysis {} \
+      set_logic_zero {} \
+      set_logic_one {} \
+      set_logic_dc {} \
+      set_disable_timing {-from -to}]
+    set kinds {
+      clocks {create_clock create_generated_clock}
+      {port delays} {set_input_delay set_output_delay}
+      exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path group_path}
+      {case analysis} {set_case_analysis set_logic_zero set_logic_one set_logic_dc}
+      {disabled arcs} {set_disable_timing}
+    }
+    set other_commands {
+      current_design set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock
+      set_clock_groups set_clock_sense set_sense set_clock_gating_check set_ideal_network set_ideal_latency
+      set_ideal_transition set_timing_derate set_driving_cell set_drive set_load set_input_transition
+      set_max_transition set_max_capacitance set_max_fanout set_fanout_load set_port_fanout_number
+      set_min_pulse_width set_max_time_borrow set_data_check set_max_area set_operating_conditions
+      set_wire_load_model set_wire_load_mode set_wire_load_selection_group set_resistance set_voltage
+    }
+    set object_commands {
+      get_ports port get_pins pin get_cells cell get_nets net get_clocks clock get_lib_cells lib_cell
+      get_lib_pins lib_pin
+    }
+
+    proc sdc_objects {kind args} {
+      if {[llength $args] != 1 || [string match -* [lindex $args 0]]} {
+        error "objects of kind $kind by [join $args]"
+      }
+      return [list @objects {*}[lmap name [lindex $args 0] {format %s:%s $kind $name}]]
+    }
+
+    # names of the objects in a word, sorted, or the word itself with numbers at 4 digits
+    proc sdc_value {word} {
+      if {[lindex $word 0] eq "@objects"} {
+        return [lsort -unique [lrange $word 1 end]]
+      }
+      if {[llength $word] > 1 && [lindex $word 0 0] eq "@objects"} {
+        set names {}
+        foreach part $word {
+          if {[lindex $part 0] ne "@objects"} {
+            error "a list that mixes objects and words: $word"
+          }
+          lappend names {*}[lrange $part 1 end]
+        }
+        return [lsort -unique $names]
+      }
+      if {[string is double -strict $word]} {
+        set number [format %.4f $word]
+        if {$number eq "-0.0000"} {
+          set number 0.0000
+        }
+        return $number
+      }
+      if {[llength $word] > 1} {
+        return [lmap part $word {sdc_value $part}]
+      }
+      return $word
+    }
+
+    proc sdc_record {command args} {
+      lappend ::sdc_commands [list $command $args]
+      return ""
+    }
+
+    proc sdc_unknown {args} {
+      error "command [lindex $args 0] is not one that write_sdc writes"
+    }
+
+    proc option {options name {default ""}} {
+      if {[dict exists $options $name]} {
+        return [dict get $options $name]
+      }
+      return $default
+    }
+
+    # options with a value, flags and positional words of one command, with the -through options in order
+    proc sdc_parse {command words} {
+      global value_options
+      set takes [option $value_options $command]
+      set options {}
+      set flags {}
+      set throughs {}
+      set positional {}
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          if {$word ni $takes} {
+            lappend flags $word
+            continue
+          }
+          incr index
+          if {$index >= [llength $words]} {
+            error "$command $word without a value"
+          }
+          set value [sdc_value [lindex $words $index]]
+          if {[string match *through $word]} {
+            lappend throughs "$word {$value}"
+          } else {
+            dict set options $word $value
+          }
+        } else {
+          lappend positional [sdc_value $word]
+        }
+      }
+      return [list $options [lsort $flags] $throughs $positional]
+    }
+
+    # {kind key value} for each constraint of one command
+    proc sdc_constraints {command words} {
+      global kinds other_commands
+      set kind other
+      foreach {name commands} $kinds {
+        if {$command in $commands} {
+          set kind $name
+        }
+      }
+      if {$kind eq "other"} {
+        if {$command ni $other_commands} {
+          error "command $command is not one that write_sdc writes"
+        }
+        return [list [list other "$command [join [lmap word $words {sdc_value $word}]]" 1]]
+      }
+      lassign [sdc_parse $command $words] options flags throughs positional
+      set items {}
+      switch $kind {
+        clocks {
+          set period [option $options -period]
+          set waveform [option $options -waveform]
+          if {$waveform eq "" && [string is double -strict $period]} {
+            set waveform [list 0.0000 [format %.4f [expr {$period / 2.0}]]]
+          }
+          set sources [lindex $positional 0]
+          set name [option $options -name [lindex [split [lindex $sources 0] :] end]]
+          set value "period $period waveform {$waveform} sources {$sources}"
+          foreach option [lsort [dict keys $options]] {
+            if {$option ni {-name -period -waveform -comment}} {
+              append value " $option [dict get $options $option]"
+            }
+          }
+          if {[llength $flags]} {
+            append value " [join $flags]"
+          }
+          lappend items [list clocks "$command $name" $value]
+        }
+        {port delays} {
+          lassign $positional delay objects
+          set limits [lsearch -all -inline -regexp $flags {^-(min|max)$}]
+          set edges [lsearch -all -inline -regexp $flags {^-(rise|fall)$}]
+          set clock_edge [expr {"-clock_fall" in $flags ? "fall" : "rise"}]
+          set extra [lsearch -all -inline -not -regexp $flags {^-(min|max|rise|fall|clock_fall|add_delay)$}]
+          set limit [expr {[llength $limits] ? [join [lmap word $limits {string range $word 1 end}] /] : "min/max"}]
+          set edge [expr {[llength $edges] ? [join [lmap word $edges {string range $word 1 end}] /] : "rise/fall"}]
+          set clock [string map {clock: ""} [join [option $options -clock]]]
+          set value "$delay reference [join [option $options -reference_pin]]"
+          if {[llength $extra]} {
+            append value " [join $extra]"
+          }
+          foreach object $objects {
+            set port [string map {port: ""} $object]
+            lappend items [list {port delays} "$command $port $limit $edge clock $clock $clock_edge" $value]
+          }
+        }
+        exceptions {
+          set key "$command [join $flags]"
+          foreach option {-from -rise_from -fall_from} {
+            if {[dict exists $options $option]} {
+              append key " $option {[dict get $options $option]}"
+            }
+          }
+          if {[llength $throughs]} {
+            append key " [join $throughs]"
+          }
+          foreach option {-to -rise_to -fall_to -name} {
+            if {[dict exists $options $option]} {
+              append key " $option {[dict get $options $option]}"
+            }
+          }
+          lappend items [list exceptions [string trim [regsub -all { +} $key " "]] [join $positional]]
+        }
+        {case analysis} {
+          if {$command eq "set_case_analysis"} {
+            lassign $positional value objects
+            if {[string is double -strict $value]} {
+              set value [format %g $value]
+            }
+          } else {
+            set value [string range $command 4 end]
+            set objects [lindex $positional 0]
+          }
+          foreach object $objects {
+            lappend items [list {case analysis} "case $object" $value]
+          }
+        }
+        {disabled arcs} {
+          set arc [join $flags]
+          foreach option {-from -to} {
+            if {[dict exists $options $option]} {
+              append arc " $option [dict get $options $option]"
+            }
+          }
+          foreach object [lindex $positional 0] {
+            lappend items [list {disabled arcs} [string trim "set_disable_timing $object [string trim $arc]"] ""]
+          }
+        }
+      }
+      return $items
+    }
+
+    # items of one written file, as a dict kind -> key -> value, with the lines that could not be placed
+    proc sdc_items {path} {
+      global kinds other_commands object_commands value_options
+      set parser [interp create -safe]
+      foreach command [$parser eval {info commands}] {
+        if {$command ne "list"} {
+          $parser hide $command
+        }
+      }
+      foreach command [concat [dict keys $value_options] $other_commands] {
+        interp alias $parser $command {} sdc_record $command
+      }
+      foreach {command kind} $object_commands {
+        interp alias $parser $command {} sdc_objects $kind
+      }
+      interp alias $parser unknown {} sdc_unknown
+      set file [open $path]
+      set script [read $file]
+      close $file
+      set ::sdc_commands {}
+      set problems {}
+      if {[catch {$parser invokehidden eval $script} message]} {
+        lappend problems "$path: $message"
+      }
+      interp delete $parser
+      set items [dict create]
+      foreach kind [concat [dict keys $kinds] other] {
+        dict set items $kind [dict create]
+      }
+      foreach record $::sdc_commands {
+        lassign $record command words
+        if {[catch {sdc_constraints $command $words} found]} {
+          lappend problems "$path: $found"
+          continue
+        }
+        foreach item $found {
+          lassign $item kind key value
+          if {$kind eq "other"} {
+            dict update items $kind other {
+              dict incr other $key
+            }
+          } elseif {[dict exists $items $kind $key]} {
+            lappend problems "$path: $key given twice"
+          } else {
+            dict set items $kind $key $value
+          }
+        }
+      }
+      return [list $items $problems]
+    }
+
+    proc compare_constraints {mode kind source view sdc_file} {
+      set missing {}
+      set extra {}
+      set changed {}
+      dict for {key value} $source {
+        if {![dict exists $view $key]} {
+          lappend missing "missing $key ([dict get $source $key])"
+        } elseif {[dict get $view $key] ne $value} {
+          lappend changed "$key [dict get $view $key] in the file, $value in the source"
+        }
+      }
+      dict for {key value} $view {
+        if {![dict exists $source $key]} {
+          lappend extra "extra $key ([dict get $view $key])"
+        }
+      }
+      set differences [concat $missing $changed $extra]
+      foreach difference $differences {
+        puts $::report "  $mode $kind: $difference"
+      }
+      set line [format "%s %s: %d in the source constraints, %d in %s, %d missing, %d changed, %d extra" $mode $kind \
+        [dict size $source] [dict size $view] $sdc_file [llength $missing] [llength $changed] [llength $extra]]
+      if {[llength $differences]} {
+        append line ": [join [lrange $differences 0 2] {; }]"
+      }
+      verdict [expr {![llength $differences]}] $line
+    }
+
     define_corners {*}$corners
     foreach corner $corners {
       read_corner_libraries $corner $corner
       need_file $views_dir/fersmite_vp_$corner.spef
     }
     read_verilog $views_dir/fersmite_vp.v
-    note "netlist $views_dir/fersmite_vp.v at [join $corners {, }], each written constraint file read alone"
+    note "netlist $views_dir/fersmite_vp.v at [join $corners {, }], each written constraint file read alone and"
+    note "compared with [join $sources {, }] as read in its mode, both as the timer holds them"
     set modes {func shift capture mbist}
     if {[info exists ::env(VIEW_MODE)]} {
       set modes [list $::env(VIEW_MODE)]
@@ -428,6 +736,21 @@ switch $check {
         set sdc_file $::env(VIEW_SDC)
       }
       need_file $sdc_file
+
+      # the source constraints in this mode, as the view was written from them
+      link_design fersmite_vp
+      foreach corner $corners {
+        read_spef -corner $corner $views_dir/fersmite_vp_$corner.spef
+      }
+      set ::clock_tree_built 1
+      set ::env(SIGNOFF_MODE) $mode
+      foreach path $sources {
+        source $path
+      }
+      set source_copy $views_dir/check/sdc_source_$mode.sdc
+      write_sdc $source_copy
+
+      # the written file alone
       link_design fersmite_vp
       foreach corner $corners {
         read_spef -corner $corner $views_dir/fersmite_vp_$corner.spef
@@ -439,6 +762,23 @@ switch $check {
         $mode $setup $written_setup $hold $written_hold]
       set same [expr {[finite $setup] && [finite $hold] && abs($setup - $written_setup) < 0.01 && abs($hold - $written_hold) < 0.01}]
       verdict $same "$sdc_file times as the project's constraints in mode $mode"
+
+      # both as the timer holds them
+      set view_copy $views_dir/check/sdc_readback_[file tail $sdc_file]
+      write_sdc $view_copy
+
+      lassign [sdc_items $source_copy] source_items source_problems
+      lassign [sdc_items $view_copy] view_items view_problems
+      set problems [concat $source_problems $view_problems]
+      verdict [expr {![llength $problems]}] \
+        "$mode: [llength $problems] commands of $source_copy and $view_copy not understood [lrange $problems 0 2]"
+      set clock_count [dict size [dict get $source_items clocks]]
+      set delay_count [dict size [dict get $source_items {port delays}]]
+      verdict [expr {$clock_count > 0 && $delay_count > 0}] \
+        "$mode: $clock_count clocks and $delay_count port delays in the source constraints"
+      foreach kind [concat [dict keys $kinds] other] {
+        compare_constraints $mode $kind [dict get $source_items $kind] [dict get $view_items $kind] $sdc_file
+      }
     }
   }
 
