@@ -195,7 +195,8 @@ signoff-alignments: $(BUILD)/final.gds
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
 # (pins under obstructions), on a SPEF copy without one net, on func SDC copies with core_clk at 1000 ps and without
-# the rn_* input delays, and on a GDS copy with an M9 shape 1 um past the east edge
+# the rn_* input delays, and on GDS copies with an M9 shape 1 um past the east edge, with one pin label moved off its
+# pin and without M3
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_CONSTRAINTS := $(SDC)
@@ -213,7 +214,7 @@ views: $(BUILD)/final.gds
 	  > $(VIEWS)/check/view_sdc.log 2>&1 || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
 	@status=0; \
 	$$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/fersmite_vp.lef $(VIEWS)/readback_gds.rpt \
-	  > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \
+	  --def $(BUILD)/final.def > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \
 	for check in lef sdc; do \
 	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" \
 	    $(PNR) scripts/read_views.tcl > $(VIEWS)/check/readback_$$check.log 2>&1 || status=1; \
@@ -260,8 +261,22 @@ views: $(BUILD)/final.gds
 	  --layer 90/0 --beyond 1 || status=1; \
 	scripts/expect_fail.sh $(VIEWS)/check/stray_shape.log "^readback FAIL GDS outline .* abstract " \
 	  $$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/check/stray_shape.gds $(VIEWS)/fersmite_vp.lef \
-	  $(VIEWS)/check/stray_shape.rpt || status=1; \
+	  $(VIEWS)/check/stray_shape.rpt --def $(BUILD)/final.def || status=1; \
 	rm -f $(VIEWS)/check/stray_shape.gds; \
+	$$PYTHON_EXE tests/cases/gds_move_label.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/check/moved_label.gds \
+	  --pin "apb_paddr[1]" --move 3 0 || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/moved_label.log \
+	  "^readback FAIL 1 of [0-9]+ pins without a label on one of their shapes apb_paddr\[1\]$$" \
+	  $$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/check/moved_label.gds $(VIEWS)/fersmite_vp.lef \
+	  $(VIEWS)/check/moved_label.rpt --def $(BUILD)/final.def || status=1; \
+	rm -f $(VIEWS)/check/moved_label.gds; \
+	$$PYTHON_EXE tests/cases/gds_drop_layer.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/check/no_m3.gds \
+	  --layer 30/0 || status=1; \
+	scripts/expect_fail.sh $(VIEWS)/check/no_m3.log \
+	  "^readback FAIL layers in the top cell: .* without a shape there: M3 30/0$$" \
+	  $$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/check/no_m3.gds $(VIEWS)/fersmite_vp.lef \
+	  $(VIEWS)/check/no_m3.rpt --def $(BUILD)/final.def || status=1; \
+	rm -f $(VIEWS)/check/no_m3.gds; \
 	exit $$status
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
