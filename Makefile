@@ -210,8 +210,8 @@ views: $(BUILD)/final.gds
 	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/check/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/check/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" $(PNR) flow/view_sdc.tcl \
-	  > $(VIEWS)/check/view_sdc.log 2>&1 || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
+	VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) flow/view_sdc.tcl > $(VIEWS)/check/view_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
 	@status=0; \
 	$$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/fersmite_vp.lef $(VIEWS)/readback_gds.rpt \
 	  --def $(BUILD)/final.def > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \

@@ -2,7 +2,6 @@ set platform $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
 set corners $::env(VIEW_CORNERS)
-set sources $::env(VIEW_CONSTRAINTS)
 set_thread_count $::env(PNR_THREADS)
 
 # all corners in one session, so that each port budget refers to the register nearest the mean at every corner
@@ -28,9 +27,7 @@ foreach mode {func shift capture mbist} {
     read_spef -corner $corner $views_dir/fersmite_vp_$corner.spef
   }
   set ::env(SIGNOFF_MODE) $mode
-  foreach path $sources {
-    source $path
-  }
+  source constraints/fersmite_vp.sdc
   write_sdc $views_dir/fersmite_vp_$mode.sdc
   puts $record [list set written_slack($mode) [list [sta::worst_slack -max] [sta::worst_slack -min]]]
 }
