@@ -204,3 +204,316 @@ index 4534d01..11d32a5 100644
      .s5_valid     (s5_valid),
      .s5_window    (s5_window),
      .s5_entry     (s5_entry),
+diff --git a/tb/fersmite_vp_tb.sv b/tb/fersmite_vp_tb.sv
+index 5d85ca6..174b756 100644
+--- a/tb/fersmite_vp_tb.sv
++++ b/tb/fersmite_vp_tb.sv
+@@ -1583,6 +1583,300 @@ module fersmite_vp_tb;
+     scan_mode = 1'b0;
+   endtask
+ 
++  // store disable
++  // Set 0 holds one trained load for each lane of the group below, and set 1 the same four roles
++  // with counters of 5, 5, 15 and 15, so that every mix of two control words gives its own lanes.
++  logic [19:0] disable_pc [2][4];
++  int disable_counter [2][4];
++  int disable_distance [4] = '{1, 1, 4, 6};
++  bit disable_kind [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
++  bit disable_on;
++  logic [31:0] disable_old;
++  logic [31:0] disable_new;
++  logic [3:0] disable_judged;
++  int disable_groups;
++  int disable_cycle [512];
++  logic [3:0] disable_seen [int];
++
++  function automatic logic [3:0] disable_lanes(input int set, input logic [3:0] threshold, input bit store_disable, input bit enable);
++    logic [3:0] lanes;
++    for (int lane = 0; lane < 4; lane++)
++      lanes[lane] = enable && disable_counter[set][lane] >= int'(threshold) && !(store_disable && disable_kind[lane]);
++    return lanes;
++  endfunction
++
++  function automatic logic [3:0] disable_expected(input int set, input logic [31:0] ctrl);
++    return disable_lanes(set, ctrl[7:4], ctrl[2], ctrl[0]);
++  endfunction
++
++  task automatic disable_train(input int set, input int records [4]);
++    for (int round = 0; round < 16; round++) begin
++      for (int lane = 0; lane < 4; lane++)
++        if (round < records[lane]) put_train(lane, disable_pc[set][lane], disable_distance[lane], disable_kind[lane]);
++      step();
++      idle(5);
++    end
++    idle(12);
++  endtask
++
++  // lanes 0 and 1 take a store and a load of their own group, lanes 2 and 3 a store and a load
++  // of the group before, and slot 7 is a seventh memory op
++  task automatic disable_group(input int set, input int cycle);
++    logic [8:0] preg;
++    preg = 9'(cycle * 8);
++    put_slot(0, 1'b0, 1'b1, 20'h0aaaa, preg);
++    put_slot(1, 1'b1, 1'b0, disable_pc[set][0], preg + 9'd1);
++    put_slot(2, 1'b0, 1'b0, 20'h05555, preg + 9'd2);
++    put_slot(3, 1'b1, 1'b0, disable_pc[set][1], preg + 9'd3);
++    put_slot(4, 1'b1, 1'b0, disable_pc[set][2], preg + 9'd4);
++    put_slot(5, 1'b1, 1'b0, disable_pc[set][3], preg + 9'd5);
++    put_slot(6, 1'b0, 1'b1, 20'h0bbbb, preg + 9'd6);
++    put_slot(7, 1'b1, 1'b0, 20'h0cccc, preg + 9'd7);
++    put_verify(0, next_rob - 9'd20, 64'(cycle), 64'(cycle));
++  endtask
++
++  // a group in every cycle, each lane judged where the old and the new word agree
++  // The threshold and store_disable of a group come from one word, but predict_enable may be
++  // taken in another cycle, so its mixes with the other two are allowed as well.
++  task automatic disable_traffic(input int set);
++    logic [3:0] old_lanes;
++    logic [3:0] new_lanes;
++    logic [3:0] old_enable;
++    logic [3:0] new_enable;
++    logic [3:0] judged;
++    disable_groups = 0;
++    disable_seen.delete();
++    while (disable_on) begin
++      disable_group(set, disable_groups);
++      old_lanes = disable_expected(set, disable_old);
++      new_lanes = disable_expected(set, disable_new);
++      old_enable = disable_lanes(set, disable_new[7:4], disable_new[2], disable_old[0]);
++      new_enable = disable_lanes(set, disable_old[7:4], disable_old[2], disable_new[0]);
++      judged = disable_judged & ~(old_lanes ^ new_lanes) & ~(old_lanes ^ old_enable) & ~(old_lanes ^ new_enable);
++      // the window producers of the first group come from whatever ran before it
++      if (disable_groups == 0) judged &= 4'h3;
++      stage_must = judged & old_lanes;
++      stage_must_not = judged & ~old_lanes;
++      step();
++      if (disable_groups < 512) disable_cycle[disable_groups] = edge_count + 1;
++      disable_seen[edge_count - 5] = pd_valid;
++      disable_groups++;
++    end
++    for (int i = 0; i < 8; i++) begin
++      step();
++      disable_seen[edge_count - 5] = pd_valid;
++    end
++  endtask
++
++  task automatic disable_burst(input int set, input logic [31:0] ctrl, input int groups);
++    disable_old = ctrl;
++    disable_new = ctrl;
++    disable_judged = 4'hf;
++    disable_on = 1'b1;
++    fork
++      disable_traffic(set);
++      begin
++        repeat (groups) @(posedge core_clk);
++        disable_on = 1'b0;
++      end
++    join
++  endtask
++
++  // Every group around a change must show the lanes of the old word or of the new one, never a
++  // mix of the threshold of one with the store_disable of the other, and the switch comes once.
++  task automatic disable_settle(input int set, input logic [31:0] from_word, input logic [31:0] to_word, input string what);
++    logic [3:0] old_lanes;
++    logic [3:0] new_lanes;
++    logic [3:0] seen;
++    int old_groups;
++    int new_groups;
++    old_lanes = disable_expected(set, from_word);
++    new_lanes = disable_expected(set, to_word);
++    old_groups = 0;
++    new_groups = 0;
++    if (old_lanes == new_lanes) fail($sformatf("%s: no lane tells %h from %h", what, from_word, to_word));
++    for (int i = 1; i < disable_groups && i < 512; i++) begin
++      seen = disable_seen[disable_cycle[i]];
++      if (seen === new_lanes) new_groups++;
++      else if (seen === old_lanes && new_groups == 0) old_groups++;
++      else if (seen === old_lanes)
++        fail($sformatf("%s: group of cycle %0d judged by the old word after one judged by the new", what, disable_cycle[i]));
++      else
++        fail($sformatf("%s: group of cycle %0d predicts lanes %b, old word %b, new word %b, old threshold with new store_disable %b, new threshold with old store_disable %b",
++                       what, disable_cycle[i], seen, old_lanes, new_lanes, disable_lanes(set, from_word[7:4], to_word[2], to_word[0]),
++                       disable_lanes(set, to_word[7:4], from_word[2], from_word[0])));
++    end
++    if (old_groups == 0 || new_groups == 0)
++      fail($sformatf("%s: %0d groups judged by the old word and %0d by the new", what, old_groups, new_groups));
++  endtask
++
++  task automatic disable_change(input int set, input logic [31:0] from_word, input logic [31:0] to_word, input string what);
++    bit error;
++    disable_old = from_word;
++    disable_new = from_word;
++    disable_judged = 4'hf;
++    disable_on = 1'b1;
++    fork
++      disable_traffic(set);
++      begin
++        repeat (6) @(posedge core_clk);
++        disable_new = to_word;
++        apb_write(ADDR_CTRL, to_word, error);
++        if (error) fail($sformatf("%s: ctrl write %h gave pslverr", what, to_word));
++        disable_old = to_word;
++        repeat (10) @(posedge core_clk);
++        disable_on = 1'b0;
++      end
++    join
++    expect_read(ADDR_CTRL, to_word, what);
++    disable_settle(set, from_word, to_word, what);
++  endtask
++
++  task automatic kind_group(input bit producer_store, input logic [19:0] pc, input bit must);
++    logic [3:0] lane;
++    put_slot(0, !producer_store, producer_store, producer_store ? 20'h0aaaa : 20'h963c6, 9'(edge_count));
++    put_slot(1, 1'b1, 1'b0, pc, 9'(edge_count + 1));
++    lane = producer_store ? 4'h1 : 4'h2;
++    if (must) stage_must = lane;
++    else stage_must_not = lane;
++    if (!producer_store) stage_must_not[0] = 1'b1;
++    step();
++    idle(8);
++  endtask
++
++  task automatic refused_write(input logic [31:0] ctrl, input logic [31:0] refused);
++    bit error;
++    write_ctrl(ctrl);
++    core_rst_n = 1'b0;
++    #35.0;
++    apb_write(ADDR_CTRL, refused, error);
++    if (!error) fail($sformatf("ctrl write %h during core reset completed without pslverr", refused));
++    expect_ctrl(ctrl, "ctrl during core reset after a refused write");
++    core_rst_n = 1'b1;
++    idle(8);
++    wait_ready();
++    expect_read(ADDR_CTRL, ctrl, "ctrl after a refused write");
++    disable_train(0, '{4, 4, 4, 4});
++    disable_burst(0, ctrl, 12);
++  endtask
++
++  task automatic run_store_disable();
++    logic [31:0] value;
++    logic [31:0] lookups;
++    logic [31:0] predictions;
++    bit error;
++    int waits;
++    bit abandoned;
++    int seen;
++    logic [19:0] same_kind_pc;
++    logic [19:0] store_kind_pc;
++    bring_up(32'h23);
++    soundness_enable = 1'b1;
++    for (int lane = 0; lane < 4; lane++) begin
++      disable_pc[0][lane] = {15'h4b1e, 5'(lane)};
++      disable_pc[1][lane] = {15'h1d69, 5'(lane)};
++    end
++    disable_counter[0] = '{3, 3, 3, 3};
++    disable_counter[1] = '{5, 5, 15, 15};
++    same_kind_pc = 20'h963c4;
++    store_kind_pc = 20'h963c5;
++    disable_train(0, '{4, 4, 4, 4});
++    disable_train(1, '{6, 6, 16, 16});
++    train(same_kind_pc, 1, 1'b0, 4);
++    train(store_kind_pc, 1, 1'b1, 4);
++
++    // set and cleared in mid-traffic
++    disable_burst(0, 32'h23, 8);
++    disable_change(0, 32'h23, 32'h27, "store_disable set");
++    read_counter(ADDR_LOOKUPS, lookups);
++    read_counter(ADDR_PREDICTIONS, predictions);
++    disable_burst(0, 32'h27, 16);
++    seen = 0;
++    foreach (disable_seen[cycle]) seen += $countones(disable_seen[cycle]);
++    read_counter(ADDR_LOOKUPS, value);
++    if (value != lookups + 32'(4 * disable_groups))
++      fail($sformatf("lookups with store_disable set: %0d groups moved the counter from %0d to %0d", disable_groups, lookups, value));
++    read_counter(ADDR_PREDICTIONS, value);
++    if (value != predictions + 32'(seen))
++      fail($sformatf("predictions with store_disable set: %0d seen moved the counter from %0d to %0d", seen, predictions, value));
++    disable_change(0, 32'h27, 32'h23, "store_disable cleared");
++
++    // one control word judges each group
++    write_ctrl(32'h27);
++    disable_burst(1, 32'h27, 8);
++    disable_change(1, 32'h27, 32'hc3, "threshold 2 to 12, store_disable cleared");
++    disable_change(1, 32'hc3, 32'h27, "threshold 12 to 2, store_disable set");
++
++    // group producers of the other kind with store_disable set
++    kind_group(1'b1, same_kind_pc, 1'b0);
++    kind_group(1'b0, store_kind_pc, 1'b0);
++    kind_group(1'b1, store_kind_pc, 1'b0);
++    kind_group(1'b0, same_kind_pc, 1'b1);
++    write_ctrl(32'h23);
++    expect_read(ADDR_CTRL, 32'h23, "ctrl with store_disable cleared");
++    kind_group(1'b1, store_kind_pc, 1'b1);
++    kind_group(1'b0, store_kind_pc, 1'b0);
++    read_counter(ADDR_CONFLICTS, value);
++    if (value != 0) fail($sformatf("%0d bank conflicts", value));
++
++    // core reset alone with store_disable set
++    write_ctrl(32'h27);
++    disable_old = 32'h27;
++    disable_new = 32'h27;
++    disable_judged = 4'hf;
++    disable_on = 1'b1;
++    fork
++      disable_traffic(0);
++      begin
++        repeat (8) @(posedge core_clk);
++        disable_new = CTRL_RESET;
++        core_reset(30.0);
++        apb_access(1'b0, ADDR_CTRL, '0, value, error, waits, abandoned);
++        if (!error || value !== '0) fail($sformatf("ctrl read while initializing: pslverr %0d data %h", error, value));
++        wait_ready();
++        expect_read(ADDR_CTRL, 32'h27, "ctrl after a core reset");
++        repeat (12) @(posedge core_clk);
++        disable_on = 1'b0;
++      end
++    join
++    disable_train(0, '{4, 4, 4, 4});
++    disable_burst(0, 32'h27, 12);
++    disable_change(0, 32'h27, 32'h23, "store_disable cleared after a core reset");
++
++    // apb reset alone with store_disable set
++    write_ctrl(32'h27);
++    disable_old = 32'h27;
++    disable_new = 32'h27;
++    disable_judged = 4'hf;
++    disable_on = 1'b1;
++    fork
++      disable_traffic(0);
++      begin
++        repeat (8) @(posedge core_clk);
++        disable_new = CTRL_RESET;
++        apb_reset(30.0);
++        // the apb side has not yet seen core_ready again, so the read may be refused
++        apb_access(1'b0, ADDR_CTRL, '0, value, error, waits, abandoned);
++        if ((error ? value !== '0 : value !== CTRL_RESET) || abandoned || waits > 3)
++          fail($sformatf("first ctrl read after apb reset: %h pslverr %0d waits %0d", value, error, waits));
++        wait_ready();
++        expect_read(ADDR_CTRL, CTRL_RESET, "ctrl after apb reset");
++        disable_old = CTRL_RESET;
++        repeat (12) @(posedge core_clk);
++        disable_on = 1'b0;
++      end
++    join
++    read_counter(ADDR_LOOKUPS, lookups);
++    disable_burst(0, CTRL_RESET, 8);
++    expect_read(ADDR_LOOKUPS, lookups, "lookups with the reset word");
++    write_ctrl(32'h23);
++    disable_burst(0, 32'h23, 12);
++
++    // refused writes leave the bit on both sides
++    refused_write(32'h27, 32'h23);
++    refused_write(32'h23, 32'h27);
++  endtask
++
+   task automatic finish_run();
+     $display("run %s: %0d errors at %0.1f ns", test_name, errors, $realtime);
+     if (errors == 0) $display("BENCH PASS");
+@@ -1656,6 +1950,7 @@ module fersmite_vp_tb;
+       "reset_sweep": run_reset_sweep();
+       "mbist": run_mbist();
+       "scan": run_scan();
++      "store_disable": run_store_disable();
+       default: fail($sformatf("no run named %s", test_name));
+     endcase
+     finish_run();

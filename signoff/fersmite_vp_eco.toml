@@ -86,8 +86,8 @@ reason = "the snapshot is held while the acknowledge is up and is read on the sy
 [frozen]
 start = "build/fersmite_vp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_apb.ctrl_word[7]*", "u_apb.ctrl_copy[7]*", "u_control.ctrl_copy[7]*", "u_control.store_disable*"]
-reason = "fill cells are taken out where new cells are placed and put back in the gaps that are left; the four new registers are new sinks of the clock tree, hung on existing leaf nets"
+except = ["u_apb.ctrl_word[7]*", "u_apb.ctrl_copy[7]*", "u_control.ctrl_copy[7]*", "u_control.store_disable*", "spare_g*_flop"]
+reason = "the four new registers are new sinks of the clock tree, each hung on an existing leaf net; the spare flops are registers whose clock pins are tied low, on no clock net, and count as added to the tree"
 
 # bounds that follow from the patch and the spare cells as planned, written before the first ECO run
 [[goal]]
