@@ -12,6 +12,7 @@ SCAN_CHAINS ?=
 BENCH_LOGS ?= build/bench/*.log
 SIGNOFF_REPORT ?= build/signoff/fersmite_vp/report.json
 CHECKS ?= build/checks
+CHECK_RTL ?= $(RTL)
 
 SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 3600
@@ -67,7 +68,7 @@ check-reset: $(CHECKS)/cells/cells.f $(CHECKS)/kit_cells/cells.f
 	$(NETLIST_SIM) -f $(CHECKS)/cells/cells.f $(MACRO_MODELS) tests/reset_tb.sv $(FINAL_NETLIST) \
 	  --top reset_tb > $(CHECKS)/reset/netlist.log 2>&1 || (tail -30 $(CHECKS)/reset/netlist.log; exit 1)
 	@grep -q "^RESET PASS" $(CHECKS)/reset/netlist.log
-	$(SIM) -f $(CHECKS)/kit_cells/cells.f $(RTL) $(MACRO_MODELS) tests/reset_tb.sv \
+	$(SIM) -f $(CHECKS)/kit_cells/cells.f $(CHECK_RTL) $(MACRO_MODELS) tests/reset_tb.sv \
 	  --top reset_tb > $(CHECKS)/reset/rtl.log 2>&1 || (tail -30 $(CHECKS)/reset/rtl.log; exit 1)
 	@grep -q "^RESET PASS" $(CHECKS)/reset/rtl.log
 	@echo "reset: no unknown control output on the netlist or the RTL"
