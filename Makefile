@@ -310,20 +310,26 @@ check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
 	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
 
-# the command's verdict and the project's own checks are all reported before make fails; the production test
-# checks read only the final netlist, so they run beside the sign-off command
-signoff: $(BUILD)/final.gds bumps
+# the command's verdict on layout-7 and on the ECO database, and the project's own checks, are all reported
+# before make fails; the production test and the own checks read the ECO netlist, which is the hand-off, so the
+# test runs beside the sign-off command, and each has folders of its own
+ECO_SIGNOFF := build/signoff/fersmite_vp_eco
+ECO_CHECKS = FINAL_NETLIST=$(ECO)/eco.v FINAL_DB=$(ECO)/eco.odb CHECK_RTL="$(ECO_RTL)" \
+  SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json \
+  CHECKS=build/checks-eco PATTERNS=build/patterns-eco CHECK_DB=$(ECO)/eco.odb
+signoff: $(BUILD)/final.gds $(ECO)/eco.gds bumps
 	status=0; \
-	$(MAKE) production-test > $(BUILD)/production_test.log 2>&1 & tests=$$!; \
+	$(MAKE) production-test $(ECO_CHECKS) > $(ECO)/production_test.log 2>&1 & tests=$$!; \
 	signoff run $(CONFIG) || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
 	wait $$tests || status=1; \
 	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|production test)" \
-	  $(BUILD)/production_test.log; \
-	$(MAKE) check checks || status=1; \
+	  $(ECO)/production_test.log; \
+	$(MAKE) check checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # stuck-at patterns with both checks, and the MBIST by fault class, all on the final netlist
-production-test: $(BUILD)/final.gds
+production-test: $(FINAL_NETLIST)
 	status=0; \
 	{ $(MAKE) patterns && $(MAKE) check-patterns && $(MAKE) check-pattern-faults; } || status=1; \
 	$(MAKE) check-mbist-classes || status=1; \

@@ -248,19 +248,43 @@ if {$misplaced > 5} {
 }
 
 # scan chains, traced from each scan output back to its input
+# spare flops of the ECO stand on no chain, with their clock, data and scan pins tied
 set plain 0
 set scan_total 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
     incr plain
   }
-  if {[string match SDFH* $master]} {
-    incr scan_total
+  if {![string match SDFH* $master]} {
+    continue
   }
+  if {[string match spare_g*_flop [$inst getName]]} {
+    incr spares
+    foreach pin {CLK D SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        fail "spare flop [$inst getName] has $pin untied"
+      }
+    }
+    continue
+  }
+  incr scan_total
 }
 if {$plain} {
   fail "$plain flops without scan"
+}
+if {$spares} {
+  puts "check: $spares spare flops on no chain, their pins tied"
 }
 set lengths {}
 set stitched 0
