@@ -174,7 +174,9 @@ class Design:
             self.chains.append({"clock": clocks[index], "flops": flops, "into": into, "out": out})
         self.flops = [flop for chain in self.chains for flop in chain["flops"]]
         stitched = set(self.flops)
-        loose = [instance for cell, instance, _ in self.top.instances if scan_bench.SCAN_FLOP.match(cell) and instance not in stitched]
+        spares, _ = scan_bench.spare_cells(self.nets, cells)
+        loose = [instance for cell, instance, _ in self.top.instances
+                 if scan_bench.SCAN_FLOP.match(cell) and instance not in stitched and instance not in spares]
         if loose:
             raise PatternError(f"{len(loose)} scan flops are on no chain, such as {scan_bench.plain(loose[0])}")
         self.names = [scan_bench.plain(flop) for flop in self.flops]

@@ -12,6 +12,8 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+SPARE_PREFIX = "spare_"
 PATTERN_BITS = 64
 SHIFT_PERIOD_NS = 10
 
@@ -109,6 +111,54 @@ def trace(nets, chain):
         to_out.append(remaining % 2)
     to_out.reverse()
     return flops, sum(stages) + len(flops), to_out
+
+
+def spare_cells(nets, cells):
+    """Spare cells, each named spare_ with every input held by a tie cell and no output load, together with the
+    tie cells that hold nothing else; and, for each spare_ cell that breaks the rule, the reason.
+
+    The name alone never makes a spare, so that a forgotten functional flop named spare_ is still reported."""
+    spares = set()
+    broken = {}
+    for instance, cell in nets.cell_of.items():
+        if not plain(instance).startswith(SPARE_PREFIX) or TIE_CELL.match(cell):
+            continue
+        pins = cells.get(cell)
+        if pins is None:
+            broken[instance] = f"{cell} is no kit cell"
+            continue
+        reason = None
+        for pin, direction in pins.items():
+            net = nets.net(instance, pin)
+            if direction == "input":
+                drivers = nets.drivers.get(net, []) if net else []
+                if not drivers:
+                    reason = f"input {pin} is not connected to a tie cell"
+                elif len(drivers) != 1 or drivers[0][0] == "port" or not TIE_CELL.match(nets.cell_of[drivers[0][0]]):
+                    where = "port" if drivers[0][0] == "port" else f"{plain(drivers[0][0])}/{drivers[0][1]}"
+                    reason = f"input {pin} is driven by {where}, not by a tie cell"
+            elif direction == "output" and net and nets.loads.get(net):
+                load, load_pin = nets.loads[net][0]
+                reason = f"output {pin} drives {plain(load_pin) if load == 'port' else plain(load) + '/' + load_pin}"
+            if reason:
+                break
+        if reason:
+            broken[instance] = reason
+        else:
+            spares.add(instance)
+    for instance, cell in nets.cell_of.items():
+        if not TIE_CELL.match(cell):
+            continue
+        loads = []
+        for pin, direction in cells.get(cell, {}).items():
+            net = nets.net(instance, pin)
+            if direction == "output" and net:
+                loads += nets.loads.get(net, [])
+        if loads and all(load in spares for load, _ in loads):
+            spares.add(instance)
+        elif not loads and plain(instance).startswith(SPARE_PREFIX):
+            spares.add(instance)
+    return spares, broken
 
 
 def write_bench(path, top, chains, domains):
@@ -590,10 +640,14 @@ def main():
             chains.append({"flops": flops, "inversions": inversions, "to_out": to_out, "clock": clocks[index]})
 
         stitched = {flop for chain in chains for flop in chain["flops"]}
-        loose = [plain(instance) for cell, instance, _ in top.instances
-                 if SCAN_FLOP.match(cell) and instance not in stitched]
+        spares, broken = spare_cells(nets, cells)
+        loose = [instance for cell, instance, _ in top.instances
+                 if SCAN_FLOP.match(cell) and instance not in stitched and instance not in spares]
         if loose:
-            raise ChainError(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+            reason = f" ({plain(loose[0])} is named as a spare, but its {broken[loose[0]]})" if loose[0] in broken else ""
+            raise ChainError(f"{len(loose)} scan flops are on no chain, such as {plain(loose[0])}{reason}")
+        spare_flops = sorted(plain(instance) for cell, instance, _ in top.instances
+                             if SCAN_FLOP.match(cell) and instance in spares)
 
         wrappers = []
         if arguments.bypass_registers is not None:
@@ -612,6 +666,8 @@ def main():
     write_bench(os.path.join(arguments.out, "scan_tb.sv"), top, chains, domains)
     for index, chain in enumerate(chains):
         print(f"scan: chain {index} on {chain['clock']}: {len(chain['flops'])} flops, {chain['inversions']} inversions")
+    print(f"scan: {len(spares)} spare cells, {len(spare_flops)} of them spare scan flops on no chain"
+          + (": " + " ".join(spare_flops) if spare_flops else ""))
     if wrappers:
         write_capture_bench(os.path.join(arguments.out, "capture_tb.sv"), top, chains, domains, wrappers, capture_clocks.pop())
         gates = sorted({wrapper["gate"]["cell"] for wrapper in wrappers})
