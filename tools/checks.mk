@@ -33,8 +33,11 @@ SLVT_MAX_PCT ?= 28
 LATENCY_CYCLES ?= 6
 CAPTURE_CASE_REGISTER ?= u_tables.g_dist[9].u_bank.bypass[4]
 MBIST_CASE_MACRO ?= u_tables.g_conf[1].u_bank.u_macro
+SPARE_CASE_GROUPS ?= 3
+SPARE_CASE_EXTEND ?= 16 16 3 11
 
-.PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases
+.PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases \
+  check-spare-cases
 
 checks: check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency
 
@@ -108,7 +111,7 @@ check-latency:
 	$(PYTHON) scripts/bench_latency.py --log '$(BENCH_LOGS)' --report $(SIGNOFF_REPORT) --cycles $(LATENCY_CYCLES)
 
 # each check seen to fail on a bad input of its own
-check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
+check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f check-spare-cases
 	@mkdir -p $(CHECKS)/cases/scan
 	$(PYTHON) scripts/cell_models.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) --out $(CHECKS)/cases/cells
 	$(PYTHON) scripts/scan_bench.py --netlist tests/cases/scan_lost_enable.v --top $(TOP) \
@@ -150,6 +153,43 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f
 	  CLOCK_REPORT=$(CHECKS)/cases/clock.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
 	@echo "cases: every check failed on its bad input"
+
+# spare groups and chain-end flops added as an ECO adds them: the chains must shift with their new lengths and
+# the spare flops be named; a flop on no chain that is no spare must stop the check, even one named as a spare
+SPARE_CASES = $(CHECKS)/cases/spare
+SPARE_CASE_CHAIN_ARGS = --clock core_clk:0-15 --clock apb_clk:16
+check-spare-cases:
+	@mkdir -p $(SPARE_CASES)
+	$(PYTHON) tests/cases/spare_cells.py --netlist $(FINAL_NETLIST) --top $(TOP) --groups $(SPARE_CASE_GROUPS) \
+	  $(foreach chain,$(SPARE_CASE_EXTEND),--extend $(chain)) --out $(SPARE_CASES)/spare_cells.v
+	$(PYTHON) scripts/cell_models.py --netlist $(SPARE_CASES)/spare_cells.v --top $(TOP) \
+	  --macro fakeram7_256x34 --macro fakeram7_256x32 --out $(SPARE_CASES)/cells
+	$(PYTHON) scripts/scan_bench.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(SPARE_CASES)/base \
+	  $(SPARE_CASE_CHAIN_ARGS) > $(SPARE_CASES)/base.log
+	$(PYTHON) scripts/scan_bench.py --netlist $(SPARE_CASES)/spare_cells.v --top $(TOP) --out $(SPARE_CASES)/scan \
+	  $(SPARE_CASE_CHAIN_ARGS) > $(SPARE_CASES)/scan_bench.log
+	@awk -v extend="$(SPARE_CASE_EXTEND)" 'BEGIN {count = split(extend, list, " "); for (i = 1; i <= count; i++) added[list[i]]++} \
+	  FNR == NR && /^scan: chain / {base[$$3] = $$6; next} \
+	  /^scan: chain / {seen++; if ($$6 != base[$$3] + added[$$3]) {bad++; print "spare cases: chain " $$3 " has " $$6 " flops, expected " base[$$3] + added[$$3]} \
+	    else if (added[$$3]) print "spare cases: chain " $$3 " from " base[$$3] " to " $$6 " flops"} \
+	  END {exit bad || seen != length(base) || seen == 0}' $(SPARE_CASES)/base.log $(SPARE_CASES)/scan_bench.log
+	@cells=$$(grep -c "^ [A-Za-z0-9_]* spare_g[0-9]*_[a-z0-9_]* (" $(SPARE_CASES)/spare_cells.v); \
+	flops=$$(for group in $$(seq 0 $$(($(SPARE_CASE_GROUPS) - 1))); do printf " spare_g%02d_flop" $$group; done); \
+	grep -x "scan: $$cells spare cells, $(SPARE_CASE_GROUPS) of them spare scan flops on no chain:$$flops" \
+	  $(SPARE_CASES)/scan_bench.log || { echo "spare cases: the spare flops were not named as spares"; tail -1 $(SPARE_CASES)/scan_bench.log; exit 1; }
+	$(NETLIST_SIM) -f $(SPARE_CASES)/cells/cells.f $(MACRO_MODELS) $(SPARE_CASES)/scan/scan_tb.sv $(SPARE_CASES)/spare_cells.v \
+	  --top scan_tb > $(SPARE_CASES)/scan.log 2>&1 || (tail -30 $(SPARE_CASES)/scan.log; exit 1)
+	@grep -q "^SCAN PASS" $(SPARE_CASES)/scan.log && echo "spare cases: every chain shifts with the spare cells in"
+	$(PYTHON) tests/cases/spare_cells.py --netlist $(FINAL_NETLIST) --top $(TOP) --groups 1 --loose eco_loose_flop \
+	  --out $(SPARE_CASES)/loose_flop.v
+	scripts/expect_fail.sh $(SPARE_CASES)/loose_flop.log "^scan: 1 scan flops are on no chain, such as eco_loose_flop$$" \
+	  $(PYTHON) scripts/scan_bench.py --netlist $(SPARE_CASES)/loose_flop.v --top $(TOP) --out $(SPARE_CASES)/loose \
+	  $(SPARE_CASE_CHAIN_ARGS)
+	$(PYTHON) tests/cases/spare_cells.py --netlist $(FINAL_NETLIST) --top $(TOP) --groups 1 --loose spare_g01_flop \
+	  --out $(SPARE_CASES)/clocked_spare.v
+	scripts/expect_fail.sh $(SPARE_CASES)/clocked_spare.log "such as spare_g01_flop \(spare_g01_flop is named as a spare, but its input" \
+	  $(PYTHON) scripts/scan_bench.py --netlist $(SPARE_CASES)/clocked_spare.v --top $(TOP) --out $(SPARE_CASES)/clocked \
+	  $(SPARE_CASE_CHAIN_ARGS)
 
 include tools/mbist_classes.mk
 include tools/patterns.mk
