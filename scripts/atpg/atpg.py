@@ -88,7 +88,9 @@ def main():
         f"{len(shift_faults)} shift-only fault classes seen at scan_out ({chain_seconds:.0f} s)")
 
     free = engine.free_mode(model)
-    modes = {"free": free}
+    whole = engine.whole_mode(model, free)
+    readers = engine.state_inputs(model)
+    modes = {"free": free, "whole": whole}
     treatments = {}
     for name in arguments.treatments.split(","):
         treatment = engine.Treatment(model, name)
@@ -98,16 +100,31 @@ def main():
             modes[f"{name}:{relax}"] = engine.relaxed_mode(model, treatment, relax)
     pool = engine.start_pool(model, modes, arguments.threads)
 
-    # shift-only faults the flush did not see: proved untestable only where nothing observes them
+    # shift-only faults the flush did not see: proved untestable only where nothing observes them, and redundant
+    # only where not even a macro or non-scan flop reads them
     shift_left = [fault for fault in shift_faults if fault.index not in chain_detected]
-    no_path = set()
+    no_path = {}
     for fault in shift_left:
         cone, reached = engine.sat.forward_cone(model, fault.node, set(free.observed) | set(model.scan_outs.values()))
         if not reached:
-            no_path.add(fault.index)
+            no_path[fault.index] = sorted(node for node in cone if node in whole.observed)
+
+    # what an ATPG-untestable fault needs is named by the left-out state that its difference reaches
+    def untestable(fault, endpoints):
+        kinds = {readers[node][1] for node in endpoints if node in readers}
+        if "macro" in kinds:
+            cause = "macro clock" if fault.dead_clock else "macro input"
+        elif "synchronizer" in kinds:
+            cause = "synchronizer"
+        elif "flop" in kinds:
+            cause = "non-scan flop"
+        else:
+            cause = "scan output"
+        return ("atpg_untestable", None, cause)
 
     results = {}
     free_cache = {}
+    whole_cache = {}
     for name, treatment in treatments.items():
         treatment_started = time.time()
         known_unsat = set()
@@ -132,6 +149,13 @@ def main():
         tasks = [(fault.index, fault.node, fault.inject, "free", arguments.free_conflicts) for fault in needed]
         for index, result in pool.map(engine.solve_task, tasks, chunksize=4):
             free_cache[index] = result[0]
+
+        # untestable with every input free: redundant only if still so with the macro and non-scan flop inputs
+        # observed, else untestable in the capture model alone
+        needed = [fault for fault in unsat if free_cache[fault.index] == "unsat" and fault.index not in whole_cache]
+        tasks = [(fault.index, fault.node, fault.inject, "whole", arguments.free_conflicts) for fault in needed]
+        for index, result in pool.map(engine.endpoint_task, tasks, chunksize=4):
+            whole_cache[index] = result
         blocked = [fault for fault in unsat if free_cache[fault.index] == "sat"]
         # what blocks a fault is named by the first constraint whose lifting frees it in constant propagation;
         # this names a cause and proves nothing
@@ -152,8 +176,10 @@ def main():
             elif fault.shift:
                 if fault.index in chain_detected:
                     status[fault.index] = ("chain", "chain", "")
-                elif fault.index in no_path:
+                elif fault.index in no_path and not no_path[fault.index]:
                     status[fault.index] = ("redundant", None, "no observation point")
+                elif fault.index in no_path:
+                    status[fault.index] = untestable(fault, no_path[fault.index])
                 elif (fault.instance, fault.pin) in cones:
                     status[fault.index] = ("undetected", None, "scan_en network stuck low")
                 else:
@@ -165,7 +191,13 @@ def main():
                 elif state == "unsat":
                     verdict = free_cache[fault.index]
                     if verdict == "unsat":
-                        status[fault.index] = ("redundant", None, "")
+                        whole_verdict, endpoints = whole_cache[fault.index]
+                        if whole_verdict == "unsat":
+                            status[fault.index] = ("redundant", None, "")
+                        elif whole_verdict == "sat":
+                            status[fault.index] = untestable(fault, endpoints)
+                        else:
+                            status[fault.index] = ("atpg_untestable", None, "whole-circuit check aborted")
                     elif verdict == "sat":
                         status[fault.index] = ("blocked", None, causes.get(fault.index, "several constraints"))
                     else:
@@ -196,8 +228,9 @@ def main():
         output.write_stil(os.path.join(arguments.out, f"patterns_{name}.stil"), model, result, arguments, flush)
     output.write_faults(os.path.join(arguments.out, "faults.txt"), model, faults, results, unit_of, arguments)
     total_seconds = time.time() - started
+    whole_checks = collections.Counter(verdict for verdict, _ in whole_cache.values())
     output.write_report(os.path.join(arguments.out, "report.txt"), model, faults, members, results, unit_of,
-                        flush, chain_seconds, total_seconds, arguments)
+                        flush, chain_seconds, total_seconds, arguments, whole_checks)
     simulator.close()
     log(f"atpg done in {total_seconds:.0f} s")
     return 0

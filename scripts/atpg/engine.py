@@ -3,6 +3,7 @@ import multiprocessing
 import numpy as np
 
 import circuit
+import liberty
 import sat
 import sim
 
@@ -50,6 +51,57 @@ def free_mode(model):
     return sat.Mode(model, observed, {}, set(), False)
 
 
+def state_inputs(model):
+    """Input pin nodes of the state that the capture model leaves out, the macros and the non-scan flops, each with
+    what reads it: "macro", "synchronizer" for a flop whose asynchronous clear or preset comes from a reset port,
+    or "flop"."""
+    connections = model.netlist
+    found = {}
+    for instance, cell_name in connections.cell_of.items():
+        cell = model.cells[cell_name]
+        if cell_name in circuit.MACROS:
+            reader = "macro"
+        elif cell.flop is not None and not circuit.SCAN_FLOP.match(cell_name):
+            reader = "synchronizer" if reset_driven(model, instance, cell) else "flop"
+        else:
+            continue
+        for bit, direction in circuit.signal_pins(cell):
+            node = model.pins.get((instance, bit))
+            if direction == "input" and node is not None:
+                found.setdefault(node, (instance, reader))
+    return found
+
+
+def reset_driven(model, instance, cell):
+    connections = model.netlist
+    pins = [name for key in ("clear", "preset") if cell.flop.get(key)
+            for name in liberty.variables(liberty.parse_expression(cell.flop[key]))]
+    for pin in pins:
+        net = connections.instance_pins[instance].get(pin)
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = connections.driver.get(net)
+            if driver is None:
+                break
+            if driver[0] == "port":
+                if driver[1].endswith("rst_n"):
+                    return True
+                break
+            driver_cell = connections.cell_of[driver[0]]
+            if not circuit.CLOCK_PASS.match(driver_cell):
+                break
+            net = connections.instance_pins[driver[0]].get("A")
+    return False
+
+
+def whole_mode(model, free):
+    """The free model with the left-out state observed at its inputs: a macro or non-scan flop input that differs
+    may be seen through that state in a later cycle, so only a fault untestable here is redundant."""
+    observed = set(free.observed) | set(model.scan_outs.values()) | set(state_inputs(model))
+    return sat.Mode(model, observed, {}, set(), False)
+
+
 def relaxed_mode(model, treatment, relax):
     """The protocol with one group of constraints lifted, to name what blocks a fault."""
     observed = list(treatment.observed)
@@ -77,6 +129,13 @@ def solve_task(task):
     index, site, stuck, mode_name, conflicts = task
     result = sat.solve(WORKER["model"], WORKER["modes"][mode_name], site, stuck, conflicts)
     return index, result
+
+
+def endpoint_task(task):
+    """A check whose answer is only the verdict and, for a test, the measured nodes that its difference reaches."""
+    index, site, stuck, mode_name, conflicts = task
+    result = sat.solve(WORKER["model"], WORKER["modes"][mode_name], site, stuck, conflicts, endpoints=True)
+    return index, (result[0], result[-1] if result[0] == "sat" else [])
 
 
 class Patterns:

@@ -6,7 +6,9 @@ import liberty
 PASS_CELL = re.compile(r"^(BUF|HB\d|CKBUF|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
-CLASSES = ["detected", "chain", "redundant", "tied", "unused", "blocked", "aborted", "undetected"]
+CLASSES = ["detected", "chain", "redundant", "tied", "unused", "atpg_untestable", "blocked", "aborted", "undetected"]
+# left out of test coverage, beside the detected faults that it counts
+EXCLUDED = ("redundant", "tied", "unused")
 
 
 class Fault:

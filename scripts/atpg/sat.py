@@ -119,8 +119,9 @@ def forward_cone(model, site, observed):
     return cone, [node for node in cone if node in observed]
 
 
-def solve(model, mode, site, stuck, conflicts):
-    """Returns ("sat", cube, clock), ("unsat",) or ("aborted",) for one stuck-at fault."""
+def solve(model, mode, site, stuck, conflicts, endpoints=False):
+    """Returns ("sat", cube, clock, full inputs), ("unsat",) or ("aborted",) for one stuck-at fault; with endpoints,
+    a test also gives the measured nodes that its difference reaches."""
     cone, reached = forward_cone(model, site, mode.observed)
     if not reached:
         return ("unsat",)
@@ -217,6 +218,8 @@ def solve(model, mode, site, stuck, conflicts):
     if clock_variable is not None:
         clock = circuit.CLOCKS[0] if clock_variable in positive else circuit.CLOCKS[1]
     path = {node for node in cone if along[node] in positive}
+    if endpoints:
+        return ("sat", None, clock, full, sorted(node for node in path if node in mode.observed))
     cube = justify(model, good, known, inputs, full, cone, path, site)
     return ("sat", cube, clock, full)
 
