@@ -10,10 +10,10 @@ PATTERNS ?= build/patterns
 ATPG_BUILD := build/atpg
 ATPG_SIMULATOR := $(ATPG_BUILD)/faultsim.so
 ATPG_SOURCES := $(wildcard scripts/atpg/*.py) scripts/netlist.py scripts/scan_bench.py scripts/unit_image.py
-ATPG_SECTIONS := "^faults total " "^faults collapsed " "^chain_test shift_cycles " "^sat_whole_circuit " "^== class rules" \
-  $(foreach name,forced held,"^fault_coverage $(name) " "^test_coverage $(name) " "^patterns $(name) " \
-  "^class $(name) detected " "^class $(name) atpg_untestable " "^run_time $(name) " \
-  "^== classes, $(name) treatment" "^== ATPG-untestable faults by cause, $(name) treatment" \
+ATPG_SECTIONS := "^faults total " "^faults collapsed " "^chain_test shift_cycles " "^sat_whole_circuit " "^spare_cells " \
+  "^== class rules" "^== spare cells" $(foreach name,forced held,"^fault_coverage $(name) " "^test_coverage $(name) " \
+  "^patterns $(name) " "^class $(name) detected " "^class $(name) atpg_untestable " "^class $(name) spare " \
+  "^run_time $(name) " "^== classes, $(name) treatment" "^== ATPG-untestable faults by cause, $(name) treatment" \
   "^== faults not detected by unit, $(name) treatment" "^== main causes by unit, $(name) treatment")
 
 .PHONY: patterns patterns-check atpg-check
@@ -47,7 +47,7 @@ patterns-check:
 	@for section in $(ATPG_SECTIONS); do \
 	  grep -q "$$section" $(PATTERNS)/report.txt || { echo "patterns: report section $$section missing"; exit 1; }; \
 	done
-	@grep -E "^(faults|fault_coverage|test_coverage|patterns [a-z]+ [0-9]|class [a-z]+ (redundant|atpg_untestable) |sat_whole_circuit |run_time)" \
+	@grep -E "^(faults|fault_coverage|test_coverage|patterns [a-z]+ [0-9]|class [a-z]+ (redundant|atpg_untestable|spare) |sat_whole_circuit |spare_cells |run_time)" \
 	  $(PATTERNS)/report.txt
 	@coverage=$$(awk '$$1 == "test_coverage" && $$2 == "forced" {print $$3}' $(PATTERNS)/report.txt); \
 	awk -v value="$$coverage" -v limit=$(ATPG_MIN_TEST_COVERAGE) 'BEGIN {exit !(value != "" && value + 0 >= limit)}' \

@@ -10,7 +10,7 @@ import netlist
 import stuck_fault
 
 TREATMENTS = ("forced", "held")
-STATUSES = {"detected", "chain", "redundant", "tied", "unused", "atpg_untestable", "blocked", "aborted",
+STATUSES = {"detected", "chain", "redundant", "tied", "unused", "spare", "atpg_untestable", "blocked", "aborted",
             "undetected"}
 FAIL_LINE = re.compile(r"PATTERNS FAIL (parallel|serial): (\d+) mismatches")
 PASS_LINE = re.compile(r"PATTERNS PASS (parallel|serial): (\d+) patterns")

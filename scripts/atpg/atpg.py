@@ -64,8 +64,11 @@ def main():
     members = fault_list.collapse(model, faults)
     fault_list.structural_classes(model, faults, members)
     representatives = [faults[index] for index in sorted(members)]
-    log(f"faults: {len(faults)} uncollapsed, {len(members)} collapsed")
+    log(f"faults: {len(faults)} uncollapsed, {len(members)} collapsed, "
+        f"{sum(1 for fault in faults if fault.status == 'spare')} on {len(model.spares)} spare cells")
     unit_of = units.attribute(model)
+    for instance in model.spares:
+        unit_of[instance] = "spare cells"
 
     simulator = sim.Simulator(arguments.simulator, model, arguments.threads)
     held = engine.held_values(model)
@@ -169,7 +172,7 @@ def main():
 
         status = {}
         for fault in representatives:
-            if fault.status in ("tied", "unused"):
+            if fault.status in ("tied", "unused", "spare"):
                 status[fault.index] = (fault.status, None, "")
             elif fault.status == "masked":
                 status[fault.index] = ("redundant", None, "masked by a pin on the same net")

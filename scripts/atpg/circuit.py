@@ -88,6 +88,8 @@ class Netlist:
             for pin, connected in pins.items():
                 if pin not in cell.pins:
                     raise ModelError(f"{instance}: {cell_name} has no pin {pin}")
+                if not connected:
+                    continue
                 for bit, net in zip(pin_bits(cell, pin, connected), connected):
                     connections[bit] = net
                     if net.startswith("1'b"):
@@ -297,6 +299,9 @@ def build(path, top_name, flow_home, held, overrides=None):
     model.netlist = connections
     model.input_ports = connections.input_ports
     model.output_ports = connections.output_ports
+    pin_directions = {name: {pin: direction for pin, direction in cell.pins.items()} for name, cell in cells.items()}
+    nets = netlist.Nets(top, pin_directions)
+    model.spares, model.spare_problems = scan_bench.spare_cells(nets, pin_directions)
 
     # clock network: nets reached from the clock ports through buffers and clock gates
     clock_nets = {}
@@ -326,7 +331,6 @@ def build(path, top_name, flow_home, held, overrides=None):
         model.inputs[bit] = stem[bit]
 
     instances = [(cell, instance) for cell, instance, _ in top.instances if not netlist.PHYSICAL.match(cell)]
-    flop_instances = []
     pending_outputs = []
     for cell_name, instance in instances:
         cell = cells[cell_name]
@@ -338,6 +342,8 @@ def build(path, top_name, flow_home, held, overrides=None):
                     model.xsources.append(stem[pins[bit]])
             continue
         if cell.flop is not None:
+            if instance in model.spares:
+                continue
             output = [pin for pin, direction in cell.pins.items() if direction == "output"]
             for pin in output:
                 if cell.functions.get(pin) not in (cell.flop["state"],):
@@ -346,7 +352,6 @@ def build(path, top_name, flow_home, held, overrides=None):
                     continue
                 if SCAN_FLOP.match(cell_name):
                     stem[pins[pin]] = model.add(INPUT, name=f"{instance}/{pin}")
-                    flop_instances.append((cell_name, instance))
                 else:
                     stem[pins[pin]] = model.add(XSOURCE, name=f"{instance}/{pin}")
                     model.xsources.append(stem[pins[pin]])
@@ -428,8 +433,6 @@ def build(path, top_name, flow_home, held, overrides=None):
             model.pins[driver] = node
 
     # scan chains and clock domains, traced as the scan bench traces them
-    pin_directions = {name: {pin: direction for pin, direction in cell.pins.items()} for name, cell in cells.items()}
-    nets = netlist.Nets(top, pin_directions)
     chains = []
     index = 0
     cache = {}
@@ -442,9 +445,11 @@ def build(path, top_name, flow_home, held, overrides=None):
         index += 1
     model.chains = chains
     chained = {flop for chain in chains for flop in chain["flops"]}
-    loose = [instance for _, instance in flop_instances if instance not in chained]
+    loose = sorted(instance for instance, cell_name in connections.cell_of.items()
+                   if SCAN_FLOP.match(cell_name) and instance not in chained and instance not in model.spares)
     if loose:
-        raise ModelError(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+        reason = f" ({model.spare_problems[loose[0]]})" if loose[0] in model.spare_problems else ""
+        raise ModelError(f"{len(loose)} scan flops on no chain, first {loose[0]}{reason}")
 
     # next state of every scan flop, taken only when its clock pin pulses
     for chain_index, chain in enumerate(chains):

@@ -61,7 +61,7 @@ def state_inputs(model):
         cell = model.cells[cell_name]
         if cell_name in circuit.MACROS:
             reader = "macro"
-        elif cell.flop is not None and not circuit.SCAN_FLOP.match(cell_name):
+        elif cell.flop is not None and not circuit.SCAN_FLOP.match(cell_name) and instance not in model.spares:
             reader = "synchronizer" if reset_driven(model, instance, cell) else "flop"
         else:
             continue

@@ -6,9 +6,10 @@ import liberty
 PASS_CELL = re.compile(r"^(BUF|HB\d|CKBUF|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
-CLASSES = ["detected", "chain", "redundant", "tied", "unused", "atpg_untestable", "blocked", "aborted", "undetected"]
+CLASSES = ["detected", "chain", "redundant", "tied", "unused", "spare", "atpg_untestable", "blocked", "aborted",
+           "undetected"]
 # left out of test coverage, beside the detected faults that it counts
-EXCLUDED = ("redundant", "tied", "unused")
+EXCLUDED = ("redundant", "tied", "unused", "spare")
 
 
 class Fault:
@@ -245,13 +246,15 @@ def collapse(model, faults):
 
 
 def structural_classes(model, faults, members):
-    """Tied, unused and locally redundant faults, a class taking the status when any member has it; shift flags
-    spread the same way."""
+    """Spare, tied, unused and locally redundant faults, a class taking the status when any member has it; shift
+    flags spread the same way."""
     values = tied_values(model)
     masked = local_redundant(model, faults)
     connections = model.netlist
     for fault in faults:
-        if fault.node is not None and values[fault.node] is not None and values[fault.node] == fault.value \
+        if fault.instance in model.spares:
+            fault.status = "spare"
+        elif fault.node is not None and values[fault.node] is not None and values[fault.node] == fault.value \
                 and not fault.dead_clock:
             fault.status = "tied"
         elif fault.output:
@@ -265,7 +268,7 @@ def structural_classes(model, faults, members):
         shift = any(faults[index].shift for index in indices)
         dead = all(faults[index].dead_clock for index in indices)
         status = None
-        for name in ("tied", "unused", "masked"):
+        for name in ("spare", "tied", "unused", "masked"):
             if name in statuses:
                 status = name
                 break

@@ -45,6 +45,8 @@ CLASS_RULES = [
                   "clocks free and the macro and non-scan flop inputs observed"),
     ("tied", "a tie cell holds the pin at the stuck value"),
     ("unused", "an output pin with no load"),
+    ("spare", "a pin of a spare cell (named spare_, every input on a tie cell, no output load) or of a tie cell "
+              "that holds only spares"),
     ("atpg_untestable", "untestable in the capture model with every input free, where the macros are black boxes "
                         "and one capture cycle is given, but testable once the macro and non-scan flop inputs are "
                         "observed, or not proved either way there"),
@@ -315,6 +317,8 @@ def structural_cause(model, fault, status, cause, scan_mode_cells, tie_only):
         return "held constant by scan_mode further up"
     if status == "unused":
         return "output pin with no load"
+    if status == "spare":
+        return "spare cell"
     if status == "redundant":
         if cause.startswith("masked"):
             return "input pin masked by a twin pin of the same cell on the same net"
@@ -412,12 +416,30 @@ def write_report(path, model, faults, members, results, unit_of, flush, chain_se
     lines.append(f"run_time total {total_seconds:.0f}\n")
     for verdict in ("unsat", "sat", "aborted"):
         lines.append(f"sat_whole_circuit {verdict} {whole_checks[verdict]}\n")
+    spare_faults = sum(1 for fault in faults if fault.status == "spare")
+    spare_flops = sorted(instance for instance in model.spares if model.cells[model.netlist.cell_of[instance]].flop)
+    lines.append(f"spare_cells {len(model.spares)}\n")
+    lines.append(f"spare_cells flops {len(spare_flops)}\n")
+    lines.append(f"spare_cells faults {spare_faults}\n")
+    lines.append(f"spare_cells named_not_spare {len(model.spare_problems)}\n")
     lines.append("\n")
 
     lines.append("== class rules ==\n")
     lines.append("test coverage = (detected + chain) / (all faults - " + " - ".join(fault_list.EXCLUDED) + ")\n")
     for fault_class, rule in CLASS_RULES:
         lines.append(f"{fault_class:<16} {rule}\n")
+    lines.append("\n")
+
+    lines.append("== spare cells ==\n")
+    by_cell = collections.Counter(model.netlist.cell_of[instance] for instance in model.spares)
+    for cell, count in sorted(by_cell.items()):
+        lines.append(f"{count:>8}  {cell}\n")
+    for instance in spare_flops:
+        lines.append(f"  flop {instance}\n")
+    for instance, reason in sorted(model.spare_problems.items()):
+        lines.append(f"  not a spare, counted as logic: {instance}, {reason}\n")
+    if not model.spares and not model.spare_problems:
+        lines.append("  none\n")
     lines.append("\n")
 
     widths = [max(11, len(fault_class) + 1) for fault_class in fault_list.CLASSES[2:]]
