@@ -23,15 +23,21 @@ $(ATPG_SIMULATOR): scripts/atpg/faultsim.cpp
 	g++ -O2 -std=c++17 -Wall -shared -fPIC -pthread -o $@ $<
 
 # the model check: the simulator against the Liberty functions, cell by cell and over the whole netlist, and
-# once against a model with one wrong function, which it must reject
+# once against a model with one wrong function, which it must reject; then a netlist with a scan flop on no
+# chain beside a spare group, which the generator must refuse
 atpg-check: $(ATPG_SIMULATOR)
-	@mkdir -p $(PATTERNS)
+	@mkdir -p $(PATTERNS)/cases
 	$(PYTHON) scripts/atpg/selfcheck.py --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
 	  --seed $(ATPG_SEED) --threads 4 > $(PATTERNS)/model_check.log 2>&1 || { cat $(PATTERNS)/model_check.log; exit 1; }
 	@grep "^model check" $(PATTERNS)/model_check.log
 	scripts/expect_fail.sh $(PATTERNS)/model_check_wrong.log "^  OA211x2_ASAP7_75t_R Y at " \
 	  $(PYTHON) scripts/atpg/selfcheck.py --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
 	  --seed $(ATPG_SEED) --threads 4 --samples 20 --rounds 1 --override tests/cases/atpg_wrong_function.txt
+	$(PYTHON) tests/cases/spare_cells.py --netlist $(FINAL_NETLIST) --top $(TOP) --groups 1 --loose eco_loose_flop \
+	  --out $(PATTERNS)/cases/loose_flop.v
+	scripts/expect_fail.sh $(PATTERNS)/cases/loose_flop.log "atpg FAIL: 1 scan flops on no chain, first eco_loose_flop$$" \
+	  $(PYTHON) scripts/atpg/atpg.py --netlist $(PATTERNS)/cases/loose_flop.v --top $(TOP) --simulator $(ATPG_SIMULATOR) \
+	  --out $(PATTERNS)/cases/loose_flop
 
 patterns: atpg-check
 	$(PYTHON) scripts/atpg/atpg.py --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
