@@ -12,7 +12,7 @@ ATPG_SIMULATOR := $(ATPG_BUILD)/faultsim.so
 ATPG_SOURCES := $(wildcard scripts/atpg/*.py) scripts/netlist.py scripts/scan_bench.py scripts/unit_image.py
 ATPG_SECTIONS := "^faults total " "^faults collapsed " "^chain_test shift_cycles " "^sat_whole_circuit " "^spare_cells " \
   "^== class rules" "^== spare cells" $(foreach name,forced held,"^fault_coverage $(name) " "^test_coverage $(name) " \
-  "^patterns $(name) " "^class $(name) detected " "^class $(name) atpg_untestable " "^class $(name) spare " \
+  "^test_coverage_blocked_counted $(name) " "^patterns $(name) " "^class $(name) detected " "^class $(name) atpg_untestable " "^class $(name) spare " \
   "^run_time $(name) " "^== classes, $(name) treatment" "^== ATPG-untestable faults by cause, $(name) treatment" \
   "^== faults not detected by unit, $(name) treatment" "^== main causes by unit, $(name) treatment")
 

@@ -8,8 +8,11 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 
 CLASSES = ["detected", "chain", "redundant", "tied", "unused", "spare", "atpg_untestable", "blocked", "aborted",
            "undetected"]
-# left out of test coverage, beside the detected faults that it counts
-EXCLUDED = ("redundant", "tied", "unused", "spare")
+# left out of test coverage, beside the detected faults that it counts, as the usual definition leaves out the
+# faults that no pattern can test under the test's own constraints; the blocked faults are also counted in a
+# second figure, which release 1.2 gave as its test coverage
+EXCLUDED = ("redundant", "tied", "unused", "spare", "blocked")
+STRICT_EXCLUDED = ("redundant", "tied", "unused", "spare")
 
 
 class Fault:

@@ -380,6 +380,8 @@ def write_report(path, model, faults, members, results, unit_of, flush, chain_se
         clocks = collections.Counter(capture.patterns.clocks)
         lines.append(f"fault_coverage {name} {percent(detected, total):.2f}\n")
         lines.append(f"test_coverage {name} {percent(detected, total - untestable):.2f}\n")
+        strict = sum(counts[fault_class] for fault_class in fault_list.STRICT_EXCLUDED)
+        lines.append(f"test_coverage_blocked_counted {name} {percent(detected, total - strict):.2f}\n")
         lines.append(f"patterns {name} {len(capture.patterns.clocks)}\n")
         for clock in circuit.CLOCKS:
             lines.append(f"patterns {name} {clock} {clocks.get(clock, 0)}\n")
@@ -426,6 +428,8 @@ def write_report(path, model, faults, members, results, unit_of, flush, chain_se
 
     lines.append("== class rules ==\n")
     lines.append("test coverage = (detected + chain) / (all faults - " + " - ".join(fault_list.EXCLUDED) + ")\n")
+    lines.append("test coverage, blocked counted = (detected + chain) / (all faults - "
+                 + " - ".join(fault_list.STRICT_EXCLUDED) + ")\n")
     for fault_class, rule in CLASS_RULES:
         lines.append(f"{fault_class:<16} {rule}\n")
     lines.append("\n")
