@@ -341,8 +341,8 @@ set read_gate [add_cell AO31x2_ASAP7_75t_L eco_ctrl_read_2 [lindex $location 0] 
 move_pin $read_bit D [drive $read_gate Y]
 note "ctrl read [$read_gate getName] on [$read_bit getName]/D, select [$read_select getName], reset [$reset_net getName]"
 
-# lk_kind's QN feeds s5_kind's inverter and the next flop's scan input. A buffer at that inverter takes over the
-# scan input, whose pin is larger than the buffer's, so the QN carries no more load and no more wire than in
+# lk_kind's QN feeds s5_kind's inverter and the next flop's scan input. A hold buffer at that inverter, the
+# smallest input of the kit, takes over the scan input, so the QN carries less load and no more wire than in
 # layout-7, and an inverter behind the buffer gives the gate its true value.
 proc kind_output {reg} {
   set qn [pin_net $reg QN]
@@ -362,7 +362,7 @@ proc kind_output {reg} {
     error "eco: [$reg getName] drives no scan input or no logic"
   }
   set location [$load getLocation]
-  set buffer [add_cell BUFx2_ASAP7_75t_L eco_kind_tap_[incr ::added_count] [lindex $location 0] [lindex $location 1]]
+  set buffer [add_cell HB1xp67_ASAP7_75t_L eco_kind_tap_[incr ::added_count] [lindex $location 0] [lindex $location 1]]
   dict set ::anchored $buffer 1
   [$buffer findITerm A] connect $qn
   set tapped [drive $buffer Y]
@@ -480,11 +480,14 @@ proc leaf_for {reg clock} {
   return $best
 }
 
-# scan: each chain ends at a scan_out port, behind its last flop and any buffers; a new register is stitched
-# between that flop and the rest of the path, and its scan enable is the net of the nearest scan flop
+# scan: each chain ends at a scan_out port, behind its last flop and any buffers. A new register is stitched in
+# where the path to the port stops being shared: the tail is the first pin on that path whose net feeds nothing
+# else, so that no functional load changes its driver.
 proc chain_end {port} {
   set net [port_net $port]
   set tail [$::block findBTerm $port]
+  set source $net
+  set exclusive 1
   while {1} {
     set term [driver $net]
     if {$term eq "NULL"} {
@@ -495,14 +498,27 @@ proc chain_end {port} {
       if {$tail eq [$::block findBTerm $port]} {
         error "eco: the last flop of $port drives the port without a buffer"
       }
-      return [list $inst $net $tail]
+      return [list $inst $source $tail]
     }
-    set tail ""
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set tail $input
-        set net [$input getNet]
+    set input ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
       }
+    }
+    set net [$input getNet]
+    if {$exclusive} {
+      set tail $input
+      set source $net
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      set exclusive 0
     }
   }
 }
