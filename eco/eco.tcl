@@ -809,14 +809,15 @@ foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
 note "repair [llength $repair_cells] cells"
+
+# the extraction above dropped the router's patches, so the nets of the first round are routed again with
+# those of repair
 if {[llength $repair_cells]} {
   place_new_cells
-  set repair_nets [changed_nets $repair_cells {}]
-  set destroyed [reroute_changed $repair_nets]
-  note "route [llength $repair_nets] nets of repair cells, [expr {$destroyed}] of them had wires"
-} else {
-  global_route -end_incremental
 }
+set repair_nets [changed_nets $repair_cells $first_nets]
+set destroyed [reroute_changed $repair_nets]
+note "route [llength $repair_nets] nets of new and repair cells, [expr {$destroyed}] of them had wires"
 check_wiring
 
 # fill back into the gaps
@@ -829,6 +830,9 @@ write_db $eco_dir/eco.odb
 write_def $eco_dir/eco.def
 write_verilog $eco_dir/eco.v
 extract_and_time eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 s4_endpoint_slacks $eco_dir/s4_after.txt
 
 # S4 endpoints against layout-7
