@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -288,6 +288,16 @@ image: $(BUILD)/final.gds
 	for rail in VDD VSS; do \
 	  $$PYTHON_EXE scripts/ir_map.py $(SIGNOFF_IR)/$$rail.voltage.csv $(BUILD)/final.def signoff/fersmite_vp.bumps.toml \
 	    $$rail doc/images/ir_$$rail.png || exit 1; \
+	done
+
+# pictures of the ECO database, release 1.3's hand-off, and the list of its spare groups; the drop maps come
+# from the ECO configuration's sign-off run
+eco-image: $(ECO)/eco.gds
+	$$PYTHON_EXE scripts/layout_image.py $(ECO)/eco.gds doc/images/eco_layout.png
+	$$PYTHON_EXE scripts/spare_image.py $(ECO)/eco.def doc/images/spares.png --csv runs/spare-groups.csv
+	for rail in VDD VSS; do \
+	  $$PYTHON_EXE scripts/ir_map.py $(ECO_SIGNOFF)/ir/$$rail.voltage.csv $(ECO)/eco.def signoff/fersmite_vp.bumps.toml \
+	    $$rail doc/images/eco_ir_$$rail.png || exit 1; \
 	done
 
 # bump feed points for the drop analysis, from the grid as built
