@@ -237,3 +237,77 @@ The review confirmed that 3% at 1.25 times the virus power is 2.4% at the
 virus power (15.1 mV), that neither wrapper gates its macro's clock, that every
 pad of the new array lies on the die over three or four M9 straps of its rail,
 and that the current per bump falls from about 58 mA to about 20 mA.
+
+Review of the store-producer disable
+------------------------------------
+
+The change of release 1.3, a CTRL bit that stops predictions whose producer
+is a store, made as an ECO on layout-7, was reviewed against the
+requirements and the plan before any of it was built. Each finding was
+checked against release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A load whose stored kind is 0 but whose in-group producer is a store
+       would pass a gate on lk_kind.
+     - none
+     - No change. S6 requires the selected producer's kind, from the window or
+       from the group, to equal the stored kind, so a predicted load's
+       producer kind always equals lk_kind. The interface says so.
+     - The store_disable run's groups with store and load producers, from the
+       window and from the group, in both kind pairings
+   * - 2
+     - The smallest patch at the changed registers' D pins puts the new gate at
+       the S5 valid registers, behind S4's reach test, on S4's longest path,
+       with every layout-7 cell locked.
+     - serious
+     - The gate goes on lk_hit's output net ahead of its only load, where its
+       inputs are register outputs. Repair may add cells, and no S4 endpoint
+       may lose setup slack against layout-7.
+     - The ECO record's S4 endpoint slacks before and after, and sign-off's
+       slack on the ECO configuration
+   * - 3
+     - With the threshold sampled in cycle t+2 and store_disable in t+3, a
+       write from (threshold 2, store_disable 1) to (threshold 12,
+       store_disable 0) lets a store lookup with counter 5 be predicted,
+       although neither word allows it.
+     - minor
+     - store_disable is registered once more, so both are sampled in t+2 from
+       one word. The change has four new registers.
+     - The store_disable run's groups on each side of a CTRL change, and its
+       mutants that take store_disable a cycle early or late
+   * - 4
+     - Spare flops with tied clocks are unclocked registers: unconstrained
+       endpoints, scan cells on no chain, and faults that no pattern reaches.
+     - minor
+     - Their clock, data and scan pins are tied. Timing excludes them by
+       query with a reason where it reports them, and the chain checks and the
+       pattern generator name them as spares.
+     - CI's unconstrained-endpoint check, make check and the scan check, and
+       the pattern report
+   * - 5
+     - A new sink on a leaf net delays that leaf's flops, and hold paths ending
+       there run over untouched nets, so they would not be repaired. A slew
+       repair on the leaf would add a tree buffer that the frozen clock tree
+       forbids.
+     - minor
+     - Each new sink hangs on the nearest leaf driver with slew margin, and no
+       tree cell is added or resized. Any setup or hold miss on any path is
+       repaired with new cells only.
+     - Sign-off's slack at FF and SS on the ECO configuration, and its frozen
+       check of the clock tree
+
+The review also confirmed that CTRL bits 2 and 3 read 0 in release 1.2, so
+bit 2 is free and the reset value stays 0x20, that a CTRL write completes
+only after the core side's acknowledge, some cycles of both clocks later
+and longer than the six-stage pipeline, that lk_hit has one load, that the
+macro read path and S3 are untouched, and that about 50 spare groups, under
+1% of the cells, fit the frozen die without changing its area.

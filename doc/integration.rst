@@ -135,6 +135,14 @@ Software enables the predictor by a write to CTRL once STATUS.core_ready is
 set. A write completes only when the core side has taken the word, and a write
 that meets a core reset completes with PSLVERR.
 
+Release 1.3 adds CTRL bit 2, store_disable, which was read as 0 and ignored on
+write before. While it is set, no load is predicted from a store producer,
+and loads with load producers are predicted as before. The reset value of
+CTRL is unchanged, so software that never writes bit 2 sees release 1.2's
+behaviour. Store distances keep training while the bit is set. A group is
+judged by the threshold and store_disable of one CTRL word (Fersmite-VP
+interface, Predictions).
+
 Obligations of the core
 -----------------------
 
@@ -270,7 +278,13 @@ returns its bypass register as read data.
      - 757 or 758 flops
    * - 16
      - apb_clk
-     - 61 flops
+     - 63 flops
+
+Release 1.3 puts its four new registers at the ends of chains: the core copy
+of store_disable at the end of chain 0 and its delayed copy at the end of
+chain 12, which grow from 757 to 758 flops, and bit 7 of the APB side's
+ctrl_word and ctrl_copy at the end of chain 16, which grows from 61 to 63.
+The longest chain stays at 758 flops, so a load still takes 758 shift cycles.
 
 make patterns writes the stuck-at patterns for the final netlist as STIL,
 build/patterns/patterns_forced.stil and patterns_held.stil, with the chain
@@ -322,6 +336,22 @@ the shift rate. They do not cover:
 
 The coverage and the faults left undetected, by unit, are given in
 Fersmite-VP plan, Scan.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 holds 65 groups of spare cells for later metal-only changes, 780
+cells in all. Each group has two NAND2x1, two NOR2x1, an INVx1, a BUFx2, an
+AOI22x1, an OAI22x1, an XOR2x1, an AO22x1, one SDFHx1 flop and one TIELOx1,
+all of the _ASAP7_75t_L flavour, named spare_gNN_*. Every input, and the
+flop's clock, data and scan pins, is tied low by the group's TIELOx1, and the
+outputs are open. The flops are on no scan chain and no clock net, so a change
+that uses one must also connect its clock and, for test, its scan pins. The
+groups stand on a 25 um grid over the core, with a second row at 12.5 um along
+the band between the macro rows and along the strip above the north macro
+row, and every standard cell lies within 20 um of a group. The place of every
+group is listed in runs/spare-groups.csv and shown in
+doc/images/spares.png.
 
 MBIST runs through APB on a running core side:
 

@@ -774,6 +774,105 @@ run. A later change to the RTL needs a reason from a report, a review or a
 failing test, and the same review as the plan when it changes the
 architecture.
 
+Store-producer disable, made as an ECO
+--------------------------------------
+
+Release 1.3 adds CTRL bit 2, store_disable, which stops every prediction
+whose producer is a store while predictions from loads go on (Fersmite-VP
+interface, Predictions). Release 1.2 (layout-7) is frozen: rtl/, tb/,
+model/, constraints/ and the flow stay as they are, so make still rebuilds
+layout-7, and the change is made on layout-7's final database.
+
+Function. The bit is applied at the start of S4 on the registered lookup
+result, lk_hit and lk_kind, and not in S3's hit equation, which ends the
+macro read path. Because S6 requires the producer's kind to equal the stored
+kind, gating on lk_kind stops exactly the store producers. The core copy of
+the bit is registered once more, so that S3's threshold and S4's
+store_disable of one group come from one CTRL word. The CTRL word that
+crosses to the core side grows from 7 to 8 bits and keeps its qualified
+crossing. Training, the verify lanes, the retry hold and the counters are
+unchanged.
+
+Patch. The RTL, model and testbench changes are one patch, eco/store_disable.patch,
+which make applies to a copy of rtl/, model/ and tb/ in build/fersmite_vp_eco/src.
+The copy is synthesized with the frozen script. It adds four registers: bit 7
+of the APB side's ctrl_word and ctrl_copy, bit 7 of the core copy, and
+store_disable, its delayed copy.
+
+The ECO stage (eco/eco.tcl) puts the smallest patch into layout-7's
+database that equivalence proves against that netlist:
+
+- The three CTRL bits copy the next-state gates of bit 0 of the same
+  register that depend on bit 0's own inputs, and reuse every shared select
+  and enable. The repair buffers of bit 0 are passed through, and the input
+  buffer of apb_pwdata[0] is copied for apb_pwdata[2].
+- apb_prdata[2] gets one AO31 that ORs the CTRL read select, taken from the
+  AND that reads ctrl_copy[2] into apb_prdata[4], the APB copy of bit 7 and
+  the APB side's synchronized reset onto its own next state.
+- Each lane's lk_hit QN keeps its one load behind an AO21 that adds
+  lk_kind and store_disable, so the load's own logic sees the complement
+  of the gated result. All three inputs are register outputs.
+- lk_kind's QN feeds s5_kind. Its scan input moves to a buffer beside
+  s5_kind's inverter, whose input pin is smaller than the scan pin, and an
+  inverter behind that buffer gives the gate lk_kind. The S4 endpoint
+  therefore sees no more load than in layout-7.
+- store_disable stands at the centre of the four lk_hit registers, with an
+  INVx3 for the four gates.
+
+The new registers are scan flops at the ends of the chain of their clock
+whose last flop is nearest, followed by a buffer that drives the rest of the
+path to the scan output. Each hangs on the nearest leaf net of its clock
+whose sinks stay under 50 ps of slew at the slow corner and that clocks no
+register launching into S4, so that the extra sink delays no S4 launch. No
+tree cell is added or resized.
+
+Every layout-7 cell is locked while the new cells are legalized and held
+with dont_touch while repair runs, so repair uses new cells only. The fill
+cells are taken out before legalization and put back in the gaps at the end.
+The nets of every new cell lose their wires and are routed again
+incrementally, first after the patch and then after repair.
+
+Spare cells. Groups of ten gates (two NAND2x1, two NOR2x1, INVx1, BUFx2,
+AOI22x1, OAI22x1, XOR2x1 and AO22x1, which stands in for a MUX2 that the
+kit lacks), one SDFHx1 and one TIELOx1 stand on a 25 um grid over the core,
+with a second row of groups at 12.5 um along the band between the macro
+rows and the strip above the north row, where the SRAM block leaves its
+logic. A point over a macro moves to the nearest standard cell, and points
+closer than 6.25 um to a group are dropped. Every input of a group, and its
+flop's clock, data and scan pins, are tied low by the group's tie cell, and
+the spare cells are held with dont_touch. The grid gives 65 groups, 780
+cells, 1.0% of layout-7's 78,320 standard cells, with every standard cell
+within 17.9 um of a group. The spare flops are on no chain and no clock
+net. The chain checks and the pattern generator name them as spares.
+
+Sign-off. signoff/fersmite_vp_eco.toml names fersmite_vp_eco, includes the
+same locked limits and reads the patched copy through
+designs/fersmite_vp_eco.json. Its [frozen] table starts from layout-7's
+final DEF and keeps the ports, pins, pin order, outline, placement and
+clock tree, with the four new registers and the spare flops listed as
+exceptions, since the check counts every added register as a tree sink.
+The command counts no fill cell. Its goals were written and committed
+before the first ECO run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derived from
+   * - cells_moved
+     - 0
+     - every layout-7 cell is locked
+   * - cells_added
+     - 3,450
+     - at most 30 patch cells, 60 repair cells and 64 spare groups of 12
+       (858), and up to three fill cells for each of them in the gaps that
+       they leave (2,574), had the fill been counted
+   * - nets_rerouted
+     - 1,200
+     - about 300 nets with a changed pin (the patch, repair and the spares'
+       tie nets), and up to three neighbours of each that the router moves
+
 Sign-off names
 --------------
 
