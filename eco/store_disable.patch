@@ -205,19 +205,21 @@ index 4534d01..11d32a5 100644
      .s5_window    (s5_window),
      .s5_entry     (s5_entry),
 diff --git a/tb/fersmite_vp_tb.sv b/tb/fersmite_vp_tb.sv
-index 5d85ca6..174b756 100644
+index 5d85ca6..c37bd3d 100644
 --- a/tb/fersmite_vp_tb.sv
 +++ b/tb/fersmite_vp_tb.sv
-@@ -1583,6 +1583,300 @@ module fersmite_vp_tb;
+@@ -1583,6 +1583,343 @@ module fersmite_vp_tb;
      scan_mode = 1'b0;
    endtask
  
 +  // store disable
-+  // Set 0 holds one trained load for each lane of the group below, and set 1 the same four roles
-+  // with counters of 5, 5, 15 and 15, so that every mix of two control words gives its own lanes.
-+  logic [19:0] disable_pc [2][4];
++  // Each lane takes the four roles in turn, one a group: a store and a load of its own group and a
++  // store and a load of the group before. Lane 0 has no load ahead of it in its group, so its
++  // second role is a load further back in the window. Set 0 trains every role to a counter of 3,
++  // and set 1 to 5, 5, 15 and 15, so that every mix of two control words gives its own lanes.
++  logic [19:0] disable_pc [2][4][4];
 +  int disable_counter [2][4];
-+  int disable_distance [4] = '{1, 1, 4, 6};
++  int disable_distance [4][4] = '{'{1, 4, 2, 3}, '{2, 1, 3, 4}, '{3, 1, 4, 5}, '{4, 1, 5, 6}};
 +  bit disable_kind [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
 +  bit disable_on;
 +  logic [31:0] disable_old;
@@ -227,38 +229,64 @@ index 5d85ca6..174b756 100644
 +  int disable_cycle [512];
 +  logic [3:0] disable_seen [int];
 +
-+  function automatic logic [3:0] disable_lanes(input int set, input logic [3:0] threshold, input bit store_disable, input bit enable);
++  function automatic int disable_role(input int rotation, input int lane);
++    return (lane + rotation) % 4;
++  endfunction
++
++  function automatic logic [3:0] disable_lanes(input int set, input int rotation, input logic [3:0] threshold, input bit store_disable,
++                                               input bit enable);
 +    logic [3:0] lanes;
-+    for (int lane = 0; lane < 4; lane++)
-+      lanes[lane] = enable && disable_counter[set][lane] >= int'(threshold) && !(store_disable && disable_kind[lane]);
++    int role;
++    for (int lane = 0; lane < 4; lane++) begin
++      role = disable_role(rotation, lane);
++      lanes[lane] = enable && disable_counter[set][role] >= int'(threshold) && !(store_disable && disable_kind[role]);
++    end
 +    return lanes;
 +  endfunction
 +
-+  function automatic logic [3:0] disable_expected(input int set, input logic [31:0] ctrl);
-+    return disable_lanes(set, ctrl[7:4], ctrl[2], ctrl[0]);
++  function automatic logic [3:0] disable_expected(input int set, input int rotation, input logic [31:0] ctrl);
++    return disable_lanes(set, rotation, ctrl[7:4], ctrl[2], ctrl[0]);
 +  endfunction
 +
++  // lane l has rank l + 1
++  function automatic logic [3:0] disable_window(input int rotation);
++    logic [3:0] lanes;
++    for (int lane = 0; lane < 4; lane++) lanes[lane] = disable_distance[lane][disable_role(rotation, lane)] > lane + 1;
++    return lanes;
++  endfunction
++
++  // the records of one cycle are those of one group, so their banks are all apart
 +  task automatic disable_train(input int set, input int records [4]);
-+    for (int round = 0; round < 16; round++) begin
-+      for (int lane = 0; lane < 4; lane++)
-+        if (round < records[lane]) put_train(lane, disable_pc[set][lane], disable_distance[lane], disable_kind[lane]);
-+      step();
-+      idle(5);
++    int rounds;
++    int role;
++    rounds = 0;
++    foreach (records[index]) if (records[index] > rounds) rounds = records[index];
++    for (int round = 0; round < rounds; round++) begin
++      for (int rotation = 0; rotation < 4; rotation++) begin
++        for (int lane = 0; lane < 4; lane++) begin
++          role = disable_role(rotation, lane);
++          if (round < records[role]) put_train(lane, disable_pc[set][lane][role], disable_distance[lane][role], disable_kind[role]);
++        end
++        step();
++        idle(5);
++      end
 +    end
 +    idle(12);
 +  endtask
 +
-+  // lanes 0 and 1 take a store and a load of their own group, lanes 2 and 3 a store and a load
-+  // of the group before, and slot 7 is a seventh memory op
++  // lanes 0 to 3 are the loads of slots 1, 3, 4 and 5 between two stores, slot 2 is no memory op
++  // and slot 7 is a seventh memory op
 +  task automatic disable_group(input int set, input int cycle);
 +    logic [8:0] preg;
++    int rotation;
 +    preg = 9'(cycle * 8);
++    rotation = cycle % 4;
 +    put_slot(0, 1'b0, 1'b1, 20'h0aaaa, preg);
-+    put_slot(1, 1'b1, 1'b0, disable_pc[set][0], preg + 9'd1);
++    put_slot(1, 1'b1, 1'b0, disable_pc[set][0][disable_role(rotation, 0)], preg + 9'd1);
 +    put_slot(2, 1'b0, 1'b0, 20'h05555, preg + 9'd2);
-+    put_slot(3, 1'b1, 1'b0, disable_pc[set][1], preg + 9'd3);
-+    put_slot(4, 1'b1, 1'b0, disable_pc[set][2], preg + 9'd4);
-+    put_slot(5, 1'b1, 1'b0, disable_pc[set][3], preg + 9'd5);
++    put_slot(3, 1'b1, 1'b0, disable_pc[set][1][disable_role(rotation, 1)], preg + 9'd3);
++    put_slot(4, 1'b1, 1'b0, disable_pc[set][2][disable_role(rotation, 2)], preg + 9'd4);
++    put_slot(5, 1'b1, 1'b0, disable_pc[set][3][disable_role(rotation, 3)], preg + 9'd5);
 +    put_slot(6, 1'b0, 1'b1, 20'h0bbbb, preg + 9'd6);
 +    put_slot(7, 1'b1, 1'b0, 20'h0cccc, preg + 9'd7);
 +    put_verify(0, next_rob - 9'd20, 64'(cycle), 64'(cycle));
@@ -273,17 +301,19 @@ index 5d85ca6..174b756 100644
 +    logic [3:0] old_enable;
 +    logic [3:0] new_enable;
 +    logic [3:0] judged;
++    int rotation;
 +    disable_groups = 0;
 +    disable_seen.delete();
 +    while (disable_on) begin
 +      disable_group(set, disable_groups);
-+      old_lanes = disable_expected(set, disable_old);
-+      new_lanes = disable_expected(set, disable_new);
-+      old_enable = disable_lanes(set, disable_new[7:4], disable_new[2], disable_old[0]);
-+      new_enable = disable_lanes(set, disable_old[7:4], disable_old[2], disable_new[0]);
++      rotation = disable_groups % 4;
++      old_lanes = disable_expected(set, rotation, disable_old);
++      new_lanes = disable_expected(set, rotation, disable_new);
++      old_enable = disable_lanes(set, rotation, disable_new[7:4], disable_new[2], disable_old[0]);
++      new_enable = disable_lanes(set, rotation, disable_old[7:4], disable_old[2], disable_new[0]);
 +      judged = disable_judged & ~(old_lanes ^ new_lanes) & ~(old_lanes ^ old_enable) & ~(old_lanes ^ new_enable);
 +      // the window producers of the first group come from whatever ran before it
-+      if (disable_groups == 0) judged &= 4'h3;
++      if (disable_groups == 0) judged &= ~disable_window(rotation);
 +      stage_must = judged & old_lanes;
 +      stage_must_not = judged & ~old_lanes;
 +      step();
@@ -313,30 +343,42 @@ index 5d85ca6..174b756 100644
 +
 +  // Every group around a change must show the lanes of the old word or of the new one, never a
 +  // mix of the threshold of one with the store_disable of the other, and the switch comes once.
++  // Every lane must then show each of its roles under the new word.
 +  task automatic disable_settle(input int set, input logic [31:0] from_word, input logic [31:0] to_word, input string what);
 +    logic [3:0] old_lanes;
 +    logic [3:0] new_lanes;
 +    logic [3:0] seen;
++    int rotation;
 +    int old_groups;
 +    int new_groups;
-+    old_lanes = disable_expected(set, from_word);
-+    new_lanes = disable_expected(set, to_word);
++    bit shown [4][4];
 +    old_groups = 0;
 +    new_groups = 0;
-+    if (old_lanes == new_lanes) fail($sformatf("%s: no lane tells %h from %h", what, from_word, to_word));
++    foreach (shown[lane, role]) shown[lane][role] = 1'b0;
++    for (rotation = 0; rotation < 4; rotation++)
++      if (disable_expected(set, rotation, from_word) == disable_expected(set, rotation, to_word))
++        fail($sformatf("%s: no lane of rotation %0d tells %h from %h", what, rotation, from_word, to_word));
 +    for (int i = 1; i < disable_groups && i < 512; i++) begin
++      rotation = i % 4;
++      old_lanes = disable_expected(set, rotation, from_word);
++      new_lanes = disable_expected(set, rotation, to_word);
 +      seen = disable_seen[disable_cycle[i]];
-+      if (seen === new_lanes) new_groups++;
-+      else if (seen === old_lanes && new_groups == 0) old_groups++;
++      if (seen === new_lanes) begin
++        new_groups++;
++        for (int lane = 0; lane < 4; lane++) shown[lane][disable_role(rotation, lane)] = 1'b1;
++      end else if (seen === old_lanes && new_groups == 0) old_groups++;
 +      else if (seen === old_lanes)
 +        fail($sformatf("%s: group of cycle %0d judged by the old word after one judged by the new", what, disable_cycle[i]));
 +      else
 +        fail($sformatf("%s: group of cycle %0d predicts lanes %b, old word %b, new word %b, old threshold with new store_disable %b, new threshold with old store_disable %b",
-+                       what, disable_cycle[i], seen, old_lanes, new_lanes, disable_lanes(set, from_word[7:4], to_word[2], to_word[0]),
-+                       disable_lanes(set, to_word[7:4], from_word[2], from_word[0])));
++                       what, disable_cycle[i], seen, old_lanes, new_lanes, disable_lanes(set, rotation, from_word[7:4], to_word[2], to_word[0]),
++                       disable_lanes(set, rotation, to_word[7:4], from_word[2], from_word[0])));
 +    end
 +    if (old_groups == 0 || new_groups == 0)
 +      fail($sformatf("%s: %0d groups judged by the old word and %0d by the new", what, old_groups, new_groups));
++    for (int lane = 0; lane < 4; lane++)
++      for (int role = 0; role < 4; role++)
++        if (!shown[lane][role]) fail($sformatf("%s: lane %0d never shows role %0d under the new word", what, lane, role));
 +  endtask
 +
 +  task automatic disable_change(input int set, input logic [31:0] from_word, input logic [31:0] to_word, input string what);
@@ -401,10 +443,11 @@ index 5d85ca6..174b756 100644
 +    logic [19:0] store_kind_pc;
 +    bring_up(32'h23);
 +    soundness_enable = 1'b1;
-+    for (int lane = 0; lane < 4; lane++) begin
-+      disable_pc[0][lane] = {15'h4b1e, 5'(lane)};
-+      disable_pc[1][lane] = {15'h1d69, 5'(lane)};
-+    end
++    for (int lane = 0; lane < 4; lane++)
++      for (int role = 0; role < 4; role++) begin
++        disable_pc[0][lane][role] = {15'h4b1e, 2'(lane), 3'(role)};
++        disable_pc[1][lane][role] = {15'h1d69, 2'(lane), 3'(role)};
++      end
 +    disable_counter[0] = '{3, 3, 3, 3};
 +    disable_counter[1] = '{5, 5, 15, 15};
 +    same_kind_pc = 20'h963c4;
@@ -509,7 +552,7 @@ index 5d85ca6..174b756 100644
    task automatic finish_run();
      $display("run %s: %0d errors at %0.1f ns", test_name, errors, $realtime);
      if (errors == 0) $display("BENCH PASS");
-@@ -1656,6 +1950,7 @@ module fersmite_vp_tb;
+@@ -1656,6 +1993,7 @@ module fersmite_vp_tb;
        "reset_sweep": run_reset_sweep();
        "mbist": run_mbist();
        "scan": run_scan();
