@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -192,6 +192,12 @@ signoff-alignments: $(BUILD)/final.gds
 	@rm -rf $(BUILD)/signoff_alignments
 	python3 scripts/signoff_alignments.py $(CONFIG) $(BUILD)/pdn.def $(BUILD)/signoff_alignments $(SIGNOFF_ALIGNMENTS)
 
+# the same runs on the ECO database, release 1.3's hand-off, with the same feed points
+eco-alignments: $(ECO)/eco.gds
+	@rm -rf $(ECO)/signoff_alignments
+	python3 scripts/signoff_alignments.py $(ECO_CONFIG) $(BUILD)/pdn.def $(ECO)/signoff_alignments $(SIGNOFF_ALIGNMENTS) \
+	  --out-prefix signoff-eco-
+
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
 # (pins under obstructions), on a SPEF copy without one net, on func SDC copies with core_clk at 1000 ps and without
@@ -278,6 +284,14 @@ views: $(BUILD)/final.gds
 	  $(VIEWS)/check/no_m3.rpt --def $(BUILD)/final.def || status=1; \
 	rm -f $(VIEWS)/check/no_m3.gds; \
 	exit $$status
+
+# hand-off views of the ECO database, release 1.3's hand-off, by the same recipe and read-backs as layout-7's,
+# through a folder that gives the ECO's files the final stage's names
+ECO_HANDOFF := $(ECO)/handoff
+eco-views: $(ECO)/eco.gds
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	@for kind in odb v def gds log; do ln -s ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
+	$(MAKE) views BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("work_dir")
     parser.add_argument("alignments", nargs="+")
     parser.add_argument("--jobs", type=int, default=4, help="jobs of each sign-off run")
+    parser.add_argument("--out-prefix", default="signoff-", help="each run's folder under build/ is this prefix and its name")
     args = parser.parse_args()
 
     config = pathlib.Path(args.config).read_text()
@@ -48,7 +49,7 @@ def main():
         # the configuration keeps its file name, which names the locked limits it includes
         copy = folder / pathlib.Path(args.config).name
         copy.write_text(config.replace(BUMPS, str(bumps)))
-        out = pathlib.Path("build") / f"signoff-{name}"
+        out = pathlib.Path("build") / f"{args.out_prefix}{name}"
         log = open(folder / "signoff.log", "w")
         process = subprocess.Popen(["signoff", "run", str(copy), "--only", "power,ir", "-j", str(args.jobs),
                                     "--out", str(out)], stdout=log, stderr=subprocess.STDOUT)
