@@ -8,13 +8,6 @@ import sys
 
 import numpy as np
 
-import matplotlib
-
-matplotlib.use("Agg")
-import matplotlib.colors as colors
-import matplotlib.patches as patches
-import matplotlib.pyplot as plt
-from matplotlib.collections import PolyCollection
 
 # instance prefix from the RTL hierarchy, first match wins
 PREFIXES = [
@@ -222,6 +215,17 @@ def table(title, groups, areas):
 
 
 def main():
+    # the drawing library is loaded only to draw, so that the stuck-at generator, which takes the units from here,
+    # runs without it
+    global colors, patches, plt, PolyCollection
+    import matplotlib
+
+    matplotlib.use("Agg")
+    import matplotlib.colors as colors
+    import matplotlib.patches as patches
+    import matplotlib.pyplot as plt
+    from matplotlib.collections import PolyCollection
+
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed layout (.def)")
     parser.add_argument("image", help="output picture (.png)")
