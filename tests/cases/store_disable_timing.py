@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Copy the patched source tree with store_disable taken one cycle early or one cycle late.
+
+The copy goes to OUT with the same layout as SRC (rtl/, model/, tb/), so the testbench's file list serves it.
+The store_disable run must fail on both copies: early, S4 judges a group by the store_disable of cycle t+1
+and the threshold of cycle t+2; late, by the store_disable of cycle t+3.
+"""
+import argparse
+import pathlib
+import shutil
+import sys
+
+REGISTER = """  always_ff @(posedge core_clk) begin
+    store_disable <= ctrl_copy[7];
+  end"""
+
+TAKEN = {
+    "early": "  assign store_disable = ctrl_copy[7];",
+    "late": """  logic store_disable_early;
+  always_ff @(posedge core_clk) begin
+    store_disable_early <= ctrl_copy[7];
+    store_disable <= store_disable_early;
+  end""",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("src")
+    parser.add_argument("out")
+    parser.add_argument("--take", choices=sorted(TAKEN), required=True)
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    for part in ("rtl", "model", "tb"):
+        shutil.copytree(pathlib.Path(args.src) / part, out / part)
+    control = out / "rtl" / "fv_core_control.sv"
+    text = control.read_text()
+    if text.count(REGISTER) != 1:
+        print(f"store_disable timing: {control} does not hold the store_disable register once")
+        return 1
+    control.write_text(text.replace(REGISTER, TAKEN[args.take]))
+    print(f"store_disable timing: {out} takes store_disable one cycle {args.take}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
