@@ -36,7 +36,7 @@ MBIST_CASE_MACRO ?= u_tables.g_conf[1].u_bank.u_macro
 SPARE_CASE_GROUPS ?= 3
 SPARE_CASE_EXTEND ?= 16 16 3 11
 
-.PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases \
+.PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases check-store-disable-timing \
   check-spare-cases
 
 checks: check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency
@@ -190,6 +190,23 @@ check-spare-cases:
 	scripts/expect_fail.sh $(SPARE_CASES)/clocked_spare.log "such as spare_g01_flop \(spare_g01_flop is named as a spare, but its input" \
 	  $(PYTHON) scripts/scan_bench.py --netlist $(SPARE_CASES)/clocked_spare.v --top $(TOP) --out $(SPARE_CASES)/clocked \
 	  $(SPARE_CASE_CHAIN_ARGS)
+
+# the store_disable run of the patched testbench must fail on copies of the patched source that take
+# store_disable one cycle early or one cycle late
+STORE_DISABLE_SOURCE ?= build/fersmite_vp_eco/src
+STORE_DISABLE_CASES = $(CHECKS)/cases/store_disable_timing
+check-store-disable-timing:
+	@for take in early late; do \
+	  $(PYTHON) tests/cases/store_disable_timing.py $(STORE_DISABLE_SOURCE) $(STORE_DISABLE_CASES)/$$take --take $$take \
+	    || exit 1; \
+	  (cd $(STORE_DISABLE_CASES)/$$take && $(SIM) -f tb/bench.f --top fersmite_vp_tb +test=store_disable > sim.log 2>&1); \
+	  if grep -q "^BENCH PASS" $(STORE_DISABLE_CASES)/$$take/sim.log; then \
+	    echo "store_disable taken $$take: the run passed, which it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^run store_disable: [1-9][0-9]* errors" $(STORE_DISABLE_CASES)/$$take/sim.log \
+	    || { echo "store_disable taken $$take: the run gave no result, see $(STORE_DISABLE_CASES)/$$take/sim.log"; exit 1; }; \
+	  echo "store_disable taken $$take: $$(grep "^run store_disable" $(STORE_DISABLE_CASES)/$$take/sim.log)"; \
+	done
 
 include tools/mbist_classes.mk
 include tools/patterns.mk
