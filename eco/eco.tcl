@@ -207,8 +207,10 @@ proc slice_net {net} {
       return $copy
     }
   }
+  # a copy takes the flow's default threshold voltage, LVT, whatever its model has; repair may change it later
   set location [$model getLocation]
-  set inst [add_cell [[$model getMaster] getName] eco_slice_[incr ::added_count] [lindex $location 0] [lindex $location 1]]
+  regsub {_ASAP7_75t_(SL|R)$} [[$model getMaster] getName] {_ASAP7_75t_L} master
+  set inst [add_cell $master eco_slice_[incr ::added_count] [lindex $location 0] [lindex $location 1]]
   foreach input [$model getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
       [$inst findITerm [[$input getMTerm] getName]] connect [slice_net [$input getNet]]
@@ -216,7 +218,7 @@ proc slice_net {net} {
   }
   set copy [drive $inst [[$term getMTerm] getName]]
   dict set ::copies $name $copy
-  note "slice [$inst getName] [[$model getMaster] getName] copies [$model getName]"
+  note "slice [$inst getName] $master copies [$model getName]"
   return $copy
 }
 
@@ -229,10 +231,12 @@ proc new_register {model name} {
   return $reg
 }
 
+# a new register takes the database's escaped form of a bus bit in its name, as synthesis's registers do; with
+# bare brackets, sign-off read the extracted parasitics of their pins as bus bits and found them missing
 set models {
-  {u_apb.ctrl_word[0]$_SDFFE_PP0P_} {u_apb.ctrl_word[7]$_SDFFE_PP0P_}
-  {u_apb.ctrl_copy[0]$_SDFFE_PP0P_} {u_apb.ctrl_copy[7]$_SDFFE_PP0P_}
-  {u_control.ctrl_copy[0]$_SDFFE_PP0P_} {u_control.ctrl_copy[7]$_SDFFE_PP0P_}
+  {u_apb.ctrl_word[0]$_SDFFE_PP0P_} {u_apb.ctrl_word\[7\]$_SDFFE_PP0P_}
+  {u_apb.ctrl_copy[0]$_SDFFE_PP0P_} {u_apb.ctrl_copy\[7\]$_SDFFE_PP0P_}
+  {u_control.ctrl_copy[0]$_SDFFE_PP0P_} {u_control.ctrl_copy\[7\]$_SDFFE_PP0P_}
 }
 set new_registers {}
 foreach {model_name name} $models {
@@ -250,7 +254,7 @@ foreach {reg model} $new_registers {
 }
 
 # store_disable, one cycle behind the core copy
-set core_copy [register_named {u_control.ctrl_copy[7]$_SDFFE_PP0P_}]
+set core_copy [register_named {u_control.ctrl_copy\[7\]$_SDFFE_PP0P_}]
 set lane_model [register_named {u_check.lk_hit[0]$_SDFF_PP0_}]
 set delay [new_register $lane_model {u_control.store_disable$_DFF_P_}]
 [$delay findITerm D] connect [true_output $core_copy]
@@ -335,7 +339,7 @@ while {$index < [llength $reset_nets]} {
 }
 set read_gate [add_cell AO31x2_ASAP7_75t_L eco_ctrl_read_2 [lindex $location 0] [lindex $location 1]]
 [$read_gate findITerm A1] connect $read_select
-[$read_gate findITerm A2] connect [true_output [register_named {u_apb.ctrl_copy[7]$_SDFFE_PP0P_}]]
+[$read_gate findITerm A2] connect [true_output [register_named {u_apb.ctrl_copy\[7\]$_SDFFE_PP0P_}]]
 [$read_gate findITerm A3] connect $reset_net
 [$read_gate findITerm B] connect [pin_net $read_bit D]
 move_pin $read_bit D [drive $read_gate Y]
@@ -810,14 +814,14 @@ foreach inst $spare_cells {
 }
 note "repair [llength $repair_cells] cells"
 
-# the extraction above dropped the router's patches, so the nets of the first round are routed again with
-# those of repair
 if {[llength $repair_cells]} {
   place_new_cells
+  set repair_nets [changed_nets $repair_cells {}]
+  set destroyed [reroute_changed $repair_nets]
+  note "route [llength $repair_nets] nets of repair cells, [expr {$destroyed}] of them had wires"
+} else {
+  global_route -end_incremental
 }
-set repair_nets [changed_nets $repair_cells $first_nets]
-set destroyed [reroute_changed $repair_nets]
-note "route [llength $repair_nets] nets of new and repair cells, [expr {$destroyed}] of them had wires"
 check_wiring
 
 # fill back into the gaps
