@@ -103,6 +103,8 @@ $(ECO)/eco.gds: $(ECO)/eco.key $(BUILD)/final.gds $(ECO)/synth.v
 	ECO_DIR=$(ECO) $(PNR) eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
 	@grep "^eco:" $(ECO)/eco.log
 	$$PYTHON_EXE flow/merge_gds.py $(ECO)/eco.def $(ECO)/eco.gds
+	python3 scripts/eco_rerouted.py $(BUILD)/final.def $(ECO)/eco.def > $(ECO)/eco_rerouted.rpt
+	@cat $(ECO)/eco_rerouted.rpt
 eco-layout: $(ECO)/eco.gds
 
 # checks
