@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments eco-s4 all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -294,6 +294,22 @@ eco-views: $(ECO)/eco.gds
 	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
 	@for kind in odb v def gds log; do ln -s ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
 	$(MAKE) views BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
+
+# setup slack of the S4 endpoints on layout-7 and on the ECO database, each with its own sign-off run's parasitics
+# at SS and FF in the func mode; both sign-off runs come first
+BASE_SIGNOFF := build/signoff/fersmite_vp
+eco-s4:
+	@for file in $(BUILD)/final.odb $(ECO)/eco.odb $(BASE_SIGNOFF)/parasitics/SS.spef $(BASE_SIGNOFF)/parasitics/FF.spef \
+	  $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef; do \
+	  test -s $$file || { echo "eco-s4: no $$file"; exit 1; }; \
+	done
+	SIGNOFF_MODE=func SLACK_DB=$(BUILD)/final.odb SLACK_SPEF_FAST=$(BASE_SIGNOFF)/parasitics/FF.spef \
+	  SLACK_SPEF_SLOW=$(BASE_SIGNOFF)/parasitics/SS.spef SLACK_OUT=$(ECO)/s4_signoff_before.txt \
+	  $(PNR) scripts/endpoint_slack.tcl > $(ECO)/s4_signoff_before.log 2>&1 || { tail -5 $(ECO)/s4_signoff_before.log; exit 1; }
+	SIGNOFF_MODE=func SLACK_DB=$(ECO)/eco.odb SLACK_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
+	  SLACK_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef SLACK_OUT=$(ECO)/s4_signoff_after.txt \
+	  $(PNR) scripts/endpoint_slack.tcl > $(ECO)/s4_signoff_after.log 2>&1 || { tail -5 $(ECO)/s4_signoff_after.log; exit 1; }
+	python3 scripts/eco_s4.py $(ECO)/s4_signoff_before.txt $(ECO)/s4_signoff_after.txt --tag " sign-off parasitics"
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first
