@@ -282,8 +282,9 @@ checked against release 1.2's RTL.
      - minor
      - store_disable is registered once more, so both are sampled in t+2 from
        one word. The change has four new registers.
-     - The store_disable run's groups on each side of a CTRL change, and its
-       mutants that take store_disable a cycle early or late
+     - The store_disable run's groups on each side of a CTRL change, and
+       make check-store-disable-timing, on which that run fails with
+       store_disable taken a cycle early or a cycle late
    * - 4
      - Spare flops with tied clocks are unclocked registers: unconstrained
        endpoints, scan cells on no chain, and faults that no pattern reaches.

@@ -348,7 +348,8 @@ ports and their buffers stay as the first stitching placed them. Shift runs at
 100 MHz on both clocks.
 
 Both stitchings give 16 chains of 757 or 758 flops on core_clk and one chain
-of 61 flops on apb_clk.
+of 61 flops on apb_clk. The ECO of release 1.3 puts its four registers at
+chain ends: chains 0 and 12 grow to 758 flops and chain 16 to 63.
 
 Flops are swapped to SDFH, which has only the QN output, so every chain
 inverts at each flop. In scan_mode:
@@ -369,50 +370,88 @@ capture mode times that cycle (see Modes). make patterns generates the
 patterns for the final netlist with the project's own generator: a chain
 flush first, then random patterns and then one SAT problem over each
 remaining fault's cone, with fault dropping. A fault is untestable only when
-it is proved so. Redundant faults are untestable with every input free,
-faults blocked by the protocol are untestable only because scan_mode,
-scan_en or a held port is fixed, and tied faults sit on pins that a tie cell
-holds. Test coverage counts the detected faults over all faults but the
-redundant, tied and unused ones, and must be at least 98% with the ports
-forced and measured.
+it is proved so, and each is put in one class:
 
-The figures below are those of the final netlist of layout-7 (runs: Stuck-at
-patterns). The faults are single stuck-at-0 and stuck-at-1 on every signal
-pin of every cell, fill, tap and decap cells aside.
+- redundant: untestable in the whole circuit, with every input and both
+  clocks free and the macro and non-scan flop inputs observed;
+- ATPG-untestable: untestable only in the capture model, which takes the
+  macros as black boxes and gives one capture cycle, such as the macro input
+  pins, the reset synchronizer flops and the clock nets that reach only the
+  macros;
+- blocked: untestable only because scan_mode, scan_en or a held port is
+  fixed by the protocol;
+- tied, unused and spare: pins that a tie cell holds, outputs with no load,
+  and the pins of the spare cells of release 1.3.
+
+Test coverage counts the detected faults over all faults but the redundant,
+tied, unused, spare and blocked ones, so ATPG-untestable faults count
+against it, as the usual definition has it. It must be at least 98% with
+the ports forced and measured. Release 1.2 reported test coverage with the
+blocked faults counted against it and the macro-only faults as redundant;
+the report gives that figure too, as test coverage with blocked counted.
+
+The figures below are those of the ECO netlist, release 1.3's hand-off, from
+make patterns in signoff-10 (runs: Store-producer disable, made as an ECO on
+layout-7),
+beside layout-7's from release 1.2 (runs: Stuck-at patterns), whose classes
+were the older ones. The faults are single stuck-at-0 and stuck-at-1 on
+every signal pin of every cell, fill, tap and decap cells aside.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Ports forced and measured
-     - Inputs held, outputs masked
+     - ECO netlist, ports forced and measured
+     - ECO netlist, inputs held, outputs masked
+     - Layout-7, ports forced (release 1.2)
    * - faults (after collapsing)
-     - 693,056 (507,445)
+     - 698,464 (511,986)
+     - 698,464 (511,986)
      - 693,056 (507,445)
    * - detected by capture patterns
+     - 538,661
+     - 521,777
      - 538,531
-     - 521,662
    * - detected by the chain flush
-     - 97,486
+     - 97,557
+     - 97,557
      - 97,486
    * - redundant, tied, unused
+     - 42,194, 16, 770
+     - 42,196, 16, 770
      - 47,851, 16, 770
-     - 47,851, 16, 770
+   * - spare
+     - 5,200
+     - 5,200
+     - none
+   * - ATPG-untestable
+     - 5,660
+     - 5,660
+     - counted as redundant
    * - blocked by the protocol
      - 5,107
-     - 21,978
+     - 21,991
+     - 5,107
    * - aborted, undetected
+     - 6, 3,293
+     - 4, 3,293
      - 3, 3,292
-     - 1, 3,292
    * - fault coverage
+     - 91.09%
+     - 88.67%
      - 91.77%
-     - 89.34%
    * - test coverage
-     - 98.70%
-     - 96.08%
+     - 98.61%
+     - 98.57%
+     - not reported
+   * - test coverage, blocked counted
+     - 97.84%
+     - 95.24%
+     - 98.70%, with the macro-only faults left out as redundant
    * - patterns (core_clk, apb_clk)
+     - 5,550 (5,452, 98)
+     - 5,423 (5,392, 31)
      - 5,571 (5,475, 96)
-     - 5,461 (5,430, 31)
 
 Most redundant faults (about 40,000) come from synthesis, which joins two or
 three pins of a wide cell (OA332x1, AO32x1, AO332x1) to one net, so that one
@@ -421,10 +460,11 @@ pin masks the other. The structure of the block costs the following:
 - the functional side of the gates that scan_mode holds, the reset bypass,
   the macro enable hold and the read-data select, is blocked (about 5,000
   faults, mostly in the tables);
-- the 1,764 macro input pins that the bypass fold leaves unobserved, the
-  reset synchronizer flops and the clock-tree cells that reach only the
-  macros count as redundant in the model, which takes the macros as black
-  boxes;
+- the macro input pins that the bypass fold leaves unobserved (5,484
+  faults), the reset synchronizer flops (56) and the clock-tree cells that
+  reach only the macros (120) are ATPG-untestable, since the model takes
+  the macros as black boxes; a macro model in the generator would test
+  them;
 - scan flop enables stuck at 0 (about 3,000 faults) stay undetected, because
   such a flop holds or takes its data input during the flush and three-valued
   simulation cannot name its power-up value;
@@ -842,7 +882,7 @@ closer than 6.25 um to a group are dropped. Every input of a group, and its
 flop's clock, data and scan pins, are tied low by the group's tie cell, and
 the spare cells are held with dont_touch. The grid gives 65 groups, 780
 cells, 1.0% of layout-7's 78,320 standard cells, with every standard cell
-within 17.9 um of a group. The spare flops are on no chain and no clock
+within 17.9 um of a group (run eco-3). The spare flops are on no chain and no clock
 net. The chain checks and the pattern generator name them as spares.
 
 Sign-off. signoff/fersmite_vp_eco.toml names fersmite_vp_eco, includes the

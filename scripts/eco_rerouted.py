@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Sort the nets of an ECO database by what happened to their wires against the start database.
-
-Reads the NETS section of both DEF files and prints, for the signal nets:
-  new nets, nets whose pins changed (the ECO edited them), and nets with the same pins and other wires
-  (the router moved them). For the last kind, the distance from the net's changed wires to the nearest new
-  standard cell is given in bins, since the incremental router rips up neighbours of the wires that it adds.
-Fill, tap and decap cells are left out of the new cells. A DEF without a NETS section fails the script.
-"""
+"""Sort an ECO database's nets by what happened to their wires against the start database."""
 import argparse
 import bisect
 import math

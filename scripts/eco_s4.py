@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the setup slack of the S4 endpoints, the D pins of u_predict.u_aligner.s5_*, before and after the ECO.
-
-Each input is a file of scripts/endpoint_slack.tcl (pin, hold slack, setup slack in ps). Prints the number of
-S4 endpoints, how many lose setup slack and by how much at most, and the worst S4 setup slack of each file.
-A file without S4 endpoints, or an S4 endpoint in one file only, fails the script.
-"""
+"""Setup slack of the S4 endpoints before and after the ECO."""
 import argparse
 import re
 import sys

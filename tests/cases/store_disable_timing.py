@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the patched source tree with store_disable taken one cycle early or one cycle late.
-
-The copy goes to OUT with the same layout as SRC (rtl/, model/, tb/), so the testbench's file list serves it.
-The store_disable run must fail on both copies: early, S4 judges a group by the store_disable of cycle t+1
-and the threshold of cycle t+2; late, by the store_disable of cycle t+3.
-"""
+"""Copy the patched source with store_disable taken one cycle early or late."""
 import argparse
 import pathlib
 import shutil
