@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments eco-s4 all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments eco-s4 eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -106,6 +106,10 @@ $(ECO)/eco.gds: $(ECO)/eco.key $(BUILD)/final.gds $(ECO)/synth.v
 	python3 scripts/eco_rerouted.py $(BUILD)/final.def $(ECO)/eco.def > $(ECO)/eco_rerouted.rpt
 	@cat $(ECO)/eco_rerouted.rpt
 eco-layout: $(ECO)/eco.gds
+
+# equivalence of the ECO netlist with the patched RTL
+eco-equivalence: $(ECO)/eco.gds
+	$(PROVE_EQUAL) $(ECO)/eco.v $(ECO)/stages $(ECO)/equivalence $(ECO_RTL)
 
 # checks
 early: $(BUILD)/place.odb
