@@ -427,8 +427,10 @@ alignments on VDD by up to 2.04%.
 Views
 -----
 
-make views writes every view into build/fersmite_vp/views from the final
-layout and reads each one back. The Liberty models and SPEF files are written
+make eco-views writes every view of release 1.3 into
+build/fersmite_vp_eco/handoff/views from the ECO database and reads each one
+back, by the same recipe as make views, which writes layout-7's into
+build/fersmite_vp/views. The Liberty models and SPEF files are written
 one corner a session, so that each carries its own corner's delays, and the
 models are written without the input driver, which the top supplies.
 
@@ -440,15 +442,18 @@ models are written without the input driver, which the top supplies.
      - Read back
    * - layout
      - fersmite_vp.gds
-     - one top cell, with the abstract's outline
+     - one top cell with the abstract's outline, a label of every pin on
+       one of its shapes, and a shape on every layer of the abstract's pins
+       and obstructions
    * - netlist
      - fersmite_vp.v, with fill and tap cells
      - with each SPEF in the timer
    * - constraints
      - fersmite_vp_func.sdc, fersmite_vp_shift.sdc, fersmite_vp_capture.sdc,
        fersmite_vp_mbist.sdc
-     - each alone on the netlist, for the same worst setup and hold slack as
-       the block's SDC
+     - each alone on the netlist, with every clock, port delay, exception,
+       case analysis and disabled arc equal to the project's constraints of
+       its mode, and the same worst setup and hold slack
    * - abstract
      - fersmite_vp.lef
      - every port bit a pin, no obstruction over a pin, three straps of the
@@ -460,8 +465,9 @@ models are written without the input driver, which the top supplies.
      - fersmite_vp_SS.spef, fersmite_vp_TT.spef, fersmite_vp_FF.spef
      - every driver with a load annotated
    * - drop maps
-     - build/signoff/fersmite_vp/ir/VDD.voltage.csv, VSS.voltage.csv (sign-off's
-       drop check), and doc/images/ir_VDD.png, ir_VSS.png (make image)
+     - build/signoff/fersmite_vp_eco/ir/VDD.voltage.csv, VSS.voltage.csv
+       (sign-off's drop check), and doc/images/eco_ir_VDD.png, eco_ir_VSS.png
+       (make eco-image)
      - not read back
 
 The platform's extraction rules hold one model, so the three SPEF files carry
@@ -492,37 +498,31 @@ views of the same run.
      - 1 drivers with a load have no parasitics
    * - constraints
      - func file with the core_clk period at 1000 ps instead of 893 ps
-     - the func file no longer times as the project's constraints (setup
-       111.10 ps, 27.06 ps when written)
+     - func clocks: 1 changed, create_clock core_clk period 1000, and the
+       file no longer times as the project's constraints
+   * - constraints
+     - func file without the 656 set_input_delay lines of the rn_* ports
+     - func port delays: 2442 in the source constraints, 1786 in the file,
+       656 missing
    * - layout
      - GDS with an M9 shape reaching 1 um past the east edge
      - GDS outline 228.664 x 129.600 um, abstract 227.664 x 129.600 um
+   * - layout
+     - GDS with the apb_paddr[1] label moved 3 um east
+     - 1 of 1229 pins without a label on one of their shapes
+   * - layout
+     - GDS without M3 (30/0) in any cell
+     - layers in the top cell: 1 without a shape there, M3 30/0
 
-These figures are from make views on layout-7 at commit 66c542c, in which 140
-read-back checks passed and none failed. The missed faults below were tried
-once on the views of layout-6 at commit 554f26d, each with the read-back run
-by hand, and were not tried again on layout-7.
+These figures are from make eco-views on the ECO database at commit
+33074b7, in which 181 read-back checks passed and none failed, and every
+bad input failed as listed. The timing models read back with setup margins
+of +121.5 ps (rename in) to +211.2 ps (mismatch out) at SS, and the SS SPEF
+with the netlist gives +27.00 ps setup, equal to the ECO stage's own report.
 
-The constraints read-back compares only the worst setup and hold slack of
-each mode over the three corners, and its message names the mode, not the
-constraint. A fault that leaves the worst paths alone is not seen. A func file
-without the rename budgets (all 656 set_input_delay lines of the rn_* ports)
-read back with 25.88 ps setup and 12.48 ps hold, the same as written, and
-passed. To catch it, the read-back would have to compare each port's setup
-and hold slack, or the count of unconstrained endpoints, with the session that
-wrote the file.
-
-The layout read-back compares only the top cell, the outline and the cell
-count. A GDS with the apb_paddr[1] label on M4 moved 50 um east and 25 um
-north, into the core, passed, and so did a GDS without M3 (layer 30/0) in any cell. To catch these,
-the read-back would have to find a label of each abstract pin on its layer's
-label datatype over one of its pin shapes, and shapes on every layer of the
-abstract's pins and obstructions.
-
-The capture view reads back with the same slack as written, +586.57 ps setup
-and +13.75 ps hold with the router's extraction. On layout-6 the same view
-missed hold by 20.11 ps at the removal check of the APB reset synchronizer,
-which layout-7 repairs (runs: Capture mode and the seventh layout).
+The constraints of the views are those of constraints/fersmite_vp.sdc. The
+spare cells' arcs are disabled by eco/spares.sdc, which the chip's timing
+should read as well, or the spare flops show as unclocked registers.
 
 Open items
 ----------
