@@ -292,8 +292,9 @@ checked against release 1.2's RTL.
      - Their clock, data and scan pins are tied. Timing excludes them by
        query with a reason where it reports them, and the chain checks and the
        pattern generator name them as spares.
-     - CI's unconstrained-endpoint check, make check and the scan check, and
-       the pattern report
+     - sign-off's constrained and exceptions checks on the ECO
+       configuration, make check and the scan check on the ECO netlist, and
+       the pattern report's spare class
    * - 5
      - A new sink on a leaf net delays that leaf's flops, and hold paths ending
        there run over untouched nets, so they would not be repaired. A slew
