@@ -394,35 +394,36 @@ package above them are the chip's share.
      - At 1.25 times the power
    * - on a VSS site (the rule)
      - 8 VDD, 7 VSS
-     - 0.88%
-     - 1.15%
-     - 1.10% and 1.43%
+     - 0.93%
+     - 1.09%
+     - 1.16% and 1.36%
    * - first plan's array, 25 um off in x and y, VDD below left
      - 4 VDD, 4 VSS
-     - 2.31%
-     - 2.57%
-     - 2.88% and 3.21%
+     - 2.30%
+     - 2.51%
+     - 2.88% and 3.14%
    * - worst with a VSS site at the offset: 45 um in x, 5 um in y
      - 4 VDD, 4 VSS
-     - 4.03%
-     - 2.76%
-     - 5.04% and 3.45%
+     - 3.99%
+     - 2.70%
+     - 4.99% and 3.37%
    * - worst with a VDD site at the offset: 45 um in x and y
      - 4 VDD, 4 VSS
-     - 3.89%
-     - 2.89%
-     - 4.86% and 3.62%
+     - 3.85%
+     - 2.83%
+     - 4.82% and 3.54%
 
-Every figure is sign-off's drop check on the final layout of release 1.0
-(layout-5), with sign-off's power on the workload, 97.9 mW, and only the feed
-points moved. The first row is the whole sign-off run signoff-5; the others
-are make signoff-alignments, one `signoff run --only power,ir` each, and are
-reported, not signed off. The worst alignments were found with a vectorless
-estimate over offsets of 0 to 45 um in 5 um steps in x and y, with either
-rail at the offset site, on the design with its clock tree (make
-ir-alignments). Only the rule's alignment meets the limit: the first plan's
-array misses it on VSS by 0.21% at 1.25 times the power, and the worst
-alignments on VDD by up to 2.04%.
+Every figure is sign-off's drop check on the ECO database of release 1.3,
+with sign-off's power on the workload, 95.2 mW, and only the feed points
+moved. The first row is the whole sign-off run signoff-9; the others are make
+eco-alignments at commit f09467c, one `signoff run --only power,ir` each,
+and are reported, not signed off. The worst alignments were found on
+layout-5 with a vectorless estimate over offsets of 0 to 45 um in 5 um steps
+in x and y, with either rail at the offset site, on the design with its
+clock tree (make ir-alignments). Only the rule's alignment meets the limit:
+the first plan's array misses it on VSS by 0.14% at 1.25 times the power,
+and the worst alignments on VDD by up to 1.99%. On layout-5 the same
+alignments gave 2.31% and 2.57%, 4.03% and 2.76%, and 3.89% and 2.89%.
 
 Views
 -----
