@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-alignments eco-s4 eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -298,6 +298,12 @@ eco-views: $(ECO)/eco.gds
 	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
 	@for kind in odb v def gds log; do ln -s ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
 	$(MAKE) views BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
+
+# the hold buffer audit of the ECO database, through the same folder
+eco-hold-audit: $(ECO)/eco.gds
+	@mkdir -p $(ECO_HANDOFF)
+	@for kind in odb v def gds log; do ln -sfn ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
+	$(MAKE) hold-audit BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
 # setup slack of the S4 endpoints on layout-7 and on the ECO database, each with its own sign-off run's parasitics
 # at SS and FF in the func mode; both sign-off runs come first
