@@ -367,6 +367,7 @@ check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 # test runs beside the sign-off command, and each has folders of its own; the ECO database is the release's
 # hand-off, so its run takes the release bars
 ECO_SIGNOFF := build/signoff/fersmite_vp_eco
+ECO_SIGNOFF_FLAGS ?= --release
 ECO_CHECKS = FINAL_NETLIST=$(ECO)/eco.v FINAL_DB=$(ECO)/eco.odb CHECK_RTL="$(ECO_RTL)" \
   SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json \
   CHECKS=build/checks-eco PATTERNS=build/patterns-eco CHECK_DB=$(ECO)/eco.odb
@@ -374,7 +375,7 @@ signoff: $(BUILD)/final.gds $(ECO)/eco.gds bumps
 	status=0; \
 	$(MAKE) production-test $(ECO_CHECKS) > $(ECO)/production_test.log 2>&1 & tests=$$!; \
 	signoff run $(CONFIG) || status=1; \
-	signoff run $(ECO_CONFIG) --release || status=1; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	wait $$tests || status=1; \
 	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|production test)" \
 	  $(ECO)/production_test.log; \
