@@ -305,21 +305,18 @@ eco-hold-audit: $(ECO)/eco.gds
 	@for kind in odb v def gds log; do ln -sfn ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
 	$(MAKE) hold-audit BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
-# setup slack of the S4 endpoints on layout-7 and on the ECO database, each with its own sign-off run's parasitics
-# at SS and FF in the func mode; both sign-off runs come first
+# setup slack of the S4 endpoints on layout-7 and on the ECO database at the slow corner, each with its own sign-off
+# run's parasitics in the func mode; both sign-off runs come first
 BASE_SIGNOFF := build/signoff/fersmite_vp
 eco-s4:
-	@for file in $(BUILD)/final.odb $(ECO)/eco.odb $(BASE_SIGNOFF)/parasitics/SS.spef $(BASE_SIGNOFF)/parasitics/FF.spef \
-	  $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef; do \
+	@for file in $(BUILD)/final.odb $(ECO)/eco.odb $(BASE_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/SS.spef; do \
 	  test -s $$file || { echo "eco-s4: no $$file"; exit 1; }; \
 	done
-	SIGNOFF_MODE=func SLACK_DB=$(BUILD)/final.odb SLACK_SPEF_FAST=$(BASE_SIGNOFF)/parasitics/FF.spef \
-	  SLACK_SPEF_SLOW=$(BASE_SIGNOFF)/parasitics/SS.spef SLACK_OUT=$(ECO)/s4_signoff_before.txt \
-	  $(PNR) scripts/endpoint_slack.tcl > $(ECO)/s4_signoff_before.log 2>&1 || { tail -5 $(ECO)/s4_signoff_before.log; exit 1; }
-	SIGNOFF_MODE=func SLACK_DB=$(ECO)/eco.odb SLACK_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
-	  SLACK_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef SLACK_OUT=$(ECO)/s4_signoff_after.txt \
-	  $(PNR) scripts/endpoint_slack.tcl > $(ECO)/s4_signoff_after.log 2>&1 || { tail -5 $(ECO)/s4_signoff_after.log; exit 1; }
-	python3 scripts/eco_s4.py $(ECO)/s4_signoff_before.txt $(ECO)/s4_signoff_after.txt --tag " sign-off parasitics"
+	SIGNOFF_MODE=func S4_DB=$(BUILD)/final.odb S4_SPEF=$(BASE_SIGNOFF)/parasitics/SS.spef S4_OUT=$(ECO)/s4_signoff_before.txt \
+	  $(PNR) scripts/s4_slack.tcl > $(ECO)/s4_signoff_before.log 2>&1 || { tail -5 $(ECO)/s4_signoff_before.log; exit 1; }
+	SIGNOFF_MODE=func S4_DB=$(ECO)/eco.odb S4_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef S4_OUT=$(ECO)/s4_signoff_after.txt \
+	  $(PNR) scripts/s4_slack.tcl > $(ECO)/s4_signoff_after.log 2>&1 || { tail -5 $(ECO)/s4_signoff_after.log; exit 1; }
+	python3 scripts/eco_s4.py $(ECO)/s4_signoff_before.txt $(ECO)/s4_signoff_after.txt --tag " sign-off parasitics, SS"
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first
