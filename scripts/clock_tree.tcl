@@ -62,7 +62,11 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # parasitics
-if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
+# a named SPEF that is missing stops the check, so that no run falls back to the estimate unseen
+if {[info exists ::env(CLOCK_SPEF)] && ![file exists $::env(CLOCK_SPEF)]} {
+  error "clock tree: no parasitics file $::env(CLOCK_SPEF)"
+}
+if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {
