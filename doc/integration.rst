@@ -415,7 +415,7 @@ package above them are the chip's share.
 
 Every figure is sign-off's drop check on the ECO database of release 1.3,
 with sign-off's power on the workload, 95.2 mW, and only the feed points
-moved. The first row is the whole sign-off run signoff-9; the others are make
+moved. The first row is the whole sign-off run signoff-11; the others are make
 eco-alignments at commit f09467c, one `signoff run --only power,ir` each,
 and are reported, not signed off. The worst alignments were found on
 layout-5 with a vectorless estimate over offsets of 0 to 45 um in 5 um steps

@@ -1,3 +1,127 @@
+Fersmite-VP release 1.3
+=======================
+
+Release 1.3 is release 1.2 with CTRL bit 2, store_disable, which stops every
+prediction whose producer is a store (Fersmite-VP interface, Predictions).
+It is made as an ECO on layout-7's final database, with 65 groups of spare
+cells for later metal-only changes. Its hand-off is the ECO database
+(build/fersmite_vp_eco/eco.gds, eco.v, eco.def and eco.spef), and its figures
+come from that database unless a row names layout-7.
+
+Layout-7 and the ECO database were built from empty in a clean clone at
+commit 3832ef6. make signoff at commit 719af50 in that clone (signoff-10)
+gave SIGNOFF PASS on layout-7, and the production test on the ECO netlist
+passed. Its run of the ECO configuration with the release bars and --record
+together was refused by the command, so the ECO configuration was signed off
+in a run of its own with --record, signoff-11, which ended SIGNOFF PASS with 29 checks passed. The own
+checks on the ECO netlist passed after it. The release run of the ECO
+configuration was not made in this session, so release 1.3 is signed off
+but not released.
+
+What changed since release 1.2
+------------------------------
+
+rtl/, model/, tb/, constraints/ and flow/ are those of release 1.2, and make
+still builds layout-7 with the same final DEF (660522fa...).
+
+- eco/store_disable.patch changes a copy of rtl/, model/ and tb/ in the build
+  folder. The RTL registers the core copy of the bit once more and gates
+  lk_hit with lk_kind at the start of S4. The testbench gains
+  +test=store_disable.
+- eco/eco.tcl puts 28 cells of the patch, 5 repair cells and 780 spare
+  cells into layout-7 with every old cell locked, and routes the changed nets
+  incrementally (runs: Store-producer disable, made as an ECO on layout-7).
+- signoff/fersmite_vp_eco.toml signs the ECO database off against the same
+  locked limits, with a frozen table that starts from layout-7 and goals on
+  the cells moved and added and the nets rerouted.
+- The stuck-at report classes macro-only faults as ATPG-untestable and
+  counts them against test coverage, leaves blocked faults out of it, and
+  gives the older figure as test coverage with blocked counted.
+- The SDC read-back compares every clock, port delay and exception of each
+  mode, and the GDS read-back compares pin labels and the layer list. Each
+  fails on the bad input that it missed in release 1.2.
+- The rise of the SLVT share on layout-7 is traced (runs: SLVT share of
+  layout-7).
+
+Figures beside release 1.2
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (ECO database)
+     - Release 1.2 (layout-7)
+   * - setup slack at SS (func, mbist, shift, capture)
+     - +42.3, +45.6, +590 and +590 ps
+     - +42.5, +45.6, +590 and +590 ps
+   * - hold slack at FF, TT and SS, every mode
+     - +13.2, +19.6 and +32.2 ps
+     - +13.2, +19.6 and +32.2 ps
+   * - clock insertion and skew at SS (own check)
+     - 328.6 and 35.1 ps
+     - 328.6 and 35.1 ps
+   * - standard cells and their area
+     - 79,133 placed cells, 11,707 um2
+     - 78,320, 11,608 um2
+   * - power on the workload at SS
+     - 95.2 mW, 63.1 mW of it in the macros
+     - 95.2 mW, 63.1 mW of it in the macros
+   * - static drop, VDD and VSS
+     - 0.93% and 1.09%
+     - 0.93% and 1.09%
+   * - SLVT share
+     - 17.03%
+     - 17.21%
+   * - stuck-at test coverage, ports forced
+     - 98.61% (97.84% with blocked counted)
+     - 98.70%, counted with blocked and without macro-only faults
+   * - stuck-at test coverage, ports held
+     - 98.57% (95.24% with blocked counted)
+     - 96.08%, counted the same older way
+   * - patterns, forced and held
+     - 5,550 and 5,423, every one passing on the ECO netlist
+     - 5,571 and 5,461
+   * - MBIST fault classes
+     - 154 runs, 134 detected and 20 not detected as expected
+     - the same
+   * - hold cells in all, on scan inputs
+     - 4,004 and 168
+     - 4,000 and 164
+   * - scan chains
+     - 16 of 757 or 758 flops and one of 63
+     - 16 of 757 or 758 flops and one of 61
+   * - hand-off view read-backs
+     - 181 passed, every bad input failed
+     - 140 passed
+
+Not checked in release 1.3
+--------------------------
+
+- No S4 endpoint was to lose setup slack against layout-7. With the
+  router's extraction 101 of 168 lose up to 0.23 ps, and with sign-off's
+  parasitics at SS 55 lose up to 9.4 ps, a loss that was not traced; the
+  worst S4 slack rises from 55.69 to 65.15 ps there.
+- Test coverage with the ports forced is 98.61% as now defined. Counted as
+  release 1.2 counted it, with the blocked faults against it, it is 97.84%.
+- The generator treats the macros as black boxes and the four reset
+  synchronizer flops as unknown, so their 5,660 faults are ATPG-untestable,
+  and about 3,000 scan flop enables stuck at 0 stay undetected because its
+  three-valued chain flush cannot name their held value.
+- The STIL files were not read back by a STIL reader. The serial check
+  covers 16 forced patterns, and the held patterns are checked in place only.
+- The patterns cover no at-speed fault, since the block has no on-chip
+  clock controller, and the macros' insides are left to the MBIST.
+- The MBIST misses a write or chip enable stuck at 1 and some coupling
+  faults within a word (Fersmite-VP plan, MBIST). Linked, neighbourhood
+  pattern, disturb and retention faults are not modelled.
+- The sign-off mutants are a random draw. The two timing mutants of
+  store_disable are hand-made (make check-store-disable-timing).
+- The spare groups have AO22x1 where a MUX2 was planned, since the kit has
+  no MUX2 cell.
+- The fakeram pin spacing must be checked at chip assembly, and the macros
+  have typical views only.
+
 Fersmite-VP release 1.2
 =======================
 

@@ -351,3 +351,63 @@ each run follow the table.
      - 0
      - 11,608
      - Fourth release run
+   * - eco-1
+     - 340af3d
+     - ECO stage on layout-7
+     - +27.0
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - n/a
+     - Store-producer disable, made as an ECO on layout-7
+   * - eco-2
+     - fc6024b
+     - ECO stage on layout-7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - Store-producer disable, made as an ECO on layout-7
+   * - eco-3
+     - 140b06d
+     - ECO stage on layout-7
+     - +27.0
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 11,707
+     - Store-producer disable, made as an ECO on layout-7
+   * - signoff-9
+     - 140b06d
+     - whole sign-off of the ECO database, --record; 25 passed, 4 timing checks timed out
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - Store-producer disable, made as an ECO on layout-7
+   * - signoff-10
+     - 719af50
+     - make signoff from a clean checkout: layout-7 SIGNOFF PASS and the production test on the ECO netlist; the ECO run with --release --record refused
+     - +42.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,608
+     - Store-producer disable, made as an ECO on layout-7
+   * - signoff-11
+     - 719af50
+     - whole sign-off of the ECO database, --record, in the same clone: SIGNOFF PASS, 29 passed, record written
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - Store-producer disable, made as an ECO on layout-7

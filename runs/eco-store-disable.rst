@@ -257,6 +257,55 @@ check and the pattern generator name them as spares: the pattern report
 counts 780 spare cells, 65 of them flops, and 5,200 faults on them, which
 test coverage leaves out.
 
+Sign-off of both databases
+--------------------------
+
+Both runs were made in a clean clone, whose build folder make gds and make
+eco-layout filled from empty at commit 3832ef6; no stage was redone later. signoff-10 is make signoff at
+commit 719af50, signoff-11 the ECO configuration's run with --record in the
+same clone, alone on the machine.
+
+.. code-block:: text
+
+   signoff-10  SIGNOFF PASS fersmite_vp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-10  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   signoff-11  PASS  frozen       7 of 7 items passed, 540 s
+   signoff-11  PASS  equiv        6 of 6 items passed, 653 s
+   signoff-11  PASS  parasitics   3 of 3 items passed, 1268 s
+   signoff-11  PASS  slack        87 of 87 items passed, 1278 s
+   signoff-11  PASS  rtl          6 of 6 items passed, 1347 s
+   signoff-11  PASS  exceptions   3 of 3 items passed, 4785 s
+   signoff-11  PASS  clocks       32 of 32 items passed, 4786 s
+   signoff-11  PASS  constrained  33 of 33 items passed, 4787 s
+   signoff-11  PASS  goals        6 of 6 items passed, 0 s
+   signoff-11  SIGNOFF PASS fersmite_vp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+signoff-11's figures equal signoff-9's wherever both have them. It adds
+16 exceptions (15 on layout-7, the spare cells' disabled arcs being the
+16th), 99,616 timed endpoints (99,584) and 5,102 excepted ones (5,088), clock
+latency 286 ps, skew 37 ps and clock pin slew 27 ps. The exceptions check
+passed with eco/spares.sdc, so the spare cells are excluded by query as
+planned. runs/signoff.csv holds these 17 figures under fersmite_vp_eco, beside
+layout-7's rows, which signoff-10 matched.
+
+The own checks on the ECO netlist passed in signoff-10 (floorplan and scan
+check, scan shift, capture through the 20 bypass registers, reset, MBIST
+with both stuck bits, SLVT 17.03%) but for the clock and latency checks,
+which need the ECO run's parasitics and report. Those two were run after
+signoff-11 and passed:
+
+.. code-block:: text
+
+   check: 65 spare flops on no chain, their pins tied
+   check: chain lengths 758 758 757 757 758 757 757 758 757 757 757 758 758 757 758 757 63
+   scan: every chain shifts
+   func SS core_clk: insertion max 328.6 mean 307.5 min 293.4 ps, skew 35.1 ps, worst slew 86.7 ps at clkbuf_3_1_0_core_clk/A
+   SLVT        13478  17.03%
+   FIGURE latency_cycles 6.0
+
+The release run, `signoff run signoff/fersmite_vp_eco.toml --release`, was
+not made in this session.
+
 Production test on the ECO netlist
 ----------------------------------
 
