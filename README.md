@@ -95,8 +95,8 @@ again on it, routing, the flow's ECO stage and the GDS at full size
 (layout-7); the store_disable patch, its synthesis and the ECO stage that
 puts it and the spare cells into layout-7; every check of sign-off on both
 configurations, power and drop included; the project's own scan shift and
-capture, reset, MBIST, clock, SLVT and latency checks on the ECO netlist
-under `make signoff`; the stuck-at patterns of the ECO netlist with both port
+capture, reset, MBIST and SLVT checks on the ECO netlist under `make
+signoff`, and its clock and latency checks after signoff-11; the stuck-at patterns of the ECO netlist with both port
 treatments, their STIL views, and their simulation in place and through the
 chains with 20 injected faults caught; the MBIST by fault class; and the
 hand-off views of the ECO database, each read back and each read-back seen to
