@@ -148,9 +148,15 @@ check-script-cases: $(CHECKS)/kit_cells/cells.f $(CHECKS)/cells/cells.f check-sp
 	  $(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v --top $(TOP) --max-slvt-pct $(SLVT_MAX_PCT)
 	scripts/expect_fail.sh $(CHECKS)/cases/latency.log "7 cycles from rename to prediction" \
 	  $(PYTHON) scripts/bench_latency.py --log tests/cases/latency_seven.log --cycles $(LATENCY_CYCLES)
+	# the slew case reads the placement estimate, since CI has no sign-off parasitics: its 5 ps limit lies below
+	# any clock pin slew of either; a named parasitics file that is missing must stop the check
 	scripts/expect_fail.sh $(CHECKS)/cases/clock.log "above the SDC's clock-path transition" env SIGNOFF_MODE=func \
-	  CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=tests/cases/clock_slew_limit.sdc CLOCK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	  CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=tests/cases/clock_slew_limit.sdc \
 	  CLOCK_REPORT=$(CHECKS)/cases/clock.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
+	scripts/expect_fail.sh $(CHECKS)/cases/clock_no_spef.log "clock tree: no parasitics file $(CHECKS)/cases/missing.spef" \
+	  env SIGNOFF_MODE=func CLOCK_CORNER=SS CLOCK_DESIGN=$(FINAL_DB) CLOCK_SDC=$(SDC) CLOCK_SPEF=$(CHECKS)/cases/missing.spef \
+	  CLOCK_REPORT=$(CHECKS)/cases/clock_no_spef.rpt CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 	  CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR) -threads $(PNR_THREADS) scripts/clock_tree.tcl
 	@echo "cases: every check failed on its bad input"
 
