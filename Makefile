@@ -305,18 +305,22 @@ eco-hold-audit: $(ECO)/eco.gds
 	@for kind in odb v def gds log; do ln -sfn ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
 	$(MAKE) hold-audit BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
-# setup slack of the S4 endpoints on layout-7 and on the ECO database at the slow corner, each with its own sign-off
-# run's parasitics in the func mode; both sign-off runs come first
+# setup slack of the S4 endpoints on layout-7 and on the ECO database in the func mode at each corner, as the two
+# sign-off runs' timing steps found it; both sign-off runs come first; the reader must fail on a table without them
 BASE_SIGNOFF := build/signoff/fersmite_vp
+S4_CORNERS := SS TT FF
 eco-s4:
-	@for file in $(BUILD)/final.odb $(ECO)/eco.odb $(BASE_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/SS.spef; do \
-	  test -s $$file || { echo "eco-s4: no $$file"; exit 1; }; \
-	done
-	SIGNOFF_MODE=func S4_DB=$(BUILD)/final.odb S4_SPEF=$(BASE_SIGNOFF)/parasitics/SS.spef S4_OUT=$(ECO)/s4_signoff_before.txt \
-	  $(PNR) scripts/s4_slack.tcl > $(ECO)/s4_signoff_before.log 2>&1 || { tail -5 $(ECO)/s4_signoff_before.log; exit 1; }
-	SIGNOFF_MODE=func S4_DB=$(ECO)/eco.odb S4_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef S4_OUT=$(ECO)/s4_signoff_after.txt \
-	  $(PNR) scripts/s4_slack.tcl > $(ECO)/s4_signoff_after.log 2>&1 || { tail -5 $(ECO)/s4_signoff_after.log; exit 1; }
-	python3 scripts/eco_s4.py $(ECO)/s4_signoff_before.txt $(ECO)/s4_signoff_after.txt --tag " sign-off parasitics, SS"
+	@status=0; \
+	for corner in $(S4_CORNERS); do \
+	  python3 scripts/s4_signoff.py $(BASE_SIGNOFF)/timing/func/$$corner/sta.tsv $(ECO)/s4_signoff_before_$$corner.txt \
+	    && python3 scripts/s4_signoff.py $(ECO_SIGNOFF)/timing/func/$$corner/sta.tsv $(ECO)/s4_signoff_after_$$corner.txt \
+	    && python3 scripts/eco_s4.py $(ECO)/s4_signoff_before_$$corner.txt $(ECO)/s4_signoff_after_$$corner.txt \
+	      --tag " sign-off, $$corner" || status=1; \
+	done; \
+	grep -v "s5_" $(ECO_SIGNOFF)/timing/func/SS/sta.tsv > $(ECO)/s4_case.tsv; \
+	scripts/expect_fail.sh $(ECO)/s4_case.log "no setup slack of an S4 endpoint" \
+	  python3 scripts/s4_signoff.py $(ECO)/s4_case.tsv $(ECO)/s4_case.txt || status=1; \
+	rm -f $(ECO)/s4_case.tsv; exit $$status
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first
