@@ -98,10 +98,11 @@ Figures beside release 1.2
 Not checked in release 1.3
 --------------------------
 
-- No S4 endpoint was to lose setup slack against layout-7. With the
-  router's extraction 101 of 168 lose up to 0.23 ps, and with sign-off's
-  parasitics at SS 55 lose up to 9.4 ps, a loss that was not traced; the
-  worst S4 slack rises from 55.69 to 65.15 ps there.
+- No S4 endpoint was to lose setup slack against layout-7. In sign-off's
+  timing tables (signoff-10 and signoff-11) 45 of 168 lose up to 0.26 ps at
+  SS, from coupling of new cells and wires onto their nets; the worst S4
+  slack goes from 66.04 to 66.02 ps. With the router's extraction 101 lose
+  up to 0.23 ps.
 - Test coverage with the ports forced is 98.61% as now defined. Counted as
   release 1.2 counted it, with the blocked faults against it, it is 97.84%.
 - The generator treats the macros as black boxes and the four reset

@@ -202,38 +202,56 @@ S4 endpoints
 
 The 168 S4 endpoints are the D pins of u_predict.u_aligner.s5_*. The stage
 times them on layout-7 and on the ECO database with the router's extraction
-(s4_before.txt, s4_after.txt), and make eco-s4 does the same with each
-database's own sign-off parasitics.
+(s4_before.txt, s4_after.txt). make eco-s4 reads each endpoint's setup slack
+in the func mode at SS, TT and FF from the timing tables of the two sign-off
+runs, signoff-10 for layout-7 and signoff-11 for the ECO database.
 
 .. code-block:: text
 
    eco s4 router: 168 endpoints, 101 lose setup slack, at most 0.226 ps; worst slack 58.95 ps before, 58.90 ps after
-   eco s4 sign-off parasitics, SS: 168 endpoints, 55 lose setup slack, at most 9.403 ps; worst slack 55.69 ps before, 65.15 ps after
-   eco s4 sign-off parasitics, SS: u_predict.u_aligner.s5_entry[5]$_DFF_P_/D 181.28 -> 171.88 ps
+   eco s4 sign-off, SS: 168 endpoints, 45 lose setup slack, at most 0.258 ps; worst slack 66.04 ps before, 66.02 ps after
+   eco s4 sign-off, SS: u_predict.u_aligner.s5_window[1]$_DFF_P_/D 474.25 -> 473.99 ps
+   eco s4 sign-off, SS: u_predict.u_aligner.s5_valid[1]$_SDFF_PP0_/D 443.44 -> 443.19 ps
+   eco s4 sign-off, TT: 168 endpoints, 44 lose setup slack, at most 0.167 ps; worst slack 302.26 ps before, 302.23 ps after
+   eco s4 sign-off, FF: 168 endpoints, 40 lose setup slack, at most 0.112 ps; worst slack 427.22 ps before, 427.20 ps after
 
 The first line compares the stage's own files (router's extraction, both
-corners). The others are make eco-s4 at commit b71ac33, with signoff-10's
-parasitics of layout-7 and signoff-9's of the ECO database, each read into
-the slow corner alone, as sign-off reads one corner a session. With sign-off
-parasitics 55 endpoints lose slack, by up to 9.4 ps, while the worst S4
-slack rises by 9.5 ps. At s5_entry[5] the worst path changes edge: layout-7's
-ends falling at the D pin (arrival 947.86 ps, required 1129.15 ps), the ECO
-database's ends rising (945.09 ps and 1116.96 ps), through the same cells
-from lk_dist[2], none of them new. With the same SPEF read into both
-corners the endpoint reads 181.55 ps before and 181.58 ps after. Why the
-rising path loses 9 ps was not traced.
+corners). The others are make eco-s4 at commit f494b6b.
+
+An earlier form of make eco-s4 (commit b71ac33) timed both databases in the
+router's timer with each one's sign-off parasitics at SS, and read 55
+endpoints losing up to 9.4 ps (s5_entry[5], 181.28 to 171.88 ps), with the
+worst S4 slack rising from 55.69 to 65.15 ps. The cause was traced at
+s5_entry[5]: the whole loss lies in one arc, A1 to Y of the AO32x1 _082191_,
+40.44 ps before and 49.78 ps after, with the same input slew (61.69 ps) and
+the same load (0.59 fF, the same parasitics in both files). The cell's A2
+and A3 pins share one net, and the router's timer times inputs that carry
+one signal as switching together; its delay report adds 8.9 to 9.3 ps for
+that on the ECO database and nothing on layout-7. With that timing turned
+off, s5_entry[5] reads 181.69 ps before and 181.72 ps after, and the whole
+set 49 endpoints losing at most 0.26 ps. Sign-off's timer times a gate's
+inputs one by one, and its tables give s5_entry[5] 181.76 ps on the ECO
+database. Why the router's timer applies the adjustment in one database and
+not the other was not found. make eco-s4 now reads sign-off's own tables,
+and the router's timer is no longer used for the figure.
 
 The target, that no S4 endpoint loses setup slack against layout-7, is
-missed. With the router's extraction the losses are fractions of a
-picosecond, and the worst path to
-s5_window[1] shows the cause: its last net, from the inverter ahead of the D
-pin, gained 0.02 fF of coupling from a new wire routed beside it, its slew at
-the pin rose from 25.7 to 26.0 ps and the setup time with it, and the launch
+missed, by at most 0.26 ps at SS on 45 endpoints. No losing path runs
+through a new cell: the worst three start at lk_dist registers, and the
+lane gate adds a cell after lk_hit, whose paths into S5 are not the worst of
+their endpoints. Their wires are unchanged; the nets beside them are not.
+On the paths to s5_window[1] and s5_valid[1], three nets gained extracted
+capacitance, the last by 0.027 fF (0.668 to 0.696 fF on _032405_, whose
+wires are the same in both DEF files), and new ECO cells (eco_kind_tap_27,
+eco_kind_tap_32) stand 0.8 to 3 um from its pins. Across the whole design
+the ECO database's sign-off SPEF gives 9,685 of layout-7's 81,645 nets
+another capacitance, 1,976 of them by more than 0.01 fF. With the router's
+extraction the worst path to s5_window[1] shows the same: its last net
+gained 0.02 fF of coupling from a new wire routed beside it, its slew at the
+pin rose from 25.7 to 26.0 ps and the setup time with it, and the launch
 clock of lk_dist arrives 0.01 ps later through tree nets whose neighbours
-changed. No S4 path runs through a new cell: the lane gate adds a cell after
-lk_hit, whose paths into S5 are not the worst of their endpoints. Reaching
-zero would take routing the new nets with spacing to the S4 nets, or
-blockages around them, which the stage does not do.
+changed. Reaching zero would take routing the new nets with spacing to the
+S4 nets, or blockages around them, which the stage does not do.
 
 Spare cells
 -----------

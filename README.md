@@ -73,7 +73,7 @@ another run.
 | LVS, equivalence, crossings, electrical | clean | pass; the ECO netlist is also proved equal to the patched RTL by the project's own equivalence run | pass | met |
 | ECO: cells moved, cells added, nets rerouted | 0, at most 3,450, at most 1,200 (goals committed before the first ECO run) | 0, 813 (28 patch, 5 repair, 780 spare), 394 | not applicable | met |
 | ECO: layout-7 kept | ports, pins, pin order, outline, placement, clock tree | frozen check passes, with the 4 new registers and 65 spare flops as listed tree sinks | not applicable | met |
-| ECO: S4 endpoints lose no setup slack | no loss | router's extraction: 101 of 168 lose slack, at most 0.23 ps; sign-off parasitics at SS: 55 lose, at most 9.4 ps (s5_entry[5], 181.28 to 171.88 ps), while the worst S4 slack rises from 55.69 to 65.15 ps | not applicable | missed |
+| ECO: S4 endpoints lose no setup slack | no loss | sign-off's timing tables: 45 of 168 lose slack at SS, at most 0.26 ps (s5_window[1], 474.25 to 473.99 ps), 44 at TT (0.17 ps), 40 at FF (0.11 ps); the worst S4 slack goes from 66.04 to 66.02 ps at SS; router's extraction: 101 lose, at most 0.23 ps | not applicable | missed |
 | ECO: spare cells | about 1% of the cells, every cell within about 20 um of a group | 65 groups, 780 cells (1.0%), every cell within 17.9 um | none | met |
 | throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload | the same | met |
 | rename-to-prediction latency | at most 6 cycles | 6 cycles | 6 cycles | met |
@@ -115,12 +115,13 @@ Known weaknesses, not listed as misses (Fersmite-VP release 1.3 lists every
 unchecked item):
 
 - The ECO misses one of its targets: no S4 endpoint was to lose setup slack
-  against layout-7. With the router's extraction 101 of the 168 lose up to
-  0.23 ps, from new wires coupling onto S4 and clock-tree nets. With
-  sign-off's parasitics at SS 55 lose up to 9.4 ps, where the worst path of
-  an endpoint changes edge through unchanged cells, and the worst S4 slack
-  rises from 55.69 to 65.15 ps; that larger loss was not traced (runs:
-  Store-producer disable, made as an ECO on layout-7).
+  against layout-7. In sign-off's timing tables 45 of the 168 lose up to
+  0.26 ps at SS (40 to 44, up to 0.17 ps, at TT and FF), on paths through no
+  new cell, whose nets gained coupling from new cells and wires beside
+  them. The router's extraction gives 101 losing up to 0.23 ps. An earlier
+  reading of 9.4 ps came from the router's timer, which times a gate's tied
+  inputs as switching together; make eco-s4 now reads sign-off's tables
+  (runs: Store-producer disable, made as an ECO on layout-7).
 - Test coverage now follows the usual definition, with the macro-only faults
   as ATPG-untestable and the blocked faults left out. Counted the release
   1.2 way, with blocked faults against it, the ECO netlist's figure is
