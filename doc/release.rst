@@ -13,10 +13,12 @@ commit 3832ef6. make signoff at commit 719af50 in that clone (signoff-10)
 gave SIGNOFF PASS on layout-7, and the production test on the ECO netlist
 passed. Its run of the ECO configuration with the release bars and --record
 together was refused by the command, so the ECO configuration was signed off
-in a run of its own with --record, signoff-11, which ended SIGNOFF PASS with 29 checks passed. The own
-checks on the ECO netlist passed after it. The release run of the ECO
-configuration was not made in this session, so release 1.3 is signed off
-but not released.
+in a run of its own with --record, signoff-11, which ended SIGNOFF PASS with
+29 checks passed. The own checks on the ECO netlist passed after it. The
+release run release-5 (`signoff run signoff/fersmite_vp_eco.toml --release`,
+at commit d1b1a08 in the same clone) ended SIGNOFF PASS with 30 checks
+passed, the record compared with runs/signoff.csv among them, and its
+report carries release = true. Release 1.3 is tag v1.3.
 
 What changed since release 1.2
 ------------------------------

@@ -411,3 +411,13 @@ each run follow the table.
      - 0
      - 11,707
      - Store-producer disable, made as an ECO on layout-7
+   * - release-5
+     - d1b1a08
+     - sign-off of the ECO database with the release bars: SIGNOFF PASS, 30 passed, record compared
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - Fifth release run

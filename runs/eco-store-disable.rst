@@ -321,8 +321,10 @@ signoff-11 and passed:
    SLVT        13478  17.03%
    FIGURE latency_cycles 6.0
 
-The release run, `signoff run signoff/fersmite_vp_eco.toml --release`, was
-not made in this session.
+The release run, `signoff run signoff/fersmite_vp_eco.toml --release`
+(release-5, at commit d1b1a08 in the same clone, alone on the machine), ended
+SIGNOFF PASS with 30 checks passed, the record compared with
+runs/signoff.csv among them (runs: Fifth release run).
 
 Production test on the ECO netlist
 ----------------------------------

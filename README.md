@@ -26,22 +26,28 @@ layout-7's final database. Release 1.2 (layout-7) stays frozen and make still
 builds it byte for byte. The figures of release 1.3 come from a clean clone
 whose build folder make gds and make eco-layout filled from empty at commit
 3832ef6: signoff-10 (make signoff at commit 719af50) for layout-7, the
-production test and the own checks, and signoff-11 (`signoff run
+production test and the own checks, signoff-11 (`signoff run
 signoff/fersmite_vp_eco.toml --record` in the same clone) for the ECO
-database. Later commits change documents, records, the S4 comparison and
-the clock check's handling of a missing file. Releases 1.2 (layout-7, signoff-8 at
-commit f0135af, tag v1.2), 1.1 (layout-6, signoff-6 at commit 624f4f6, tag
-v1.1) and 1.0.1 (layout-5, signoff-5 at commit 3ac54cd, tag v1.0.1) stay
-buildable from their commits.
+database, and release-5 (`signoff run signoff/fersmite_vp_eco.toml
+--release` at commit d1b1a08 in the same clone) as its release run. Later
+commits change documents, records and the S4 comparison. Releases 1.2
+(layout-7, signoff-8 at commit f0135af, tag v1.2), 1.1 (layout-6, signoff-6
+at commit 624f4f6, tag v1.1) and 1.0.1 (layout-5, signoff-5 at commit
+3ac54cd, tag v1.0.1) stay buildable from their commits. Release 1.3 is tag
+v1.3.
 
-**Layout-7 is signed off again and the ECO database is signed off, but release
-1.3 is not released.** signoff-10 reports SIGNOFF PASS on layout-7 with 29
-checks passed, and signoff-11 reports SIGNOFF PASS on the ECO configuration with 29 checks passed, frozen and goals among them, and antenna, rebuilt, levels, faults and record not applicable (the run wrote the record). The production test on the
-ECO netlist passed in signoff-10, and the own checks on it passed after
-signoff-11. The release run with the release bars on the ECO configuration
-was not made: make signoff asked for it together with --record, which the
-command refuses ("write it in a run of your own"), and the separate record
-run, signoff-11, left no time for a third whole run in this session.
+**Release 1.3 is signed off and released.** signoff-10 reports SIGNOFF PASS
+on layout-7 with 29 checks passed, and signoff-11 reports SIGNOFF PASS on the
+ECO configuration with 29 checks passed, frozen and goals among them, and
+antenna, rebuilt, levels, faults and record not applicable (the run wrote the
+record). release-5 reports SIGNOFF PASS on the ECO configuration under the
+release bars with 30 checks passed, the record compared with runs/signoff.csv
+among them (runs: Fifth release run). The production test on the ECO netlist
+passed in signoff-10, and the own checks on it passed after signoff-11. The
+three are separate runs: make signoff at 719af50 asked for the release bars
+and --record together, which the command refuses ("write it in a run of your
+own"), so the record and the release run were made one at a time. make
+signoff now runs the ECO configuration with the release bars alone.
 
 ## Targets and results
 
@@ -104,10 +110,6 @@ fail on a bad input (make eco-views).
 
 Open:
 
-- The release run of the ECO configuration (`signoff run
-  signoff/fersmite_vp_eco.toml --release`, which make signoff now runs by
-  default) has not been made. runs/signoff.csv holds the ECO configuration's
-  rows from signoff-11, so it can run as it stands.
 - The ECO's target that no S4 endpoint loses setup slack is missed (below).
 - signoff/pending lists nothing.
 
