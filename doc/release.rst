@@ -18,7 +18,11 @@ in a run of its own with --record, signoff-11, which ended SIGNOFF PASS with
 release run release-5 (`signoff run signoff/fersmite_vp_eco.toml --release`,
 at commit d1b1a08 in the same clone) ended SIGNOFF PASS with 30 checks
 passed, the record compared with runs/signoff.csv among them, and its
-report carries release = true. Release 1.3 is tag v1.3.
+report carries release = true. signoff-12, make signoff from a clean
+checkout of commit 6d9e689, built both databases again with the same DEF
+content and gave SIGNOFF PASS on layout-7 and on the ECO configuration under
+the release bars, with the production test and the own checks on the ECO
+netlist passing and the same figures. Release 1.3 is tag v1.3.
 
 What changed since release 1.2
 ------------------------------

@@ -421,3 +421,13 @@ each run follow the table.
      - 0
      - 11,707
      - Fifth release run
+   * - signoff-12
+     - 6d9e689
+     - make signoff from a clean checkout: SIGNOFF PASS on layout-7 and on the ECO database with the release bars, production test and own checks on the ECO netlist passed
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - Twelfth whole sign-off

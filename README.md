@@ -29,8 +29,11 @@ whose build folder make gds and make eco-layout filled from empty at commit
 production test and the own checks, signoff-11 (`signoff run
 signoff/fersmite_vp_eco.toml --record` in the same clone) for the ECO
 database, and release-5 (`signoff run signoff/fersmite_vp_eco.toml
---release` at commit d1b1a08 in the same clone) as its release run. Later
-commits change documents, records and the S4 comparison. Releases 1.2
+--release` at commit d1b1a08 in the same clone) as its release run.
+signoff-12, make signoff in a fresh clone of commit 6d9e689 with an empty
+build folder, built both databases again with the same DEF content and
+repeated all of it in one command. Later commits change documents and
+records. Releases 1.2
 (layout-7, signoff-8 at commit f0135af, tag v1.2), 1.1 (layout-6, signoff-6
 at commit 624f4f6, tag v1.1) and 1.0.1 (layout-5, signoff-5 at commit
 3ac54cd, tag v1.0.1) stay buildable from their commits. Release 1.3 is tag
@@ -47,7 +50,11 @@ passed in signoff-10, and the own checks on it passed after signoff-11. The
 three are separate runs: make signoff at 719af50 asked for the release bars
 and --record together, which the command refuses ("write it in a run of your
 own"), so the record and the release run were made one at a time. make
-signoff now runs the ECO configuration with the release bars alone.
+signoff now runs the ECO configuration with the release bars alone, and
+signoff-12, make signoff from a clean checkout of 6d9e689, gave SIGNOFF PASS
+on both configurations (the ECO one under the release bars, 30 checks
+passed), the production test and the own checks on the ECO netlist passing,
+with the same figures (runs: Twelfth whole sign-off).
 
 ## Targets and results
 
