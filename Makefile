@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -321,6 +321,30 @@ eco-s4:
 	scripts/expect_fail.sh $(ECO)/s4_case.log "no setup slack of an S4 endpoint" \
 	  python3 scripts/s4_signoff.py $(ECO)/s4_case.tsv $(ECO)/s4_case.txt || status=1; \
 	rm -f $(ECO)/s4_case.tsv; exit $$status
+
+# why S4 endpoints lose setup slack: the worst path to each losing endpoint at SS on both databases, timed as
+# sign-off times it with each sign-off run's parasitics, and the new objects beside each net whose share of the
+# loss counts; make eco-s4 comes first; the report reader must fail on a line that it cannot parse
+S4_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_DFHV2X.lef)
+eco-s4-cause:
+	python3 scripts/s4_cause.py pins $(ECO)/s4_signoff_before_SS.txt $(ECO)/s4_signoff_after_SS.txt $(ECO)/s4_losing.txt
+	S4_DB=$(BASE_SIGNOFF)/layout/final.odb S4_SPEF=$(BASE_SIGNOFF)/parasitics/SS.spef S4_SDC="$(SDC)" \
+	  S4_PINS=$(ECO)/s4_losing.txt S4_OUT=$(ECO)/s4_paths_before.rpt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/s4_paths.tcl > $(ECO)/s4_paths_before.log 2>&1 \
+	  || { tail -5 $(ECO)/s4_paths_before.log; exit 1; }
+	S4_DB=$(ECO_SIGNOFF)/layout/final.odb S4_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef S4_SDC="$(SDC) eco/spares.sdc" \
+	  S4_PINS=$(ECO)/s4_losing.txt S4_OUT=$(ECO)/s4_paths_after.rpt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/s4_paths.tcl > $(ECO)/s4_paths_after.log 2>&1 \
+	  || { tail -5 $(ECO)/s4_paths_after.log; exit 1; }
+	@grep -h "^s4 paths:" $(ECO)/s4_paths_before.log $(ECO)/s4_paths_after.log
+	python3 scripts/s4_cause.py cause $(ECO)/s4_paths_before.rpt $(ECO)/s4_paths_after.rpt \
+	  $(BASE_SIGNOFF)/layout/final.def $(ECO_SIGNOFF)/layout/final.def $(S4_LEFS) > $(ECO)/s4_cause.txt
+	@grep "largest share" $(ECO)/s4_cause.txt
+	@sed '20s/.*/   garbled line/' $(ECO)/s4_paths_after.rpt > $(ECO)/s4_cause_case.rpt
+	@scripts/expect_fail.sh $(ECO)/s4_cause_case.log "an unparsed line" \
+	  python3 scripts/s4_cause.py cause $(ECO)/s4_paths_before.rpt $(ECO)/s4_cause_case.rpt \
+	  $(BASE_SIGNOFF)/layout/final.def $(ECO_SIGNOFF)/layout/final.def $(S4_LEFS)
 
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first
