@@ -108,7 +108,8 @@ Not checked in release 1.3
   timing tables (signoff-10 and signoff-11) 45 of 168 lose up to 0.26 ps at
   SS, from coupling of new cells and wires onto their nets; the worst S4
   slack goes from 66.04 to 66.02 ps. With the router's extraction 101 lose
-  up to 0.23 ps.
+  up to 0.23 ps. The worst two lose beside the patch's own wires, four up to
+  0.14 ps beside a spare group (make eco-s4-cause).
 - Test coverage with the ports forced is 98.61% as now defined. Counted as
   release 1.2 counted it, with the blocked faults against it, it is 97.84%.
 - The generator treats the macros as black boxes and the four reset

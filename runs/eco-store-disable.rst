@@ -250,8 +250,43 @@ extraction the worst path to s5_window[1] shows the same: its last net
 gained 0.02 fF of coupling from a new wire routed beside it, its slew at the
 pin rose from 25.7 to 26.0 ps and the setup time with it, and the launch
 clock of lk_dist arrives 0.01 ps later through tree nets whose neighbours
-changed. Reaching zero would take routing the new nets with spacing to the
-S4 nets, or blockages around them, which the stage does not do.
+changed.
+
+make eco-s4-cause (commit f45e50d, run in the same clean clone on the
+sign-off databases and parasitics of signoff-10 and signoff-11) times the
+worst path to each of the 45 losing endpoints at SS in OpenROAD's own timer,
+set up as sign-off sets up its timing step. Its slacks equal sign-off's
+tables (s5_window[1]: 474.245 to 473.987 ps). It lays each point's change
+to the net that the point drives, the setup time's to the net at the D pin,
+and names the new cells within 1 um and the new wires within 0.2 um of each
+net that carries a share (s4_cause.txt):
+
+.. code-block:: text
+
+   s4 cause: u_predict.u_aligner.s5_window[1]$_DFF_P_ loses 0.258 ps (474.245 to 473.987 ps): _032405_ -0.242 ps beside patch (eco_net_33 0.00 um, _011573_ 0.02 um); ...
+   s4 cause: u_predict.u_aligner.s5_valid[1]$_SDFF_PP0_ loses 0.249 ps (443.441 to 443.192 ps): _032405_ -0.153 ps beside patch (eco_net_33 0.00 um, _011573_ 0.02 um); _044489_ -0.079 ps beside patch (eco_net_33 0.16 um, eco_kind_tap_32 0.77 um); ...
+   s4 cause: u_predict.u_aligner.s5_bypass[28]$_DFF_P_ loses 0.137 ps (256.633 to 256.496 ps): _026422_ -0.105 ps beside spare (spare_g33_tielo 0.00 um, eco_net_78 0.00 um); _026423_ -0.059 ps beside spare (spare_g33_nor2_2 0.00 um, spare_g33_inv_4 0.05 um); ...
+   s4 cause: largest share beside none: 8 endpoints, losing up to 0.027 ps
+   s4 cause: largest share beside patch: 22 endpoints, losing up to 0.258 ps
+   s4 cause: largest share beside patch+rerouted+spare: 1 endpoints, losing up to 0.005 ps
+   s4 cause: largest share beside patch+spare: 10 endpoints, losing up to 0.002 ps
+   s4 cause: largest share beside spare: 4 endpoints, losing up to 0.137 ps
+
+The worst two endpoints lose their slack beside the patch. _032405_, which
+carries 0.242 ps of s5_window[1]'s loss, runs on the track next to
+eco_net_33, the new net from the lk_kind tap eco_kind_tap_32 to the scan
+input of s4_limit[1][1] and to the lane's inverter, and next to _011573_,
+lk_kind[2]'s output, whose pins the patch changed. In all, 22 endpoints lose
+most beside the patch's cells and wires, some of them through clock-tree
+nets that run beside eco_net_25 and eco_net_40, the new lk_kind inputs of two
+lane gates; 4 beside spare group 33 and its tie net, which stand among the
+aligner's cells (s5_bypass[28] and [47], 0.137 and 0.114 ps); 11 at most
+0.005 ps beside a mix; and 8, up to 0.027 ps, beside no new object within
+those distances. A spare grid kept out of the aligner would therefore leave
+the worst loss as it is: the patch's own cells and wires stand among the S4
+nets, where the plan puts the lane gate and the lk_kind taps. Whether
+routing the patch's new nets a track away from the S4 nets would reach zero
+was not tried.
 
 Spare cells
 -----------

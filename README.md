@@ -120,7 +120,7 @@ Open:
 - The ECO's target that no S4 endpoint loses setup slack is missed (below).
 - signoff/pending lists nothing.
 
-Known weaknesses, not listed as misses (Fersmite-VP release 1.3 lists every
+Known weaknesses, the S4 miss first (Fersmite-VP release 1.3 lists every
 unchecked item):
 
 - The ECO misses one of its targets: no S4 endpoint was to lose setup slack
@@ -129,7 +129,11 @@ unchecked item):
   new cell, whose nets gained coupling from new cells and wires beside
   them. The router's extraction gives 101 losing up to 0.23 ps. An earlier
   reading of 9.4 ps came from the router's timer, which times a gate's tied
-  inputs as switching together; make eco-s4 now reads sign-off's tables
+  inputs as switching together; make eco-s4 now reads sign-off's tables.
+  make eco-s4-cause sets each share of the loss beside the new objects next
+  to its net: the worst two endpoints (0.26 and 0.25 ps) lose beside the
+  patch's own wires, so keeping the spare groups out of the aligner would
+  not close the target; four lose up to 0.14 ps beside spare group 33
   (runs: Store-producer disable, made as an ECO on layout-7).
 - Test coverage now follows the usual definition, with the macro-only faults
   as ATPG-untestable and the blocked faults left out. Counted the release
@@ -197,6 +201,7 @@ tools/README.rst.
     make signoff                      # sign-off of layout-7, and of the ECO database with the release bars; own checks, production test
     make eco-views eco-equivalence    # hand-off views of the ECO database, read back; ECO netlist against the patched RTL
     make eco-alignments eco-s4        # sign-off's drop at other bump alignments; S4 endpoint slack before and after the ECO
+    make eco-s4-cause                 # after eco-s4: each losing S4 endpoint's path on both databases, and the new objects beside its nets
     make eco-image                    # pictures of the ECO database and its spare groups, and the list of spare groups
     make views                        # GDS, netlist, SDC, LEF, Liberty and SPEF, each read back
     make ir-alignments                # estimate of the drop over bump alignments, to find the worst
@@ -239,7 +244,7 @@ checkout: the whole sign-off of both configurations (the ECO configuration's
 coverage, mutants, netlist simulation, equivalence, layout, timing, power,
 drop, DRC and LVS, frozen and goals checks among them), the production test
 on the ECO netlist, and the project's own checks on it. make eco-views,
-eco-alignments and eco-s4 run outside both.
+eco-alignments, eco-s4 and eco-s4-cause run outside both.
 
 Two mutants survive the bench, and `make proof` proves both equivalent by
 comparing each module with its mutated copy at the ports, from the reset
