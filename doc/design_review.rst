@@ -273,7 +273,9 @@ checked against release 1.2's RTL.
        inputs are register outputs. Repair may add cells, and no S4 endpoint
        may lose setup slack against layout-7.
      - The ECO record's S4 endpoint slacks before and after, and sign-off's
-       slack on the ECO configuration
+       slack on the ECO configuration. The no-loss target is missed: 45 of
+       168 endpoints lose up to 0.26 ps at SS, the worst beside the patch's
+       own wires (make eco-s4-cause)
    * - 3
      - With the threshold sampled in cycle t+2 and store_disable in t+3, a
        write from (threshold 2, store_disable 1) to (threshold 12,
