@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: metal-source metal-synth metal-layout metal-equivalence eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -110,6 +110,47 @@ eco-layout: $(ECO)/eco.gds
 # equivalence of the ECO netlist with the patched RTL
 eco-equivalence: $(ECO)/eco.gds
 	$(PROVE_EQUAL) $(ECO)/eco.v $(ECO)/stages $(ECO)/equivalence $(ECO_RTL)
+
+# metal-only ECO on the ECO database: the second patch goes onto a copy that already holds the first, the frozen
+# synthesis script maps it, and eco/metal.tcl rewires spare cells of the ECO database to match that netlist
+METAL := build/fersmite_vp_metal
+METAL_SOURCE := $(METAL)/src
+METAL_PATCH := eco/bypass_disable.patch
+METAL_CONFIG := signoff/fersmite_vp_metal.toml
+METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
+
+$(METAL)/src.key: $(ECO_PATCH) $(METAL_PATCH) $(ECO_COPIED) FORCE
+	$(key)
+$(METAL)/src.stamp: $(METAL)/src.key
+	@rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r rtl model tb $(METAL_SOURCE)/
+	patch -s -p1 -d $(METAL_SOURCE) < $(ECO_PATCH)
+	patch -s -p1 -d $(METAL_SOURCE) < $(METAL_PATCH)
+	@touch $@
+metal-source: $(METAL)/src.stamp
+
+$(METAL)/synth.key: $(METAL)/src.key $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(key)
+$(METAL)/synth.v: $(METAL)/synth.key $(METAL)/src.stamp
+	@rm -rf $(METAL)/stages
+	$(SYNTH) $(METAL) $(SYNTH_THREADS) $(SDC) fersmite_vp $(METAL_RTL) > $(METAL)/synth.log 2>&1 || (tail -20 $(METAL)/synth.log; exit 1)
+	@grep -E "^cells|^registers|^area|^wns|^tns" $(METAL)/synth.log
+metal-synth: $(METAL)/synth.v
+
+# the stage finds its objects by query in the ECO database and checks that no cell moved, came or went
+$(METAL)/metal.key: $(ECO)/eco.key $(METAL)/synth.key eco/metal.tcl eco/spares_tied.sdc flow/merge_gds.py $(SETTINGS) FORCE
+	$(key)
+$(METAL)/metal.gds: $(METAL)/metal.key $(ECO)/eco.gds $(METAL)/synth.v
+	METAL_DIR=$(METAL) ECO_DIR=$(ECO) $(PNR) eco/metal.tcl > $(METAL)/metal.log 2>&1 || (tail -30 $(METAL)/metal.log; exit 1)
+	@grep "^metal:" $(METAL)/metal.log
+	$$PYTHON_EXE flow/merge_gds.py $(METAL)/metal.def $(METAL)/metal.gds
+	python3 scripts/eco_rerouted.py $(ECO)/eco.def $(METAL)/metal.def --rewired > $(METAL)/metal_rerouted.rpt
+	@cat $(METAL)/metal_rerouted.rpt
+metal-layout: $(METAL)/metal.gds
+
+# equivalence of the metal-only netlist with the twice-patched RTL
+metal-equivalence: $(METAL)/metal.gds
+	$(PROVE_EQUAL) $(METAL)/metal.v $(METAL)/stages $(METAL)/equivalence $(METAL_RTL)
 
 # checks
 early: $(BUILD)/place.odb

@@ -198,6 +198,7 @@ A load is predicted when every condition below holds:
   confirmed bit is set and its distance is at least 1;
 - its confidence counter is at least CTRL.threshold;
 - the kind stored in the distance word is 0 (load), or CTRL.store_disable is 0;
+- the producer is a window producer (d > r), or CTRL.bypass_disable is 0;
 - for a window producer, the producer is within reach (see Window reach) and
   its window entry is valid;
 - the producer's kind equals the kind stored in the distance word;
@@ -205,13 +206,16 @@ A load is predicted when every condition below holds:
   (load ROB - producer ROB) mod 512 lies in 1 to 255;
 - the load's ROB index is not the held retry index (see Flush retry).
 
-A group presented in cycle t is judged by the CTRL.threshold and
-CTRL.store_disable that the core copy of CTRL holds in cycle t+2, so both come
-from one CTRL word. Because the producer's kind must equal the stored kind,
-store_disable stops exactly the predictions whose producer is a store, from the
-window and from the group alike, and predictions from loads go on. Training is
-not affected by store_disable, so store distances keep training while it is
-set and are predicted again once it is cleared.
+A group presented in cycle t is judged by the CTRL.threshold,
+CTRL.store_disable and CTRL.bypass_disable that the core copy of CTRL holds in
+cycle t+2, so all three come from one CTRL word. Because the producer's kind
+must equal the stored kind, store_disable stops exactly the predictions whose
+producer is a store, from the window and from the group alike, and predictions
+from loads go on. bypass_disable stops exactly the predictions whose producer
+is in the load's own group (1 <= d <= r), whatever its kind, and predictions
+from the window go on. Training is not affected by either bit, so the
+distances keep training while a bit is set and are predicted again once it is
+cleared.
 
 Window reach
 ~~~~~~~~~~~~
@@ -395,7 +399,8 @@ a write to a read-only register.
      - core
      - 0x00000020
      - [0] predict_enable, [1] train_enable, [2] store_disable (new in
-       release 1.3), [7:4] threshold, [8] mbist_run
+       release 1.3), [3] bypass_disable (new in release 1.4), [7:4]
+       threshold, [8] mbist_run
    * - 0x008
      - STATUS
      - RO

@@ -81,12 +81,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start_def")
     parser.add_argument("eco_def")
+    parser.add_argument("--rewired", action="store_true",
+                        help="measure from the cells whose pins changed nets, for a change that adds no cell")
     args = parser.parse_args()
 
     start_components, start_nets, units = read(args.start_def)
     eco_components, eco_nets, _ = read(args.eco_def)
     added = [place for name, place in eco_components.items()
              if name not in start_components and not place[0].startswith(PHYSICAL)]
+    if args.rewired:
+        if added:
+            raise SystemExit(f"{args.eco_def}: {len(added)} new cells in a change that adds none")
+        start_pins = {pin: name for name, net in start_nets.items() for pin in net["pins"]}
+        eco_pins = {pin: name for name, net in eco_nets.items() for pin in net["pins"]}
+        rewired = {pin[0] for pin in set(start_pins) | set(eco_pins)
+                   if start_pins.get(pin) != eco_pins.get(pin) and pin[0] != "PIN"}
+        added = [eco_components[name] for name in sorted(rewired)]
+        if not added:
+            raise SystemExit(f"{args.eco_def}: no cell changed its nets")
     by_x = sorted((x, y) for _, x, y in added)
     xs = [x for x, _ in by_x]
 
@@ -111,13 +123,15 @@ def main():
             changed = segments(net["wires"]) ^ segments(before["wires"])
             distance = min((nearest(point) for point in points(changed)), default=math.inf)
             moved.append((name, distance))
-    print(f"eco rerouted: {len(added)} new standard cells, {len(new)} new nets, {len(edited)} nets with changed pins, "
+    what = "rewired cells" if args.rewired else "new standard cells"
+    near = "a rewired cell" if args.rewired else "a new cell"
+    print(f"eco rerouted: {len(added)} {what}, {len(new)} new nets, {len(edited)} nets with changed pins, "
           f"{len(moved)} nets with the same pins and other wires")
     bins = [(2, "within 2 um"), (5, "2 to 5 um"), (10, "5 to 10 um"), (20, "10 to 20 um"), (math.inf, "over 20 um")]
     low = 0
     for high, label in bins:
         count = sum(1 for _, distance in moved if low <= distance < high)
-        print(f"eco rerouted: same pins, other wires, changed wire {label} of a new cell: {count}")
+        print(f"eco rerouted: same pins, other wires, changed wire {label} of {near}: {count}")
         low = high
     for name, distance in sorted(moved, key=lambda item: -item[1])[:5]:
         print(f"eco rerouted: farthest {name} {distance:.1f} um")
