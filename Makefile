@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: metal-source metal-synth metal-layout metal-equivalence eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: metal-source metal-synth metal-layout metal-equivalence metal-check metal-views metal-image metal-alignments eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -148,6 +148,15 @@ $(METAL)/metal.gds: $(METAL)/metal.key $(ECO)/eco.gds $(METAL)/synth.v
 	@cat $(METAL)/metal_rerouted.rpt
 metal-layout: $(METAL)/metal.gds
 
+# the floorplan and scan check on the metal-only database, and on a copy with a spare flop in use whose scan
+# input is tied again, which it must fail
+metal-check: $(METAL)/metal.gds
+	CHECK_DB=$(METAL)/metal.odb $(PNR) scripts/check_floorplan.tcl > $(METAL)/check_floorplan.log 2>&1; status=$$?; \
+	  grep "^check" $(METAL)/check_floorplan.log; exit $$status
+	METAL_DIR=$(METAL) $(PNR) tests/cases/retie_used_flop.tcl > $(METAL)/retie.log 2>&1 || (tail -5 $(METAL)/retie.log; exit 1)
+	scripts/expect_fail.sh $(METAL)/check_retied.log "^check FAIL: flop spare_g[0-9]*_flop is clocked with SI tied" \
+	  env CHECK_DB=$(METAL)/cases/retied.odb $(PNR) scripts/check_floorplan.tcl
+
 # equivalence of the metal-only netlist with the twice-patched RTL
 metal-equivalence: $(METAL)/metal.gds
 	$(PROVE_EQUAL) $(METAL)/metal.v $(METAL)/stages $(METAL)/equivalence $(METAL_RTL)
@@ -245,6 +254,11 @@ eco-alignments: $(ECO)/eco.gds
 	python3 scripts/signoff_alignments.py $(ECO_CONFIG) $(BUILD)/pdn.def $(ECO)/signoff_alignments $(SIGNOFF_ALIGNMENTS) \
 	  --out-prefix signoff-eco-
 
+# the same runs on the metal-only database, release 1.4's hand-off, with the same feed points
+metal-alignments: $(METAL)/metal.gds
+	python3 scripts/signoff_alignments.py $(METAL_CONFIG) $(BUILD)/pdn.def $(METAL)/signoff_alignments $(SIGNOFF_ALIGNMENTS) \
+	  --out-prefix signoff-metal-
+
 # hand-off views, each read back once: GDS, netlist, constraints of each mode, LEF abstract, and Liberty and SPEF at
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
 # (pins under obstructions), on a SPEF copy without one net, on func SDC copies with core_clk at 1000 ps and without
@@ -340,6 +354,15 @@ eco-views: $(ECO)/eco.gds
 	@for kind in odb v def gds log; do ln -s ../eco.$$kind $(ECO_HANDOFF)/final.$$kind; done
 	$(MAKE) views BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
+# hand-off views of the metal-only database, release 1.4's hand-off, whose constraints also disable the spares
+# that are still tied
+METAL_HANDOFF := $(METAL)/handoff
+metal-views: $(METAL)/metal.gds
+	@rm -rf $(METAL_HANDOFF) && mkdir -p $(METAL_HANDOFF)
+	@for kind in odb v def gds log; do ln -s ../metal.$$kind $(METAL_HANDOFF)/final.$$kind; done
+	$(MAKE) views BUILD=$(METAL_HANDOFF) -o $(METAL_HANDOFF)/final.gds VIEW_EXTRA_SDC=eco/spares_tied.sdc \
+	  VIEW_CONSTRAINTS="$(SDC) eco/spares_tied.sdc"
+
 # the hold buffer audit of the ECO database, through the same folder
 eco-hold-audit: $(ECO)/eco.gds
 	@mkdir -p $(ECO_HANDOFF)
@@ -408,6 +431,16 @@ eco-image: $(ECO)/eco.gds
 	    $$rail doc/images/eco_ir_$$rail.png || exit 1; \
 	done
 
+# pictures of the metal-only database, release 1.4's hand-off, and the spare groups with the cells in use; the
+# drop maps come from the metal-only configuration's sign-off run
+metal-image: $(METAL)/metal.gds
+	$$PYTHON_EXE scripts/layout_image.py $(METAL)/metal.gds doc/images/metal_layout.png
+	$$PYTHON_EXE scripts/spare_image.py $(METAL)/metal.def doc/images/metal_spares.png --csv runs/metal-spare-groups.csv
+	for rail in VDD VSS; do \
+	  $$PYTHON_EXE scripts/ir_map.py $(METAL_SIGNOFF)/ir/$$rail.voltage.csv $(METAL)/metal.def signoff/fersmite_vp.bumps.toml \
+	    $$rail doc/images/metal_ir_$$rail.png || exit 1; \
+	done
+
 # bump feed points for the drop analysis, from the grid as built
 bumps: $(BUILD)/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/pdn.def signoff/fersmite_vp.bumps.toml
@@ -428,24 +461,32 @@ check-cases: $(BUILD)/place.odb $(BUILD)/final.gds check-script-cases
 	scripts/expect_fail.sh $(BUILD)/cases/bumps.log "VDD bumps at the signed-off alignment, at least 8" \
 	  python3 scripts/bump_sources.py $(BUILD)/cases/die_small.def $(BUILD)/cases/bumps.toml
 
-# the command's verdict on layout-7 and on the ECO database, and the project's own checks, are all reported
-# before make fails; the production test and the own checks read the ECO netlist, which is the hand-off, so the
-# test runs beside the sign-off command, and each has folders of its own; the ECO database is the release's
-# hand-off, so its run takes the release bars
+# the command's verdict on layout-7, on the ECO database and on the metal-only database, and the project's own
+# checks, are all reported before make fails. The production test and the own checks read the metal-only netlist,
+# which is the hand-off of release 1.4, so its sign-off run takes the release bars. The three sign-off runs go one
+# after the other, since one whole run takes most of the machine's memory; the production test runs beside them,
+# and each has folders of its own.
 ECO_SIGNOFF := build/signoff/fersmite_vp_eco
-ECO_SIGNOFF_FLAGS ?= --release
+METAL_SIGNOFF := build/signoff/fersmite_vp_metal
+ECO_SIGNOFF_FLAGS ?=
+METAL_SIGNOFF_FLAGS ?= --release
 ECO_CHECKS = FINAL_NETLIST=$(ECO)/eco.v FINAL_DB=$(ECO)/eco.odb CHECK_RTL="$(ECO_RTL)" \
   SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json \
   CHECKS=build/checks-eco PATTERNS=build/patterns-eco CHECK_DB=$(ECO)/eco.odb
-signoff: $(BUILD)/final.gds $(ECO)/eco.gds bumps
+METAL_CHECKS = FINAL_NETLIST=$(METAL)/metal.v FINAL_DB=$(METAL)/metal.odb CHECK_RTL="$(METAL_RTL)" \
+  SIGNOFF_PARASITICS=$(METAL_SIGNOFF)/parasitics SIGNOFF_REPORT=$(METAL_SIGNOFF)/report.json \
+  CHECKS=build/checks-metal PATTERNS=build/patterns-metal CHECK_DB=$(METAL)/metal.odb
+signoff: $(BUILD)/final.gds $(ECO)/eco.gds $(METAL)/metal.gds bumps
 	status=0; \
-	$(MAKE) production-test $(ECO_CHECKS) > $(ECO)/production_test.log 2>&1 & tests=$$!; \
+	$(MAKE) production-test $(METAL_CHECKS) > $(METAL)/production_test.log 2>&1 & tests=$$!; \
 	signoff run $(CONFIG) || status=1; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_CONFIG) $(METAL_SIGNOFF_FLAGS) || status=1; \
 	wait $$tests || status=1; \
 	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|production test)" \
-	  $(ECO)/production_test.log; \
-	$(MAKE) check checks $(ECO_CHECKS) || status=1; \
+	  $(METAL)/production_test.log; \
+	$(MAKE) check checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) metal-check || status=1; \
 	exit $$status
 
 # stuck-at patterns with both checks, and the MBIST by fault class, all on the final netlist

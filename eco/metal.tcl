@@ -204,6 +204,8 @@ proc take_spare {kind point} {
   }
   dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
   lappend ::used_cells $best
+  # release 1.3 left every spare untouchable, which a spare in use no longer is
+  $best setDoNotTouch 0
   return $best
 }
 
@@ -309,14 +311,41 @@ rewire $delay2 D [use_gate INV [list A [pin_net $delay1 QN]]]
 rewire $delay3 D [use_gate INV [list A [pin_net $delay2 QN]]]
 set bypass_disable [use_gate INV [list A [pin_net $delay3 QN]]]
 
+# a load that only leads to scan inputs, directly or through hold buffers, is the chain's and not the logic's
+proc scan_only {term} {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$term getInst]
+  set master [[$inst getMaster] getName]
+  if {!([string match HB* $master] || [string match BUF* $master])} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      if {![scan_only $load]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  expr {$loads > 0}
+}
+
 # the gate on each lane's valid
 # s6_valid's QN gets (bypass_disable and not s6_window) or not s6_valid, the complement of the gated valid,
 # ahead of its functional loads; the scan input of the next flop stays on the register
+set lane_gates {}
 foreach {lane valid window} $lanes {
   set valid_n [pin_net $valid QN]
   set loads {}
   foreach term [$valid_n getITerms] {
-    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "SI"} {
+    if {[$term isInputSignal] && ![scan_only $term]} {
       lappend loads $term
     }
   }
@@ -324,6 +353,7 @@ foreach {lane valid window} $lanes {
     error "metal: lane $lane s6_valid has no functional load"
   }
   set gated [use_gate AO22 [list A1 $bypass_disable A2 [pin_net $window QN] B1 $valid_n B2 $valid_n]]
+  lappend lane_gates $lane [[driver $gated] getInst]
   foreach term $loads {
     set inst [$term getInst]
     set pin [[$term getMTerm] getName]
@@ -357,14 +387,14 @@ proc leaf_for {reg clock} {
       continue
     }
     set gap [distance [location [$term getInst]] $here]
-    if {$gap < $best_distance} {
+    if {$gap < $best_distance && [llength [chain_steps $net $reg]]} {
       set best $net
       set best_distance $gap
       set best_slew $worst
     }
   }
   if {$best eq ""} {
-    error "metal: no leaf of $clock with slew margin"
+    error "metal: no leaf of $clock with slew margin and a chain step"
   }
   note "clock [$reg getName] on [$best getName], [format %.1f [expr {$best_distance / double($::dbu)}]] um from its driver, sink slew [format %.1f $best_slew] ps"
   return $best
@@ -392,19 +422,26 @@ proc scan_source {inst} {
   }
 }
 
-proc stitch {reg leaf} {
-  set here [location $reg]
-  set best ""
-  set best_distance 1e18
+proc chain_steps {leaf reg} {
+  set steps {}
   foreach term [$leaf getITerms] {
     set after [$term getInst]
     if {$after eq $reg || ![string match SDFH* [[$after getMaster] getName]] || [[$term getMTerm] getName] ne "CLK"} {
       continue
     }
     set before [scan_source $after]
-    if {$before eq "" || [[$before findITerm CLK] getNet] ne $leaf} {
-      continue
+    if {$before ne "" && [[$before findITerm CLK] getNet] eq $leaf} {
+      lappend steps $before $after
     }
+  }
+  return $steps
+}
+
+proc stitch {reg leaf} {
+  set here [location $reg]
+  set best ""
+  set best_distance 1e18
+  foreach {before after} [chain_steps $leaf $reg] {
     set gap [expr {[distance [location $before] $here] + [distance [location $after] $here]}]
     if {$gap < $best_distance} {
       set best [list $before $after]
@@ -490,6 +527,11 @@ check_placement
 write_db $metal_dir/metal.odb
 write_def $metal_dir/metal.def
 write_verilog $metal_dir/metal.v
+
+# the spares in use are timed from here on: the selection of tied spares is made again
+unset_disable_timing [get_cells spare_g*]
+source eco/spares_tied.sdc
+note "spares still tied: [llength $tied_spares] cells"
 extract_and_time metal
 report_worst_slack -max
 report_worst_slack -min
@@ -504,10 +546,16 @@ close $used_report
 proc sta_name {inst} {
   string map {[ {\[} ] {\]}} [$inst getName]
 }
+proc pin_slacks {label pin_name} {
+  set pin_object [get_pins $pin_name]
+  note "slack $label setup [format %.1f [get_property $pin_object slack_max]] hold [format %.1f [get_property $pin_object slack_min]]"
+}
 dict for {name reg} $flops {
   foreach pin {D SI} {
-    set pin_object [get_pins "[sta_name $reg]/$pin"]
-    note "slack $name $pin setup [format %.1f [get_property $pin_object slack_max]] hold [format %.1f [get_property $pin_object slack_min]]"
+    pin_slacks "$name $pin" "[sta_name $reg]/$pin"
   }
+}
+foreach {lane gate} $lane_gates {
+  pin_slacks "lane $lane gate" "[sta_name $gate]/Y"
 }
 close $report

@@ -28,6 +28,11 @@ foreach mode {func shift capture mbist} {
   }
   set ::env(SIGNOFF_MODE) $mode
   source constraints/fersmite_vp.sdc
+  if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+    foreach extra $::env(VIEW_EXTRA_SDC) {
+      source $extra
+    }
+  }
   write_sdc $views_dir/fersmite_vp_$mode.sdc
   puts $record [list set written_slack($mode) [list [sta::worst_slack -max] [sta::worst_slack -min]]]
 }

@@ -248,10 +248,25 @@ if {$misplaced > 5} {
 }
 
 # scan chains, traced from each scan output back to its input
-# spare flops of the ECO stand on no chain, with their clock, data and scan pins tied
+# A spare flop has its clock, data and scan pins all on tie cells and stands on no chain. A spare put into use
+# keeps its name, so a flop is told by its pins: a clocked flop must have its scan pins wired (its data pin may
+# be tied, as for a constant register), and an unclocked one must be tied on every pin.
+proc tied_pin {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set plain 0
 set scan_total 0
 set spares 0
+set used_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
@@ -260,23 +275,18 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* $master]} {
     continue
   }
-  if {[string match spare_g*_flop [$inst getName]]} {
+  set tied [lmap pin {CLK D SI SE} {expr {[tied_pin $inst $pin] ? $pin : [continue]}}]
+  if {[llength $tied] == 4} {
     incr spares
-    foreach pin {CLK D SI SE} {
-      set net [[$inst findITerm $pin] getNet]
-      set tied 0
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            set tied 1
-          }
-        }
-      }
-      if {!$tied} {
-        fail "spare flop [$inst getName] has $pin untied"
-      }
-    }
     continue
+  }
+  if {"CLK" in $tied} {
+    fail "flop [$inst getName] has its clock tied and [join [lmap pin {D SI SE} {expr {$pin in $tied ? [continue] : $pin}}] {, }] wired"
+  } elseif {"SI" in $tied || "SE" in $tied} {
+    fail "flop [$inst getName] is clocked with [join [lmap pin {SI SE} {expr {$pin in $tied ? $pin : [continue]}}] { and }] tied"
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr used_spares
   }
   incr scan_total
 }
@@ -285,6 +295,9 @@ if {$plain} {
 }
 if {$spares} {
   puts "check: $spares spare flops on no chain, their pins tied"
+}
+if {$used_spares} {
+  puts "check: $used_spares spare flops in use, counted as scan flops"
 }
 set lengths {}
 set stitched 0

@@ -74,9 +74,9 @@ reason = "single-bit request, acknowledge and ready levels of the four-phase han
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.ctrl_word"]
-to = ["u_control.ctrl_copy"]
-reason = "the control word is held while the request is up and is loaded on the synchronized request"
+from = ["u_apb.ctrl_word", "spare_g01_flop"]
+to = ["u_control.ctrl_copy", "spare_g05_flop"]
+reason = "the control word is held while the request is up and is loaded on the synchronized request; bit 8 of the word (CTRL.bypass_disable) is held by spare_g01_flop on the APB side and spare_g05_flop on the core side, spare flops that keep their names"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,6 +90,8 @@ reason = "the snapshot is held while the acknowledge is up and is read on the sy
 start = "build/fersmite_vp_eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_g00_flop", "spare_g01_flop", "spare_g05_flop", "spare_g10_flop", "spare_g21_flop", "spare_g32_flop"]
+reason = "the six spare flops in use (the APB side's word and copy of CTRL bit 8, its core copy and three delay registers) are new sinks of the clock tree, each on an existing leaf net; no tree cell changed"
 
 # Bounds written before the first run of the stage and not to be raised. No cell may be added, removed, moved or
 # resized. The patch as planned asks the router for at most 87 nets: 25 new nets (the outputs of 19 spare gates
