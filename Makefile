@@ -157,9 +157,12 @@ metal-check: $(METAL)/metal.gds
 	scripts/expect_fail.sh $(METAL)/check_retied.log "^check FAIL: flop spare_g[0-9]*_flop is clocked with SI tied" \
 	  env CHECK_DB=$(METAL)/cases/retied.odb $(PNR) scripts/check_floorplan.tcl
 
-# equivalence of the metal-only netlist with the twice-patched RTL
+# equivalence of the metal-only netlist with the twice-patched RTL; the spare flops in use keep their names in
+# the layout, and the proof's copy of the netlist gives them the names of the registers that they hold, since the
+# proof pairs registers through the synthesis stages by name
 metal-equivalence: $(METAL)/metal.gds
-	$(PROVE_EQUAL) $(METAL)/metal.v $(METAL)/stages $(METAL)/equivalence $(METAL_RTL)
+	python3 scripts/register_names.py $(METAL)/metal_changes.rpt $(METAL)/synth.v $(METAL)/metal.v $(METAL)/metal_named.v
+	$(PROVE_EQUAL) $(METAL)/metal_named.v $(METAL)/stages $(METAL)/equivalence $(METAL_RTL)
 
 # checks
 early: $(BUILD)/place.odb

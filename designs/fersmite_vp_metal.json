@@ -78,8 +78,7 @@
       "+test=reset_sweep",
       "+test=mbist",
       "+test=scan",
-      "+test=store_disable",
-      "+test=bypass_disable"
+      "+test=ctrl_disable"
     ]
   },
   "spec": "doc/interface.rst",

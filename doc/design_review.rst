@@ -1,8 +1,9 @@
 Fersmite-VP design review
 =========================
 
-The plan of Fersmite-VP was reviewed twice against its requirements, and its
-power plan once more when the bump array and the macro power changed. Each
+The plan of Fersmite-VP was reviewed twice against its requirements, its
+power plan once more when the bump array and the macro power changed, and
+each change after release 1.2 before it was built. Each
 fault is given with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 +test argument.
@@ -315,3 +316,86 @@ only after the core side's acknowledge, some cycles of both clocks later
 and longer than the six-stage pipeline, that lk_hit has one load, that the
 macro read path and S3 are untouched, and that about 50 spare groups, under
 1% of the cells, fit the frozen die without changing its area.
+
+Review of the metal-only change on release 1.3
+----------------------------------------------
+
+The change first planned for release 1.4 kept store training records out of
+the training queue while store_disable is set. It was reviewed against the
+requirements, the plan and the release 1.3 sources, dropped after the first
+finding below, and replaced by an in-group bypass disable in metal only,
+which was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A training record with distance 0 and kind 1 is a legal input, and
+       the new word's kind is 0 when the distance is 0, so keeping store
+       records out would also keep out the record that clears a confirmed
+       word which mispredicts. When a load's equal producer changes from a
+       load to a store, only store records could clear the old word, so with
+       the bit set the load mispredicts and flushes again and again.
+     - serious
+     - The training change is dropped and store records train as in release
+       1.3. The metal-only change is CTRL bit 3, bypass_disable, applied in
+       S6, which touches no table write.
+     - The bypass_disable run, and the training runs (coldstart, random,
+       random_mixed, faults) passing on the twice-patched copy
+   * - 2
+     - Release 1.3's spare constraint disables the timing arcs of every cell
+       named spare, so a spare put into use drops out of timing, and a path
+       through it that misses setup or hold passes sign-off unrepaired.
+     - serious
+     - The metal-only stage, its configuration and the hand-off SDC disable
+       only the spares whose inputs are all still on a tie cell's net,
+       selected by connection. The spares in use are timed.
+     - Sign-off's slack on the metal-only configuration, with the path from
+       the core copy of bypass_disable through its delay registers to each
+       lane gate reported at SS and FF in the metal-only record
+   * - 3
+     - The floorplan and scan check takes every flop named spare_g*_flop as
+       a spare and requires its pins tied, so the six used flops fail it and
+       are left out of the chain count.
+     - minor
+     - The project's checks tell a spare by its tied pins. An unclocked flop
+       must be tied on every pin, and a clocked one must have its scan pins
+       wired.
+     - make metal-check on the metal-only database, and its copy with a used
+       flop's scan input tied again, which the check fails
+   * - 4
+     - The qualified crossing of the CTRL word names u_apb.ctrl_word and
+       u_control.ctrl_copy, so the crossing from the used spare flop of bit 8
+       of the word to the used spare flop of bit 8 of the core copy is
+       unlisted.
+     - minor
+     - The crossing entry of the metal-only configuration names both used
+       flops beside the RTL's registers, with the same reason.
+     - Sign-off's crossings check on the metal-only configuration
+   * - 5
+     - A used flop stitched at the nearest chain link, apart from the leaf
+       net that clocks it, makes a chain step across two leaves with up to
+       35 ps of skew, which needs hold delay that only spare cells can give.
+     - minor
+     - Each used flop goes between two flops of the leaf net that it joins,
+       so both new chain steps share one clock net.
+     - Sign-off's hold in the shift and capture modes at FF, and the scan
+       shift check on the metal-only netlist
+
+The review also confirmed that three delay registers bring the core copy of
+cycle t+2 to S6 in cycle t+5, that with s6_valid set s6_window is 0 exactly
+for 1 <= d <= r, that a gate on s6_valid clears every prediction field
+through the final hit, that the delay registers take the reset value within
+3 of the 33 core cycles of the minimum reset, that one AO22 a lane fits the
+gate on the registers' inverted outputs, and that the leaf query of release
+1.3 avoids the gated leaf nets of the window. For the dropped training
+change it confirmed that train_enable and store_disable come from one core
+copy word, that gating a lane ahead of the queue's take signal costs no
+queue place and no drop count, and that four spare groups lie within about
+34 um of the training inputs.

@@ -913,6 +913,123 @@ before the first ECO run:
      - about 300 nets with a changed pin (the patch, repair and the spares'
        tie nets), and up to three neighbours of each that the router moves
 
+In-group bypass disable, made in metal only
+-------------------------------------------
+
+Release 1.4 adds CTRL bit 3, bypass_disable, which stops every prediction
+whose producer is in the load's own rename group (1 <= d <= r) while
+predictions from the window go on (Fersmite-VP interface, Predictions).
+Release 1.3 (the ECO database on layout-7) is frozen. rtl/, tb/, model/,
+constraints/, the flow, eco/store_disable.patch and eco/eco.tcl stay as they
+are, so make still rebuilds layout-7 and the release 1.3 database byte for
+byte, and the change is made in metal only on the release 1.3 database with
+the spare cells that it placed. No cell is added, removed, moved or resized.
+
+Function. The bit is applied in S6 on each lane's registered valid,
+s6_valid, together with the registered window flag, s6_window, which is 0
+exactly for an in-group producer when s6_valid is set. Both are register
+outputs. The core copy of the bit passes three delay registers, so that a
+group's S3 threshold, S4 store_disable and S6 bypass_disable come from the
+CTRL word that the core copy holds in cycle t+2. The delay registers have no
+reset and take the core copy's reset value within three of the 33 core
+cycles of the minimum reset. The CTRL word that crosses to the core side
+grows from 8 to 9 bits and keeps its qualified crossing. Training, the
+verify lanes, the retry hold and the counters are unchanged.
+
+Patch. The RTL, model and testbench changes are a second patch,
+eco/bypass_disable.patch, which make applies after the first one to a copy
+of rtl/, model/ and tb/ in build/fersmite_vp_metal/src. The copy is
+synthesized with the frozen script. It adds six registers: bit 8 of the APB
+side's ctrl_word and ctrl_copy, bit 8 of the core copy, and the three delay
+registers bypass_delay[0] to [2].
+
+The metal-only stage (eco/metal.tcl) finds its objects by query in the
+release 1.3 database and puts in the smallest patch that equivalence proves
+against that netlist, made only of spare cells. A spare is any cell whose
+inputs are all on a tie cell's net and whose output is unconnected, whatever
+its name.
+
+- The six registers are spare flops. The APB word and copy take the flops
+  nearest the selects of bit 0 of their register, the core copy the flop
+  nearest its load and hold selects, the last delay register the flop
+  nearest the centre of the four lanes' s6_valid registers, the first the
+  flop nearest the core copy and the middle one the flop nearest the point
+  between them.
+- Each next state reuses the shared selects of bit 0 of the same register
+  (its hold, write, resend and load terms) and is built from spare gates.
+  The APB word is OAI22 of AOI22 (hold and its own value, resend and the
+  APB copy) with NAND2 (write select and apb_pwdata[3]) and the APB side's
+  reset. The APB copy is NOR2 of AOI22 (hold and its own value, load and the
+  word) with the reset. The core copy is AO22 (load and the word, hold and its
+  own value). apb_pwdata[3] enters through a spare BUFx2 as its input buffer.
+- apb_prdata[3] gets an AO22 that ORs the CTRL read select, taken from
+  release 1.3's read gate of bit 2, with the APB copy of bit 8 and the
+  reset (a NOR2 of the copy's QN and the reset) onto the bit's own next
+  state.
+- Spare inverters give the true value of each new register's QN where a
+  next state needs it, and one drives the four lane gates with
+  bypass_disable.
+- Each lane's s6_valid QN keeps its functional load behind a spare AO22,
+  (bypass_disable and the QN of s6_window) or the QN of s6_valid, which is
+  the complement of the gated valid, so the load's own logic is unchanged. A
+  hold buffer that leads only to a scan input stays on the register.
+
+Each gate is the spare of its kind nearest the middle of the cells on its
+input nets. Nets of more than 16 pins, such as the resets, do not pull. The
+patch uses 25 spare cells in 10 of the 65 groups: the six flops, six INVx1,
+six AO22x1, two AOI22x1, two NOR2x1 and one each of NAND2x1, OAI22x1 and
+BUFx2 (run metal-1). Each used input, clock and scan pin is cut from its tie
+cell and wired to its signal, and the unused spares stay tied.
+
+Each used flop joins the nearest leaf net of its clock, a tree buffer's
+output and never a clock gate's, whose sinks stay under 50 ps of slew at the
+slow corner and that holds a chain step, two flops A and B of that leaf
+where B's scan input is reached from A's QN through buffers alone. The flop
+goes into that step, so that both new chain steps share one clock net, and
+takes its scan enable from the nearest flop of the leaf. No tree cell is
+added, resized or moved.
+
+The nets with a changed pin, and the new nets on the spares' outputs, lose
+their wires and are routed again incrementally on M2 to M7. M8 and M9 carry
+only power and are not touched. The stage fails if any cell differs from
+release 1.3 in master, place or orientation. Setup and hold are repaired
+only with spare cells and by rerouting. None was needed.
+
+Constraints. eco/spares_tied.sdc replaces release 1.3's eco/spares.sdc in
+the stage, the metal-only configuration and the hand-off SDC. It disables
+the timing arcs of the spare cells whose inputs are all still on a tie
+cell's net, selected by connection, so that the spares in use are timed like
+any other cell.
+
+Sign-off. signoff/fersmite_vp_metal.toml names fersmite_vp_metal, includes
+the same locked limits and reads the twice-patched copy through
+designs/fersmite_vp_metal.json. Its [frozen] table starts from the release
+1.3 DEF and keeps the ports, pins, pin order, outline, placement, base
+layers and clock tree, and the layers M8, M9, V7 and V8, which carry only
+power. The six used flops are listed as exceptions, since each is a new sink
+of the clock tree. The qualified crossing of the CTRL word names the two
+used flops of bit 8 beside the RTL's registers. Its goals were written and
+committed before the first run of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derived from
+   * - cells_added, cells_removed, cells_moved, cells_resized
+     - 0 each
+     - a metal-only change
+   * - nets_rerouted
+     - 264
+     - at most 87 nets asked for (25 new nets on the outputs of 19 spare
+       gates and 6 spare flops, and at most 62 nets whose pins change: one
+       tie net a group, at most 25, 11 select, reset, data and read nets, 8
+       QN nets of the lanes' valid and window registers, 6 scan nets that
+       the flops cut into, and at most 6 scan enable and 6 clock leaf nets),
+       and release 1.3's rate of 2.03 further nets moved by the router for
+       each net asked for (264 for 130), 177 more
+
 Sign-off names
 --------------
 

@@ -212,7 +212,7 @@ index 11d32a5..2eacbb7 100644
      .entry_data   (entry_data),
      .pd_valid     (pd_valid),
 diff --git a/tb/fersmite_vp_tb.sv b/tb/fersmite_vp_tb.sv
-index c37bd3d..739356a 100644
+index c37bd3d..00bc2e5 100644
 --- a/tb/fersmite_vp_tb.sv
 +++ b/tb/fersmite_vp_tb.sv
 @@ -1583,13 +1583,15 @@ module fersmite_vp_tb;
@@ -594,11 +594,16 @@ index c37bd3d..739356a 100644
      applied_steps = 0;
      next_rob = '0;
      drive_must = '0;
-@@ -1994,6 +2204,7 @@ module fersmite_vp_tb;
+@@ -1994,6 +2204,12 @@ module fersmite_vp_tb;
        "mbist": run_mbist();
        "scan": run_scan();
        "store_disable": run_store_disable();
 +      "bypass_disable": run_bypass_disable();
++      // both CTRL disable runs in one, since sign-off allows the bench twelve runs
++      "ctrl_disable": begin
++        run_store_disable();
++        run_bypass_disable();
++      end
        default: fail($sformatf("no run named %s", test_name));
      endcase
      finish_run();

@@ -79,9 +79,11 @@ def main():
     def pin_net(instance, pin):
         return written(module, nets.pins_of[instance][pin][-1])
 
+    # new groups are numbered after the netlist's own, whose spares may be in use
+    first_group = max((int(number) + 1 for number in re.findall(r"\bspare_g(\d+)_", text)), default=0)
     wires = []
     lines = []
-    for group in range(arguments.groups):
+    for group in range(first_group, first_group + arguments.groups):
         group_wires, group_lines = spare_group(group)
         wires += group_wires
         lines += group_lines
