@@ -10,19 +10,36 @@ come from that database unless a row names layout-7.
 
 Layout-7 and the ECO database were built from empty in a clean clone at
 commit 3832ef6. make signoff at commit 719af50 in that clone (signoff-10)
-gave SIGNOFF PASS on layout-7, and the production test on the ECO netlist
-passed. Its run of the ECO configuration with the release bars and --record
-together was refused by the command, so the ECO configuration was signed off
-in a run of its own with --record, signoff-11, which ended SIGNOFF PASS with
-29 checks passed. The own checks on the ECO netlist passed after it. The
-release run release-5 (`signoff run signoff/fersmite_vp_eco.toml --release`,
-at commit d1b1a08 in the same clone) ended SIGNOFF PASS with 30 checks
-passed, the record compared with runs/signoff.csv among them, and its
-report carries release = true. signoff-12, make signoff from a clean
-checkout of commit 6d9e689, built both databases again with the same DEF
-content and gave SIGNOFF PASS on layout-7 and on the ECO configuration under
-the release bars, with the production test and the own checks on the ECO
-netlist passing and the same figures. Release 1.3 is tag v1.3.
+gave SIGNOFF PASS on layout-7 with 29 checks passed, and the production test
+on the ECO netlist passed. Its run of the ECO configuration with the release
+bars and --record together was refused by the command, so the record and the
+release run were made one at a time. The ECO configuration was signed off in
+a run of its own, `signoff run signoff/fersmite_vp_eco.toml --record` in the
+same clone (signoff-11), which ended SIGNOFF PASS with 29 checks passed,
+frozen and goals among them, and antenna, rebuilt, levels, faults and record
+not applicable, since the run wrote the record. The own checks on the ECO
+netlist passed after it. The release run release-5 (`signoff run
+signoff/fersmite_vp_eco.toml --release`, at commit d1b1a08 in the same clone)
+ended SIGNOFF PASS with 30 checks passed, the record compared with
+runs/signoff.csv among them, and its report carries release = true. make
+signoff now runs the ECO configuration with the release bars alone.
+signoff-12, make signoff in a fresh clone of commit 6d9e689 with an empty
+build folder, built both databases again with the same DEF content and
+repeated all of it in one command. It gave SIGNOFF PASS on layout-7 and on
+the ECO configuration under the release bars, 30 checks passed, with the
+production test and the own checks on the ECO netlist passing and the same
+figures. Until the work on release 1.4, later commits change documents and
+records and add make eco-s4-cause.
+
+Release 1.3 is signed off and released, as tag v1.3. Releases 1.2 (layout-7,
+signoff-8 at commit f0135af, tag v1.2), 1.1 (layout-6, signoff-6 at commit
+624f4f6, tag v1.1) and 1.0.1 (layout-5, signoff-5 at commit 3ac54cd, tag
+v1.0.1) stay buildable from their commits, and layout-7 stays frozen.
+
+The pictures of release 1.3 come from make eco-image on the ECO database.
+doc/images/eco_layout.png shows M1, M2 and M4 of its GDS, spares.png its 65
+spare groups, and eco_ir_VDD.png and eco_ir_VSS.png sign-off's static drop.
+units.png, layout.png, ir_VDD.png and ir_VSS.png are layout-7's (make image).
 
 What changed since release 1.2
 ------------------------------
@@ -45,12 +62,18 @@ still builds layout-7 with the same final DEF (660522fa...).
   gives the older figure as test coverage with blocked counted.
 - The SDC read-back compares every clock, port delay and exception of each
   mode, and the GDS read-back compares pin labels and the layer list. Each
-  fails on the bad input that it missed in release 1.2.
+  fails on the bad input that it missed in release 1.2, the removed rename
+  port budgets, a moved pin label and a dropped M3.
 - The rise of the SLVT share on layout-7 is traced (runs: SLVT share of
   layout-7).
 
 Figures beside release 1.2
 --------------------------
+
+Release 1.3's sign-off figures come from signoff-11, its production test's
+from signoff-10 and its own checks' from their run after signoff-11. Release
+1.2's come from layout-7 in signoff-8, which signoff-10 repeated with the
+same figures.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +90,16 @@ Figures beside release 1.2
    * - clock insertion and skew at SS (own check)
      - 328.6 and 35.1 ps
      - 328.6 and 35.1 ps
+   * - mean clock arrival, skew and clock pin slew (sign-off)
+     - 286, 37 and 27 ps
+     - 286, 38 and 27 ps
+   * - setup margin of the timing models at SS against the port budgets
+       (make eco-views, make views)
+     - +121.5 to +211.2 ps
+     - +121.8 to +211.6 ps
+   * - utilization of the core (223.3 x 125.3 um)
+     - 68.9% with the ECO and spare cells
+     - 68.5% after layout
    * - standard cells and their area
      - 79,133 placed cells, 11,707 um2
      - 78,320, 11,608 um2
@@ -101,17 +134,43 @@ Figures beside release 1.2
      - 181 passed, every bad input failed
      - 140 passed
 
+Closed in release 1.3
+---------------------
+
+The RTL, the reference model and a twelve-run testbench that passes on the
+RTL and on the netlists are closed, and so are the constraints of the four
+modes. So are synthesis, scan, floorplan, power grid, placement, the clock
+tree with the chains stitched again on it, routing, the flow's ECO stage and
+the GDS at full size (layout-7), and the store_disable patch, its synthesis
+and the ECO stage that puts it and the spare cells into layout-7. Every check
+of sign-off passed on both configurations, power and drop included. The
+project's own scan shift and capture, reset, MBIST and SLVT checks on the ECO
+netlist passed under make signoff, and its clock and latency checks after
+signoff-11. The stuck-at patterns of the ECO netlist with both port
+treatments and their STIL views are made, and simulated in place and through
+the chains with 20 injected faults caught. The MBIST by fault class ran, and
+the hand-off views of the ECO database were each read back and each
+read-back seen to fail on a bad input (make eco-views).
+
+Release 1.3 meets every target of the block but one, that no S4 endpoint
+loses setup slack against layout-7, which it misses. The stuck-at coverage
+with the inputs held and the outputs masked has no limit and is reported.
+signoff/pending lists nothing.
+
 Not checked in release 1.3
 --------------------------
 
 - No S4 endpoint was to lose setup slack against layout-7. In sign-off's
   timing tables (signoff-10 and signoff-11) 45 of 168 lose up to 0.26 ps at
-  SS, from coupling of new cells and wires onto their nets; the worst S4
-  slack goes from 66.04 to 66.02 ps. With the router's extraction 101 lose
-  up to 0.23 ps. The worst two lose beside the patch's own wires, four up to
-  0.14 ps beside a spare group (make eco-s4-cause).
+  SS, and 40 to 44 up to 0.17 ps at TT and FF, on paths through no new cell,
+  from coupling of new cells and wires onto their nets. The worst S4 slack
+  goes from 66.04 to 66.02 ps. With the router's extraction 101 lose up to
+  0.23 ps. The worst two lose beside the patch's own wires, so keeping the
+  spare groups out of the aligner would not close the target, and four lose
+  up to 0.14 ps beside a spare group (make eco-s4-cause).
 - Test coverage with the ports forced is 98.61% as now defined. Counted as
-  release 1.2 counted it, with the blocked faults against it, it is 97.84%.
+  release 1.2 counted it, with the blocked faults against it, it is 97.84%,
+  below 98%.
 - The generator treats the macros as black boxes and the four reset
   synchronizer flops as unknown, so their 5,660 faults are ATPG-untestable,
   and about 3,000 scan flop enables stuck at 0 stay undetected because its
@@ -120,15 +179,31 @@ Not checked in release 1.3
   covers 16 forced patterns, and the held patterns are checked in place only.
 - The patterns cover no at-speed fault, since the block has no on-chip
   clock controller, and the macros' insides are left to the MBIST.
-- The MBIST misses a write or chip enable stuck at 1 and some coupling
-  faults within a word (Fersmite-VP plan, MBIST). Linked, neighbourhood
-  pattern, disturb and retention faults are not modelled.
+- The MBIST misses a write or chip enable stuck at 1, and idempotent
+  (<up; 1>, <down; 0>) and state (<0; 0>, <1; 1>) coupling between two bits
+  of one word at an even distance (Fersmite-VP plan, MBIST), in runs that
+  each matched the written expectation. The RTL is frozen, so these stay.
+  Linked, neighbourhood pattern, disturb and retention faults are not
+  modelled.
 - The sign-off mutants are a random draw. The two timing mutants of
-  store_disable are hand-made (make check-store-disable-timing).
-- The spare groups have AO22x1 where a MUX2 was planned, since the kit has
-  no MUX2 cell.
-- The fakeram pin spacing must be checked at chip assembly, and the macros
-  have typical views only.
+  store_disable (a cycle early or late) are hand-made (make
+  check-store-disable-timing).
+- The spare groups have AO22x1 where a MUX2 was planned, since the kit's
+  library has no MUX2 cell in the flavours that the flow reads.
+- Four units lie outside their planned regions (rename capture, training,
+  APB and control, MBIST). Layout-7's placement equals layout-6's and
+  layout-5's, with no path or congestion cost found and no region added.
+- The drop limit holds only at the integration rule's bump alignment. The
+  first plan's alignment and the worst of each polarity exceed 3% at 1.25
+  times the power in sign-off's own drop check on the ECO database, by up to
+  1.99% on VDD (make eco-alignments; Fersmite-VP integration notes, Power).
+- The fakeram abstract ends 21 of each macro's signal pins 24 nm from its
+  own supply pins, and the router's wires end on those pins. The macros are
+  streamed as empty cells, as the kit's flow does, so the deck does not see
+  that spacing, and a real SRAM's layout must be checked against the block's
+  wires at chip assembly (runs: Fifth layout).
+- The macros have typical timing views only, so every path through them is
+  an estimate with a 10% derate.
 
 Fersmite-VP release 1.2
 =======================
@@ -139,9 +214,9 @@ which ended in SIGNOFF PASS with 29 checks passed and five not applicable.
 The production test checks of the same make signoff passed: the stuck-at
 patterns with their parallel and serial checks and the injected faults, and
 the MBIST by fault class. The release run release-4 (`signoff run --release`
-on the same layout) ended in SIGNOFF PASS. The block is signed off. Releases
-1.1 (commit 624f4f6, tag v1.1) and 1.0.1 (commit 3ac54cd, tag v1.0.1) stay
-buildable from their commits.
+on the same layout) ended in SIGNOFF PASS. The block is signed off, and
+release 1.2 is tag v1.2. Releases 1.1 (commit 624f4f6, tag v1.1) and 1.0.1
+(commit 3ac54cd, tag v1.0.1) stay buildable from their commits.
 
 What changed since release 1.1
 ------------------------------
