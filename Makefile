@@ -14,7 +14,7 @@ SDC := constraints/fersmite_vp.sdc
 SETTINGS := flow/settings.tcl
 CONFIG := signoff/fersmite_vp.toml
 
-.PHONY: metal-source metal-synth metal-layout metal-equivalence metal-check metal-views metal-image metal-alignments eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
+.PHONY: metal-source metal-synth metal-layout metal-equivalence metal-check metal-views metal-image metal-alignments metal-paths eco-source eco-synth eco-layout eco-image eco-views eco-hold-audit eco-alignments eco-s4 eco-s4-cause eco-equivalence all synth floorplan pdn scan place cts route eco finish gds early check check-cases equivalence bumps signoff production-test hold-margin scan-hold capture-paths ir-alignments signoff-alignments hold-audit image views clean FORCE
 all: gds views
 
 define key
@@ -413,6 +413,28 @@ eco-s4-cause:
 	  python3 scripts/s4_cause.py cause $(ECO)/s4_paths_before.rpt $(ECO)/s4_cause_case.rpt \
 	  $(BASE_SIGNOFF)/layout/final.def $(ECO_SIGNOFF)/layout/final.def $(S4_LEFS)
 
+# slack of the paths that the metal-only change made, at SS and FF in the func and shift modes, timed as sign-off
+# times them with its parasitics; the metal-only sign-off run comes first; the script must fail on a list of
+# changes without the registers
+metal-paths:
+	@for corner in SS FF; do \
+	  test -s $(METAL_SIGNOFF)/parasitics/$$corner.spef || { echo "metal-paths: no $(METAL_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
+	done
+	@rm -f $(METAL)/metal_paths.txt
+	@for mode in func shift; do for corner in SS FF; do \
+	  METAL_DB=$(METAL_SIGNOFF)/layout/final.odb METAL_SPEF=$(METAL_SIGNOFF)/parasitics/$$corner.spef \
+	    METAL_SDC="$(SDC) eco/spares_tied.sdc" METAL_CORNER=$$corner METAL_MODE=$$mode METAL_CHANGES=$(METAL)/metal_changes.rpt \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/metal_paths.tcl > $(METAL)/metal_paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(METAL)/metal_paths_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^metal path" $(METAL)/metal_paths_$${mode}_$$corner.log >> $(METAL)/metal_paths.txt; \
+	done; done
+	@cat $(METAL)/metal_paths.txt
+	@grep -v "^register" $(METAL)/metal_changes.rpt > $(METAL)/metal_paths_case.rpt
+	@scripts/expect_fail.sh $(METAL)/metal_paths_case.log "metal paths: 0 registers" \
+	  env METAL_DB=$(METAL_SIGNOFF)/layout/final.odb METAL_SPEF=$(METAL_SIGNOFF)/parasitics/SS.spef \
+	  METAL_SDC="$(SDC) eco/spares_tied.sdc" METAL_CORNER=SS METAL_MODE=func METAL_CHANGES=$(METAL)/metal_paths_case.rpt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/metal_paths.tcl
+
 # pictures for the README and the run records: wires, placed units and the drop of each rail from sign-off's
 # drop analysis, so a sign-off run of this layout comes first
 SIGNOFF_IR := build/signoff/fersmite_vp/ir
@@ -438,7 +460,8 @@ eco-image: $(ECO)/eco.gds
 # drop maps come from the metal-only configuration's sign-off run
 metal-image: $(METAL)/metal.gds
 	$$PYTHON_EXE scripts/layout_image.py $(METAL)/metal.gds doc/images/metal_layout.png
-	$$PYTHON_EXE scripts/spare_image.py $(METAL)/metal.def doc/images/metal_spares.png --csv runs/metal-spare-groups.csv
+	$$PYTHON_EXE scripts/spare_image.py $(METAL)/metal.def doc/images/metal_spares.png --csv runs/metal-spare-groups.csv \
+	  --used $(METAL)/metal_used.rpt --patch
 	for rail in VDD VSS; do \
 	  $$PYTHON_EXE scripts/ir_map.py $(METAL_SIGNOFF)/ir/$$rail.voltage.csv $(METAL)/metal.def signoff/fersmite_vp.bumps.toml \
 	    $$rail doc/images/metal_ir_$$rail.png || exit 1; \

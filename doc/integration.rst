@@ -143,6 +143,16 @@ behaviour. Store distances keep training while the bit is set. A group is
 judged by the threshold and store_disable of one CTRL word (Fersmite-VP
 interface, Predictions).
 
+Release 1.4 adds CTRL bit 3, bypass_disable, which was read as 0 and ignored
+on write in releases 1.2 and 1.3. While it is set, no load is predicted from
+a producer in its own rename group (1 <= d <= r), and loads with window
+producers are predicted as before. store_disable still applies to both. The
+reset value of CTRL stays 0x00000020, so software that writes bit 3 as 0
+sees release 1.3's behaviour. Distances keep training while the bit is set.
+A group is judged by the threshold, store_disable and bypass_disable of one
+CTRL word, the one that the core copy holds two cycles after the group is
+presented (Fersmite-VP interface, Predictions).
+
 Obligations of the core
 -----------------------
 
@@ -273,18 +283,34 @@ returns its bypass register as read data.
    * - Chains
      - Clock
      - Length
-   * - 0 to 15, scan_in[0] to scan_out[0] and so on
+   * - 0, 1
      - core_clk
-     - 757 or 758 flops
+     - 759 flops
+   * - 3, 4, 7, 11, 12, 13, 14
+     - core_clk
+     - 758 flops
+   * - 2, 5, 6, 8, 9, 10, 15
+     - core_clk
+     - 757 flops
    * - 16
      - apb_clk
-     - 63 flops
+     - 65 flops
+
+Chain i runs from scan_in[i] to scan_out[i]. The lengths are those of the
+metal-only database of release 1.4, from make metal-check.
 
 Release 1.3 puts its four new registers at the ends of chains: the core copy
 of store_disable at the end of chain 0 and its delayed copy at the end of
 chain 12, which grow from 757 to 758 flops, and bit 7 of the APB side's
 ctrl_word and ctrl_copy at the end of chain 16, which grows from 61 to 63.
 The longest chain stays at 758 flops, so a load still takes 758 shift cycles.
+
+Release 1.4 puts its six registers, all spare flops, into chains between two
+flops of the clock leaf net that each joins: bit 8 of the APB side's
+ctrl_word and ctrl_copy into chain 16, which grows from 63 to 65 flops, and
+the core copy of bypass_disable and its three delay registers into chains 0,
+1, 3 and 13, one each. The longest chains, 0 and 1, have 759 flops, so a
+load takes 759 shift cycles.
 
 make patterns writes the stuck-at patterns for the final netlist as STIL,
 build/patterns/patterns_forced.stil and patterns_held.stil, with the chain
@@ -294,7 +320,7 @@ repository. Each pattern is applied as follows:
 1. Hold scan_mode at 1 for the whole test.
 2. With scan_en at 1, shift the load into all 17 chains at 100 MHz, both
    clocks pulsing, and shift out the previous pattern's response at the same
-   time (758 cycles).
+   time (759 cycles).
 3. Set scan_en to 0 and apply the pattern's inputs. Compare the measured
    outputs once they have settled.
 4. Give one capture pulse on the pattern's clock, core_clk or apb_clk. The
@@ -352,6 +378,16 @@ the band between the macro rows and along the strip above the north macro
 row, and every standard cell lies within 20 um of a group. The place of every
 group is listed in runs/spare-groups.csv and shown in
 doc/images/spares.png.
+
+Release 1.4 uses 25 of these cells in 10 groups for CTRL bit 3: the flops of
+groups 00, 01, 05, 10, 21 and 32, which keep their spare names and are now on
+clock leaf nets and scan chains, and 19 gates of groups 00, 01, 05, 10, 21,
+27, 32, 33, 37 and 45. A cell in use has every input wired to a signal, and a
+spare still unused has every input on its group's tie cell, so the two are
+told apart by their connections, not by their names. 755 spare cells remain,
+59 flops, 631 gates and the 65 tie cells, with 55 groups still whole.
+runs/metal-spare-groups.csv lists each group's place and its cells still
+free, and doc/images/metal_spares.png shows the groups and the cells in use.
 
 MBIST runs through APB on a running core side:
 
@@ -422,7 +458,13 @@ layout-5 with a vectorless estimate over offsets of 0 to 45 um in 5 um steps
 in x and y, with either rail at the offset site, on the design with its
 clock tree (make ir-alignments). Only the rule's alignment meets the limit:
 the first plan's array misses it on VSS by 0.14% at 1.25 times the power,
-and the worst alignments on VDD by up to 1.99%. On layout-5 the same
+and the worst alignments on VDD by up to 1.99%. The grid leaves no margin for a
+bump that lies further away. M8 and M9 already carry the kit's widest strap,
+2 um, at its 1 um spacing, so each rail holds a third of each layer, and
+straps on M6 and M7 took the tracks that the signals needed to route. A rail
+fed by four bumps instead of seven or eight therefore spreads each bump's
+current over longer runs of the same straps, and the drop grows with the
+distance to the nearest bump of the rail. On layout-5 the same
 alignments gave 2.31% and 2.57%, 4.03% and 2.76%, and 3.89% and 2.89%.
 
 Views
@@ -521,9 +563,12 @@ bad input failed as listed. The timing models read back with setup margins
 of +121.5 ps (rename in) to +211.2 ps (mismatch out) at SS, and the SS SPEF
 with the netlist gives +27.00 ps setup, equal to the ECO stage's own report.
 
-The constraints of the views are those of constraints/fersmite_vp.sdc. The
-spare cells' arcs are disabled by eco/spares.sdc, which the chip's timing
-should read as well, or the spare flops show as unclocked registers.
+The constraints of the views are those of constraints/fersmite_vp.sdc. For
+release 1.3 the spare cells' arcs are disabled by eco/spares.sdc, which the
+chip's timing should read as well, or the spare flops show as unclocked
+registers. From release 1.4 the views' SDC of each mode also holds
+eco/spares_tied.sdc, which disables only the spares whose inputs are all
+still tied, so the 25 cells in use are timed.
 
 Open items
 ----------

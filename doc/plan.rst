@@ -978,7 +978,7 @@ Each gate is the spare of its kind nearest the middle of the cells on its
 input nets. Nets of more than 16 pins, such as the resets, do not pull. The
 patch uses 25 spare cells in 10 of the 65 groups: the six flops, six INVx1,
 six AO22x1, two AOI22x1, two NOR2x1 and one each of NAND2x1, OAI22x1 and
-BUFx2 (run metal-1). Each used input, clock and scan pin is cut from its tie
+BUFx2 (run metal-4). Each used input, clock and scan pin is cut from its tie
 cell and wired to its signal, and the unused spares stay tied.
 
 Each used flop joins the nearest leaf net of its clock, a tree buffer's
