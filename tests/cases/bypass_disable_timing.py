@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Copy the patched source with bypass_disable taken one cycle early or late."""
+"""Copy the twice-patched source with one deliberate test bug in bypass_disable: the bit taken one cycle early
+or late, or the new condition of the S6 lane gate changed (the window flag left out, the window flag inverted, or
+the bit ignored)."""
 import argparse
 import pathlib
 import shutil
@@ -31,11 +33,29 @@ TAKEN = {
 }
 
 
+CONDITION = "    assign allowed = s6_valid & ~(bypass_disable & ~s6_window);"
+
+CHANGED = {
+    "window_ignored": "    assign allowed = s6_valid & ~bypass_disable;",
+    "window_inverted": "    assign allowed = s6_valid & ~(bypass_disable & s6_window);",
+    "bit_ignored": "    assign allowed = s6_valid;",
+}
+
+
+def plant(path, old, new):
+    text = path.read_text()
+    if text.count(old) != 1:
+        print(f"bypass_disable case: {path} does not hold the changed lines once")
+        return False
+    path.write_text(text.replace(old, new))
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("src")
     parser.add_argument("out")
-    parser.add_argument("--take", choices=sorted(TAKEN), required=True)
+    parser.add_argument("--take", choices=sorted(TAKEN) + sorted(CHANGED), required=True)
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -43,13 +63,14 @@ def main():
         shutil.rmtree(out)
     for part in ("rtl", "model", "tb"):
         shutil.copytree(pathlib.Path(args.src) / part, out / part)
-    control = out / "rtl" / "fv_core_control.sv"
-    text = control.read_text()
-    if text.count(DELAY) != 1:
-        print(f"bypass_disable timing: {control} does not hold the bypass_disable delay once")
-        return 1
-    control.write_text(text.replace(DELAY, TAKEN[args.take]))
-    print(f"bypass_disable timing: {out} takes bypass_disable one cycle {args.take}")
+    if args.take in TAKEN:
+        if not plant(out / "rtl" / "fv_core_control.sv", DELAY, TAKEN[args.take]):
+            return 1
+        print(f"bypass_disable case: {out} takes bypass_disable one cycle {args.take}")
+    else:
+        if not plant(out / "rtl" / "fv_crossbar.sv", CONDITION, CHANGED[args.take]):
+            return 1
+        print(f"bypass_disable case: {out} has the lane gate condition {CHANGED[args.take].strip()}")
     return 0
 
 
