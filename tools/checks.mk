@@ -214,20 +214,22 @@ check-store-disable-timing:
 	  echo "store_disable taken $$take: $$(grep "^run store_disable" $(STORE_DISABLE_CASES)/$$take/sim.log)"; \
 	done
 
-# the bypass_disable test must fail with the bit taken a cycle early or a cycle late, on the twice-patched copy
+# the bypass_disable test must fail with the bit taken a cycle early or a cycle late, and with each of three
+# mutants of the lane gate's new condition, on the twice-patched copy
 BYPASS_DISABLE_SOURCE ?= build/fersmite_vp_metal/src
 BYPASS_DISABLE_CASES = $(CHECKS)/cases/bypass_disable_timing
+BYPASS_DISABLE_TAKES = early late window_ignored window_inverted bit_ignored
 check-bypass-disable-timing:
-	@for take in early late; do \
+	@for take in $(BYPASS_DISABLE_TAKES); do \
 	  $(PYTHON) tests/cases/bypass_disable_timing.py $(BYPASS_DISABLE_SOURCE) $(BYPASS_DISABLE_CASES)/$$take --take $$take \
 	    || exit 1; \
 	  (cd $(BYPASS_DISABLE_CASES)/$$take && $(SIM) -f tb/bench.f --top fersmite_vp_tb +test=bypass_disable > sim.log 2>&1); \
 	  if grep -q "^BENCH PASS" $(BYPASS_DISABLE_CASES)/$$take/sim.log; then \
-	    echo "bypass_disable taken $$take: the run passed, which it must fail"; exit 1; \
+	    echo "bypass_disable $$take: the run passed, which it must fail"; exit 1; \
 	  fi; \
 	  grep -q "^run bypass_disable: [1-9][0-9]* errors" $(BYPASS_DISABLE_CASES)/$$take/sim.log \
-	    || { echo "bypass_disable taken $$take: the run gave no result, see $(BYPASS_DISABLE_CASES)/$$take/sim.log"; exit 1; }; \
-	  echo "bypass_disable taken $$take: $$(grep "^run bypass_disable" $(BYPASS_DISABLE_CASES)/$$take/sim.log)"; \
+	    || { echo "bypass_disable $$take: the run gave no result, see $(BYPASS_DISABLE_CASES)/$$take/sim.log"; exit 1; }; \
+	  echo "bypass_disable $$take: $$(grep "^run bypass_disable" $(BYPASS_DISABLE_CASES)/$$take/sim.log)"; \
 	done
 
 include tools/mbist_classes.mk
