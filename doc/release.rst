@@ -1,3 +1,186 @@
+Fersmite-VP release 1.4
+=======================
+
+Release 1.4 is release 1.3 with CTRL bit 3, bypass_disable, which stops every
+prediction whose producer is in the load's own rename group (Fersmite-VP
+interface, Predictions). It is made in metal only on release 1.3's ECO
+database, from 25 of its spare cells: no cell is added, removed, moved or
+resized, and only the wires and vias of the rewired nets change. Its
+hand-off is the metal-only database (build/fersmite_vp_metal/metal.gds,
+metal.v, metal.def and metal.spef), and its figures come from that database
+unless a row names another.
+
+Layout-7, the release 1.3 database and the metal-only database were built
+from empty in a fresh clone of commit 2357931, with the same DEF content as
+before (d6435e43..., c32904af... and 02154723...). In that clone,
+`signoff run signoff/fersmite_vp_metal.toml --record` (signoff-15) ended
+SIGNOFF PASS with 29 checks passed, frozen and goals among them, and
+antenna, rebuilt, levels, faults and record not applicable, since the run
+wrote the record. The production test of the metal-only netlist ran beside
+it and passed (patterns-3), and the project's own checks on the metal-only
+netlist passed after it. The record is commit 2bc9022.
+make signoff in a second fresh clone, of commit 2bc9022 with an empty build
+folder (signoff-16), runs the three configurations with the release bars on
+the metal-only one; its verdict is not in yet, and release 1.4 is not
+released before it.
+
+The pictures of release 1.4 come from make metal-image on the metal-only
+database. doc/images/metal_layout.png shows M1, M2 and M4 of its GDS,
+metal_spares.png the 65 spare groups with the 25 cells in use, and
+metal_ir_VDD.png and metal_ir_VSS.png signoff-15's static drop.
+
+What changed since release 1.3
+------------------------------
+
+rtl/, model/, tb/, constraints/, flow/, eco/store_disable.patch and
+eco/eco.tcl are those of release 1.3, and make still builds layout-7 and the
+release 1.3 database with the same DEF content.
+
+- eco/bypass_disable.patch changes the copy of rtl/, model/ and tb/ in
+  build/fersmite_vp_metal/src after the first patch. The RTL widens the CTRL
+  word and its two copies to 9 bits, registers the core copy of bit 3 three
+  times (bypass_delay) and clears a lane's registered S6 valid for a
+  producer in the load's own group while the bit is set. The reference model
+  follows. The testbench gains +test=bypass_disable and +test=ctrl_disable,
+  which runs the store_disable and bypass_disable tests one after the other,
+  since sign-off allows the bench twelve runs.
+- eco/metal.tcl rewires six spare flops and 19 spare gates of the release 1.3
+  database into the patch, joins each flop to a clock leaf net and a scan
+  chain of its own clock, and routes the changed nets incrementally (runs:
+  In-group bypass disable, made in metal only on release 1.3).
+- eco/spares_tied.sdc disables only the spare cells whose inputs are all
+  still tied, chosen by connection. The stage, the metal-only configuration
+  and the hand-off SDC of make metal-views use it, so the used cells are
+  timed like any other.
+- signoff/fersmite_vp_metal.toml signs the metal-only database off against
+  the same locked limits, with a frozen table that starts from the release
+  1.3 database, the six used flops as the only clock-tree exception, and
+  goals of no cell added, removed, moved or resized and at most 264 nets
+  rerouted, committed before the stage first ran.
+- The floorplan and scan check tells a spare cell from a used one by its
+  tied pins, and make metal-check shows it failing on a copy with a used
+  flop's scan input tied again.
+- make metal-paths times the change's own paths as sign-off does, and make
+  check-bypass-disable-timing runs the new test on copies that take the bit
+  a cycle early or late and on three copies with the lane gate's condition
+  changed.
+
+Figures beside release 1.3
+--------------------------
+
+Release 1.4's sign-off figures come from signoff-15, its production test's
+from patterns-3 and its own checks' from their run after signoff-15.
+Release 1.3's come from signoff-11 and signoff-10, as in its own section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (metal-only database)
+     - Release 1.3 (ECO database)
+   * - setup slack at SS (func, mbist, shift, capture)
+     - +42.3, +45.6, +590 and +590 ps
+     - +42.3, +45.6, +590 and +590 ps
+   * - hold slack at FF, TT and SS, every mode
+     - +13.2, +19.6 and +32.2 ps
+     - +13.2, +19.6 and +32.2 ps
+   * - the change's own paths at SS (make metal-paths on signoff-15's
+       parasitics)
+     - setup at least +308.4 ps, hold at least +61.0 ps; in shift, hold at
+       least +42.5 ps (+16.3 ps at FF)
+     - not applicable
+   * - clock insertion and skew at SS (own check)
+     - 328.6 and 35.1 ps
+     - 328.6 and 35.1 ps
+   * - mean clock arrival, skew and clock pin slew (sign-off)
+     - 286, 38 and 27 ps
+     - 286, 37 and 27 ps
+   * - setup margin of the timing models at SS against the port budgets
+       (make metal-views, make eco-views)
+     - +121.7 to +211.4 ps
+     - +121.5 to +211.2 ps
+   * - utilization of the core (223.3 x 125.3 um)
+     - 68.9%
+     - 68.9% with the ECO and spare cells
+   * - standard cells and their area
+     - 79,133 placed cells, 11,707 um2
+     - 79,133 placed cells, 11,707 um2
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 78
+     - 813 added, 0 moved; 394
+   * - power on the workload at SS
+     - 95.2 mW, 63.1 mW of it in the macros
+     - 95.2 mW, 63.1 mW of it in the macros
+   * - static drop, VDD and VSS
+     - 0.93% and 1.09%
+     - 0.93% and 1.09%
+   * - SLVT share
+     - 17.03%
+     - 17.03%
+   * - lines, branches, mutants (all and control)
+     - 99.3%, 98.1%, 28 of 30 and 20 of 20
+     - 99.3%, 98.1%, 28 of 30 and 20 of 20
+   * - stuck-at test coverage, ports forced
+     - 98.60% (97.83% with blocked counted)
+     - 98.61% (97.84% with blocked counted)
+   * - stuck-at test coverage, ports held
+     - 98.56% (95.23% with blocked counted)
+     - 98.57% (95.24% with blocked counted)
+   * - patterns, forced and held
+     - 5,726 and 5,594, every one passing on the metal-only netlist
+     - 5,550 and 5,423, every one passing on the ECO netlist
+   * - MBIST fault classes
+     - 154 runs, 134 detected and 20 not detected as expected
+     - the same
+   * - spare cells still tied
+     - 755 (59 flops, 631 gates, 65 tie cells), 55 groups whole
+     - 780 in 65 groups
+   * - scan chains
+     - 759, 759, then 757 or 758 flops on the other core_clk chains, and 65
+       on the apb_clk chain
+     - 16 of 757 or 758 flops and one of 63
+   * - hand-off view read-backs
+     - 181 passed, every bad input failed (make metal-views)
+     - 181 passed, every bad input failed
+
+Closed in release 1.4
+---------------------
+
+The second patch, its synthesis with the frozen script, and the metal-only
+stage that puts it into the release 1.3 database with spare cells only are
+closed. Every check of sign-off passed on the metal-only configuration,
+frozen and goals included. The production test of the metal-only netlist
+passed with both port treatments, in place and through the chains with 20
+injected faults caught, and the MBIST by fault class ran. The project's own
+scan shift and capture, reset, MBIST, clock, SLVT and latency checks, and the
+floorplan and scan check with its bad input, passed on the metal-only
+netlist, and make metal-equivalence proved it equal to the twice-patched
+RTL.
+
+Not checked in release 1.4
+--------------------------
+
+Every item of release 1.3's list stands for release 1.4 too, the S4 miss
+among them: it belongs to release 1.3's ECO, which the metal-only database
+keeps, and was not measured again on it. In addition:
+
+- Sign-off's draw of 30 mutants held no mutant of the lane gate's new
+  condition. The three that make check-bypass-disable-timing plants, and the
+  two timing mutants of bypass_disable (a cycle early or late), are made by
+  hand.
+- The test's own weaknesses: a bypass_disable change alone is checked only
+  for the order of old and new words, since a cycle early or late shows only
+  when another bit changes in the same write; after an APB reset alone only
+  the read-back and the absence of lookups can be checked; a write cut off by
+  a core reset before the acknowledge is not tested for bit 3.
+- make metal-paths times only the change's own paths; every other path is
+  judged by sign-off's slack check alone.
+- The hold buffer audit was not run on the metal-only database; it has
+  release 1.3's cells, none added or resized.
+- The drop at bump alignments other than the rule's was not yet measured
+  on the metal-only database; the figures of Fersmite-VP integration notes,
+  Power, are release 1.3's.
+
 Fersmite-VP release 1.3
 =======================
 

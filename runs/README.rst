@@ -431,3 +431,83 @@ each run follow the table.
      - 0
      - 11,707
      - Twelfth whole sign-off
+   * - metal-1
+     - be7831d
+     - metal-only stage on the release 1.3 database; stopped at the first used spare flop, which release 1.3 had left dont_touch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3
+   * - metal-2
+     - uncommitted
+     - metal-only stage; stopped on a clock leaf net that clocks no chain step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3
+   * - metal-3
+     - uncommitted
+     - metal-only stage, routed; no slack reported at the used flops' D pins, which the spare constraint still disabled
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 11,707
+     - In-group bypass disable, made in metal only on release 1.3
+   * - metal-4
+     - 4a43e92
+     - metal-only stage, routed
+     - +27.0
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 11,707
+     - In-group bypass disable, made in metal only on release 1.3
+   * - signoff-13
+     - 4a43e92
+     - whole sign-off of the metal-only database; design failed on 13 bench runs, run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3
+   * - signoff-14
+     - 2f86dea
+     - whole sign-off of the metal-only database, --record; 24 checks passed when the machine stopped during the timing audits, record not written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3
+   * - signoff-15
+     - 2357931
+     - whole sign-off of the metal-only database, --record, in a fresh clone with the three databases built from empty: SIGNOFF PASS, 29 passed, record written
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - In-group bypass disable, made in metal only on release 1.3
+   * - patterns-3
+     - 2357931
+     - production test on the metal-only netlist beside signoff-15 (make patterns, check-patterns, check-pattern-faults, check-mbist-classes): PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3

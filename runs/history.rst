@@ -5,30 +5,38 @@ Continuous integration
 ----------------------
 
 CI first runs the sign-off command's lock, design, bench, coverage and
-mutants checks on the RTL. .ci/run then builds the patched copy, runs the ECO
-configuration's lock, design and bench checks on it and the store_disable
-timing cases, takes the flow at full size through detailed routing and the
-flow's ECO stage to layout-7's GDS, and runs the ECO stage on it with its
-slack and router checks. It proves layout-7's netlist equal to the RTL and
-the ECO netlist equal to the patched RTL, runs sign-off's early checks on the
-placed design and the project's floorplan and scan check with its bad inputs,
-and fails on any miss that signoff/pending does not list.
+mutants checks on the RTL. .ci/run then builds the patched copy of release
+1.3, runs the ECO configuration's lock, design and bench checks on it and the
+store_disable timing cases, and does the same for the twice-patched copy of
+release 1.4 with the metal-only configuration and the bypass_disable timing
+cases. It takes the flow at full size through detailed routing and the
+flow's ECO stage to layout-7's GDS, runs the ECO stage on it and the
+metal-only stage on the ECO database, each with its slack and router checks,
+and proves layout-7's netlist equal to the RTL, the ECO netlist equal to the
+patched RTL and the metal-only netlist equal to the twice-patched RTL. It
+runs sign-off's early checks on the placed design and the project's
+floorplan and scan check with its bad inputs on layout-7 and on the
+metal-only database, and fails on any miss that signoff/pending does not
+list.
 
 Whole sign-off
 --------------
 
 CI's time limit leaves the rest to make signoff, which runs it from a clean
-checkout: the whole sign-off of both configurations (the ECO configuration's
-coverage, mutants, netlist simulation, equivalence, layout, timing, power,
-drop, DRC and LVS, frozen and goals checks among them), the production test
-on the ECO netlist, and the project's own checks on it. make eco-views,
-eco-alignments, eco-s4 and eco-s4-cause run outside both.
+checkout: the whole sign-off of the three configurations, one after the
+other since one run takes most of the machine's memory (the metal-only
+configuration's coverage, mutants, netlist simulation, equivalence, layout,
+timing, power, drop, DRC and LVS, frozen and goals checks among them), the
+production test on the metal-only netlist, and the project's own checks on
+it. make metal-views, metal-paths, metal-alignments and metal-image run
+outside both, as do their release 1.3 counterparts.
 
 The sign-off command refuses a run that asks for the release bars and
 --record together ("write it in a run of your own"). A configuration's
 record is therefore written in a run of its own, and its release run, which
 compares the figures with the record, follows as another run. make signoff
-runs the ECO configuration with the release bars alone.
+runs the ECO configuration without the release bars and the metal-only
+configuration, release 1.4's hand-off, with them alone.
 
 Stuck-at patterns
 -----------------

@@ -18,68 +18,88 @@ Release 1.4 adds CTRL bit 3, bypass_disable, which stops the predictions
 whose producer is in the load's own rename group, as a metal-only ECO with
 the spare cells of release 1.3 (build/fersmite_vp_metal).
 
-![Layout of release 1.3: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/eco_layout.png)
+![Layout of release 1.4: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/metal_layout.png)
 
-The picture shows M1, M2 and M4 of release 1.3's ECO database, drawn by make
-eco-image.
+The picture shows M1, M2 and M4 of release 1.4's metal-only database, drawn
+by make metal-image from the database that signoff-15 signed off; it equals
+release 1.3's picture but for the rewired spare cells.
+doc/images/metal_spares.png marks the 25 spare cells in use.
 
 ## Targets and results
 
 | Target | Limit | Release 1.4, metal-only database | Release 1.3, ECO database | Status |
 |---|---|---|---|---|
-| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | pending | +42.3 ps (func), +45.6 ps (mbist), +590 ps (shift and capture), signoff-11 | pending |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | pending | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-11 | pending |
-| modes | func, shift, capture, mbist | pending | all four at SS, TT and FF, 87 of 87 slack items, signoff-11 | pending |
-| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps; 4,000 ps in shift and capture) | as listed | pending | sdc and slack checks pass, signoff-11; timing models read back with +121.5 to +211.2 ps setup margin at SS, make eco-views | pending |
-| insertion delay | 380 ps | pending | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-11) | pending |
-| skew | 60 ps | pending | 35.1 ps at SS (own check), 37 ps (signoff-11) | pending |
-| clock pin slew at TT | 60 ps | pending | 27 ps, signoff-11 | pending |
-| SLVT share | 28% of cells | pending | 17.03%, own check | pending |
-| starting utilization, aspect | 63%, about 1.8:1 | pending | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, eco-3 | pending |
-| die area goal | 29,600 um2 | pending | 29,505 um2 (227.66 x 129.60 um), signoff-11 | pending |
-| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | pending | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-11 | pending |
-| power on the workload | below release 1.0.1's 97.9 mW | pending | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-11 | pending |
-| standard-cell area | at most 11,900 um2 | pending | 11,707 um2, 99 um2 of it the ECO's cells, signoff-11 | pending |
-| hold buffers (make eco-hold-audit, make hold-audit) | at most 5,000, at most 1,500 on scan inputs | pending | 4,004, 168 on scan inputs (4 of them the ECO's repair), make eco-hold-audit | pending |
-| hold buffers on S2 paths within 50 ps of the worst setup slack | none | pending | none, make eco-hold-audit | pending |
-| signal and supply layers | signals to M7, M8 and M9 power | pending | pass, signoff-11 | pending |
-| DRC | no class beyond a stock block's | pending | no marker beyond the stock classes, signoff-11 | pending |
-| LVS, equivalence, crossings, electrical | clean | pending | pass, signoff-11; ECO netlist equal to the patched RTL, make eco-equivalence | pending |
-| ECO: cells moved, cells added, nets rerouted | 0, at most 3,450, at most 1,200 (goals committed before the first ECO run) | pending | 0, 813 (28 patch, 5 repair, 780 spare), 394, signoff-11 | pending |
-| ECO: layout-7 kept | ports, pins, pin order, outline, placement, clock tree | pending | pass, the 4 new registers and 65 spare flops listed as tree sinks, signoff-11 | pending |
-| ECO: S4 endpoints lose no setup slack | no loss | pending | 45 of 168 lose up to 0.26 ps at SS (s5_window[1], 474.25 to 473.99 ps), 44 at TT (0.17 ps), 40 at FF (0.11 ps), worst S4 slack 66.04 to 66.02 ps at SS, make eco-s4 on signoff-10 and signoff-11; 101 lose up to 0.23 ps with the router's extraction | pending |
-| ECO: spare cells | about 1% of the cells, every cell within about 20 um of a group | pending | 65 groups, 780 cells (1.0%), every cell within 17.9 um, eco-3 | pending |
-| throughput | 8 uops and 4 predictions a cycle | pending | 8.000 and 4.000 in +test=workload, signoff-11 | pending |
-| rename-to-prediction latency | at most 6 cycles | pending | 6 cycles, signoff-11 | pending |
-| window depth | 96 to 256 | pending | 256 in the RTL | pending |
-| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20; a mutant of the new condition killed | pending | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, the new condition's mutant killed, signoff-11 | pending |
-| stuck-at test coverage, ports forced and measured (make patterns) | 98% | pending | 98.61% (97.84% with blocked faults counted), fault coverage 91.09%, 5,550 patterns, signoff-10 | pending |
-| stuck-at coverage, inputs held and outputs masked | reported | pending | 98.57% (95.24% with blocked faults counted), fault coverage 88.67%, 5,423 patterns, signoff-10 | pending |
-| patterns on the final netlist (make check-patterns, check-pattern-faults) | every pattern passes; 8 a clock shifted; 20 injected faults fail | pending | 10,973 pass in place (134 million bits), 16 shifted; 20 of 20 faults fail, signoff-10 | pending |
-| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | pending | 17 chains shift (0 and 12 at 758 flops, 16 at 63), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 65 spare flops on no chain, own checks | pending |
-| MBIST by fault class (make check-mbist-classes) | every class on both macro types | pending | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, signoff-10 | pending |
-| hand-off views (make eco-views, make views) | every view read back, each read-back failing on its bad input | pending | 181 read-backs pass, all 8 bad inputs fail, make eco-views | pending |
+| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | +42.3 ps (func), +45.6 ps (mbist), +590 ps (shift and capture), signoff-15 | +42.3 ps (func), +45.6 ps (mbist), +590 ps (shift and capture), signoff-11 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-15 | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-11 | met |
+| modes | func, shift, capture, mbist | all four at SS, TT and FF, 87 of 87 slack items, signoff-15 | all four at SS, TT and FF, 87 of 87 slack items, signoff-11 | met |
+| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps; 4,000 ps in shift and capture) | as listed | sdc and slack checks pass, signoff-15; timing models read back with +121.7 to +211.4 ps setup margin at SS, make metal-views | sdc and slack checks pass, signoff-11; timing models read back with +121.5 to +211.2 ps setup margin at SS, make eco-views | met |
+| insertion delay | 380 ps | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-15) | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-11) | met |
+| skew | 60 ps | 35.1 ps at SS (own check), 38 ps (signoff-15) | 35.1 ps at SS (own check), 37 ps (signoff-11) | met |
+| clock pin slew at TT | 60 ps | 27 ps, signoff-15 | 27 ps, signoff-11 | met |
+| SLVT share | 28% of cells | 17.03%, own check | 17.03%, own check | met |
+| starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, own check | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, eco-3 | met |
+| die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um), signoff-15 | 29,505 um2 (227.66 x 129.60 um), signoff-11 | met |
+| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-15 | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-11 | met |
+| power on the workload | below release 1.0.1's 97.9 mW | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-15 | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-11 | met |
+| standard-cell area | at most 11,900 um2 | 11,707 um2, no cell added, signoff-15 | 11,707 um2, 99 um2 of it the ECO's cells, signoff-11 | met |
+| hold buffers (make eco-hold-audit, make hold-audit) | at most 5,000, at most 1,500 on scan inputs | release 1.3's cells, none added or resized (signoff-15 goals); the audit was not run on the metal-only database | 4,004, 168 on scan inputs (4 of them the ECO's repair), make eco-hold-audit | met |
+| hold buffers on S2 paths within 50 ps of the worst setup slack | none | the same cells, none added or resized; the audit was not run on the metal-only database | none, make eco-hold-audit | met |
+| signal and supply layers | signals to M7, M8 and M9 power | pass, signoff-15 | pass, signoff-11 | met |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes, signoff-15 | no marker beyond the stock classes, signoff-11 | met |
+| LVS, equivalence, crossings, electrical | clean | pass, signoff-15; metal-only netlist equal to the twice-patched RTL, make metal-equivalence | pass, signoff-11; ECO netlist equal to the patched RTL, make eco-equivalence | met |
+| metal-only ECO: cells added, removed, moved, resized (goals committed before the stage's first run) | 0 each | 0 each, signoff-15 | not a target of release 1.3 | met |
+| metal-only ECO: nets rerouted | at most 264 | 78 (25 new, 47 with changed pins, 6 moved by the router within 7.2 um), signoff-15 | not a target of release 1.3 | met |
+| metal-only ECO: release 1.3 kept | ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7 and V8 | pass, the 6 used spare flops listed as tree sinks, signoff-15 | not a target of release 1.3 | met |
+| metal-only ECO: spare cells only, unused ones tied | the patch in spare cells; spares told by their tied pins | 25 spares used (6 flops, 19 gates) in 10 groups, 755 still tied, 55 groups whole; the floorplan and scan check fails on a used flop tied again, make metal-check | not a target of release 1.3 | met |
+| ECO of release 1.3: cells moved, cells added, nets rerouted | 0, at most 3,450, at most 1,200 (goals committed before the first ECO run) | release 1.3's ECO, kept | 0, 813 (28 patch, 5 repair, 780 spare), 394, signoff-11 | met |
+| ECO of release 1.3: layout-7 kept | ports, pins, pin order, outline, placement, clock tree | release 1.3's ECO, kept | pass, the 4 new registers and 65 spare flops listed as tree sinks, signoff-11 | met |
+| ECO of release 1.3: S4 endpoints lose no setup slack | no loss | not measured on the metal-only database | 45 of 168 lose up to 0.26 ps at SS (s5_window[1], 474.25 to 473.99 ps), 44 at TT (0.17 ps), 40 at FF (0.11 ps), worst S4 slack 66.04 to 66.02 ps at SS, make eco-s4 on signoff-10 and signoff-11; 101 lose up to 0.23 ps with the router's extraction | missed in release 1.3 |
+| ECO of release 1.3: spare cells | about 1% of the cells, every cell within about 20 um of a group | 780 placed, 755 of them still spare | 65 groups, 780 cells (1.0%), every cell within 17.9 um, eco-3 | met |
+| throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload, signoff-15 | 8.000 and 4.000 in +test=workload, signoff-11 | met |
+| rename-to-prediction latency | at most 6 cycles | 6 cycles, signoff-15 and own check | 6 cycles, signoff-11 | met |
+| window depth | 96 to 256 | 256 in the RTL | 256 in the RTL | met |
+| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20; a mutant of the new condition killed | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, signoff-15; the draw held no mutant of the new condition, and three made by hand are killed, make check-bypass-disable-timing | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, the new condition's mutant killed, signoff-11 | met |
+| stuck-at test coverage, ports forced and measured (make patterns) | 98% | 98.60% (97.83% with blocked faults counted), fault coverage 91.11%, 5,726 patterns, patterns-3 | 98.61% (97.84% with blocked faults counted), fault coverage 91.09%, 5,550 patterns, signoff-10 | met |
+| stuck-at coverage, inputs held and outputs masked | reported | 98.56% (95.23% with blocked faults counted), fault coverage 88.69%, 5,594 patterns, patterns-3 | 98.57% (95.24% with blocked faults counted), fault coverage 88.67%, 5,423 patterns, signoff-10 | reported |
+| patterns on the final netlist (make check-patterns, check-pattern-faults) | every pattern passes; 8 a clock shifted; 20 injected faults fail | 11,320 pass in place (139 million bits), 16 shifted; 20 of 20 faults fail, patterns-3 | 10,973 pass in place (134 million bits), 16 shifted; 20 of 20 faults fail, signoff-10 | met |
+| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift (0 and 1 at 759 flops, 16 at 65), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 59 spare flops on no chain, own checks | 17 chains shift (0 and 12 at 758 flops, 16 at 63), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 65 spare flops on no chain, own checks | met |
+| MBIST by fault class (make check-mbist-classes) | every class on both macro types | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, patterns-3 | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, signoff-10 | met |
+| hand-off views (make metal-views, make eco-views) | every view read back, each read-back failing on its bad input | 181 read-backs pass, all 8 bad inputs fail; the hand-off SDC disables the 755 tied spares and none in use, make metal-views | 181 read-backs pass, all 8 bad inputs fail, make eco-views | met |
 
-Release 1.3's figures come from the ECO database, sign-off's from signoff-11,
-the production test's from signoff-10 and the own checks' from their run
-after signoff-11. Release 1.4's are pending.
+Release 1.4's figures come from the metal-only database built from empty in
+a fresh clone of commit 2357931: sign-off's from signoff-15, the production
+test's from patterns-3 beside it, the own checks' from their run after it,
+and the views' from make metal-views on the same build. Release 1.3's come
+from the ECO database, sign-off's from signoff-11, the production test's from
+signoff-10 and the own checks' from their run after signoff-11. Commits after
+2357931 change documents and records, and add the condition mutants to make
+check-bypass-disable-timing; none changes a database.
 
 ## Open
 
-Release 1.3 is signed off and meets every target but the S4 one.
-signoff/pending lists nothing, and Fersmite-VP release 1.3 lists every
-unchecked item.
+The metal-only configuration of release 1.4 is signed off: signoff-15 ended
+SIGNOFF PASS with 29 checks passed, and the production test and own checks
+on its netlist pass. It meets every target of the block but release 1.3's S4
+target, which it keeps. Release 1.4 proper, make signoff on the three
+configurations from a clean checkout with the release bars on the metal-only
+one (signoff-16, commit 2bc9022), is running, and its verdict is not in
+yet.
 
-- Release 1.4 (the metal-only ECO) is in progress; its sign-off runs are pending.
-- The ECO misses one of its targets: no S4 endpoint was to lose setup slack
-  against layout-7. In sign-off's timing tables 45 of the 168 lose up to
-  0.26 ps at SS (40 to 44, up to 0.17 ps, at TT and FF), on paths through no
-  new cell, whose nets gained coupling from new cells and wires beside them.
+signoff/pending lists nothing, and Fersmite-VP release 1.4 and release 1.3
+(doc/release.rst) list every unchecked item.
+
+- The S4 target of release 1.3 stays missed: no S4 endpoint was to lose
+  setup slack against layout-7. In sign-off's timing tables of release 1.3,
+  45 of the 168 lose up to 0.26 ps at SS (40 to 44, up to 0.17 ps, at TT and
+  FF), on paths through no new cell, whose nets gained coupling from new
+  cells and wires beside them. The metal-only database keeps that ECO, and
+  its S4 endpoints were not measured again.
 - Counted with the blocked faults against it, as release 1.2 counted, test
-  coverage with the ports forced is 97.84%, below 98%.
+  coverage with the ports forced is 97.83%, below 98%.
 - The spare groups use AO22x1 where a MUX2 was planned.
-- Sign-off's mutants are drawn at random, and the two timing mutants of
-  store_disable are hand-made.
+- Sign-off's mutants are drawn at random. The two timing mutants of
+  store_disable, and the two timing mutants and three condition mutants of
+  bypass_disable, are made by hand.
 - The MBIST does not detect some memory fault classes at this word width.
 - The macros are black boxes to the pattern generator, and the patterns
   cover no at-speed fault.
@@ -104,7 +124,10 @@ versions and which tool runs each step.
     make metal-layout                # the metal-only ECO stage eco/metal.tcl on the release 1.3 database
     make metal-equivalence           # the metal-only netlist against the twice-patched RTL
     make metal-check                 # floorplan and scan check on the metal-only database, and on a copy with a used spare flop's scan input tied again, which it must fail
-    make signoff                     # sign-off of layout-7 and of the ECO database (release bars), production test, own checks
+    make signoff                     # sign-off of layout-7, the ECO database and the metal-only database (release bars), production test and own checks on the metal-only netlist
+    make metal-views metal-paths     # metal-only database's views, read back; the change's own paths at SS and FF
+    make metal-alignments metal-image # drop at other bump alignments; pictures of the metal-only database and its spares
+    make check-bypass-disable-timing # the bypass_disable test on copies with the bit early or late and with its condition changed
     make eco-views eco-equivalence   # ECO database's views, read back; ECO netlist against the patched RTL
     make eco-alignments eco-s4       # drop at other bump alignments; S4 endpoint slack before and after
     make eco-s4-cause                # after eco-s4: the new objects beside each losing S4 endpoint's nets
@@ -125,8 +148,10 @@ command, which CI runs first, is
 
     signoff run signoff/fersmite_vp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
-.ci/run then builds and checks both databases, and `make signoff` runs the
-rest from a clean checkout (runs/history.rst).
+.ci/run then builds and checks the three databases, and `make signoff`
+runs the rest from a clean checkout (runs/history.rst). CI's script took 80
+minutes in a fresh clone of commit 2357931 with an empty build folder and
+HOME naming no folder, and ended `ci: 17 passed, 0 failed`.
 
 ## Repository layout
 
