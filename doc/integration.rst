@@ -453,7 +453,11 @@ Every figure is sign-off's drop check on the ECO database of release 1.3,
 with sign-off's power on the workload, 95.2 mW, and only the feed points
 moved. The first row is the whole sign-off run signoff-11; the others are make
 eco-alignments at commit f09467c, one `signoff run --only power,ir` each,
-and are reported, not signed off. The worst alignments were found on
+and are reported, not signed off. make metal-alignments repeated the three
+on the metal-only database of release 1.4 (commit 2357931, run align-2), and
+each rail's drop came out the same to 0.01%, at the same power of 95.2 mW;
+the first row's figures are signoff-15's on that database too. The worst
+alignments were found on
 layout-5 with a vectorless estimate over offsets of 0 to 45 um in 5 um steps
 in x and y, with either rail at the offset site, on the design with its
 clock tree (make ir-alignments). Only the rule's alignment meets the limit:

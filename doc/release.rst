@@ -177,9 +177,10 @@ keeps, and was not measured again on it. In addition:
   judged by sign-off's slack check alone.
 - The hold buffer audit was not run on the metal-only database; it has
   release 1.3's cells, none added or resized.
-- The drop at bump alignments other than the rule's was not yet measured
-  on the metal-only database; the figures of Fersmite-VP integration notes,
-  Power, are release 1.3's.
+- The drop limit holds only at the integration rule's bump alignment, as in
+  release 1.3: make metal-alignments (align-2) gave the same drops on the
+  metal-only database as on the ECO database, up to 4.99% on VDD at 1.25
+  times the power (Fersmite-VP integration notes, Power).
 
 Fersmite-VP release 1.3
 =======================

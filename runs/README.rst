@@ -511,3 +511,15 @@ each run follow the table.
      - n/a
      - n/a
      - In-group bypass disable, made in metal only on release 1.3
+   * - align-2
+     - 2357931
+     - sign-off's power and drop at three bump alignments of the metal-only
+       database (make metal-alignments): the same drops as the ECO
+       database's to 0.01%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - In-group bypass disable, made in metal only on release 1.3

@@ -209,9 +209,11 @@ Sign-off's figures on the metal-only database (signoff-15) beside release
      - 99.3%, 98.1%, 28 of 30 and 20 of 20
      - 99.3%, 98.1%, 28 of 30 and 20 of 20
 
-The worst setup and hold paths are those of release 1.3: no new path comes
-within 260 ps of the worst setup slack or within 3 ps of the worst hold
-slack (the table above). The timed and excepted endpoints grow by 48 and
+The worst setup and hold slacks equal release 1.3's to 0.01 ps (setup
+42.343 against 42.338 ps, hold 13.248 ps in both); the paths behind them
+were not compared by name. No path of the change comes within 260 ps of the
+worst setup slack or within 3 ps of the worst hold slack (the table of the
+change's own paths above). The timed and excepted endpoints grow by 48 and
 14 with the six used flops; which pins make up these counts was not
 listed.
 
@@ -237,6 +239,25 @@ hand in copies of the twice-patched source, the window flag left out, the
 window flag inverted and the bit ignored, and the bypass_disable test fails
 on each (2000, 2000 and 1553 errors), as it does on the bit taken a cycle
 early (7 errors) or late (8 errors).
+
+Drop at other bump alignments
+-----------------------------
+
+make metal-alignments (run align-2, commit 2357931) ran sign-off's power
+and drop checks on the metal-only database with the bumps of the three
+other alignments of Fersmite-VP integration notes, Power. Each rail's drop
+equals the ECO database's to 0.01%, at 95.2 mW:
+
+.. code-block:: text
+
+   alignment x25-y25-VDD VDD 2.30% (14.5 mV) at clkbuf_5_3__f_core_clk (11.61, 8.37); 2.88% at 1.25 times the power
+   alignment x25-y25-VDD VSS 2.51% (15.8 mV) at _071965_ (4.374, 126.36); 3.14% at 1.25 times the power
+   alignment x45-y05-VSS VDD 3.99% (25.2 mV) at clkbuf_leaf_85_core_clk (12.636, 112.05); 4.99% at 1.25 times the power
+   alignment x45-y05-VSS VSS 2.70% (17 mV) at u_tables.g_dist[8].u_bank.u_macro (6.625, 35.904); 3.37% at 1.25 times the power
+   alignment x45-y45-VDD VDD 3.85% (24.3 mV) at u_tables.g_dist[8].u_bank.u_macro (6.625, 36.288); 4.82% at 1.25 times the power
+   alignment x45-y45-VDD VSS 2.83% (17.9 mV) at _071965_ (4.374, 126.36); 3.54% at 1.25 times the power
+
+As in release 1.3, only the rule's alignment meets the drop limit.
 
 Equivalence
 -----------
