@@ -19,10 +19,22 @@ antenna, rebuilt, levels, faults and record not applicable, since the run
 wrote the record. The production test of the metal-only netlist ran beside
 it and passed (patterns-3), and the project's own checks on the metal-only
 netlist passed after it. The record is commit 2bc9022.
+
+The sign-off command refuses a run that asks for the release bars and
+--record together, so the record was written first, in a run of its own.
 make signoff in a second fresh clone, of commit 2bc9022 with an empty build
-folder (signoff-16), runs the three configurations with the release bars on
-the metal-only one; its verdict is not in yet, and release 1.4 is not
-released before it.
+folder (signoff-16), built the three databases again with the same DEF
+content and gave SIGNOFF PASS on all three configurations: layout-7 with 29
+checks passed, the ECO database with 30, and the metal-only database under
+the release bars with 30, the record compared with runs/signoff.csv among
+them, and its report carries release = true. Its production test and own
+checks on the metal-only netlist passed with the same figures as patterns-3
+and the checks after signoff-15. Later commits change documents and records
+and add the condition mutants to make check-bypass-disable-timing.
+
+Release 1.4 is signed off and released, as tag v1.4. Releases 1.3 (tag v1.3),
+1.2, 1.1 and 1.0.1 stay buildable from their commits, and layout-7 and the
+release 1.3 database stay frozen.
 
 The pictures of release 1.4 come from make metal-image on the metal-only
 database. doc/images/metal_layout.png shows M1, M2 and M4 of its GDS,
@@ -155,7 +167,13 @@ injected faults caught, and the MBIST by fault class ran. The project's own
 scan shift and capture, reset, MBIST, clock, SLVT and latency checks, and the
 floorplan and scan check with its bad input, passed on the metal-only
 netlist, and make metal-equivalence proved it equal to the twice-patched
-RTL.
+RTL. The hand-off views of the metal-only database were each read back and
+each read-back seen to fail on a bad input (make metal-views).
+
+Release 1.4 meets every target of the block but one, release 1.3's S4
+target, which the metal-only database keeps. The stuck-at coverage with the
+inputs held and the outputs masked has no limit and is reported.
+signoff/pending lists nothing.
 
 Not checked in release 1.4
 --------------------------

@@ -523,3 +523,13 @@ each run follow the table.
      - n/a
      - n/a
      - In-group bypass disable, made in metal only on release 1.3
+   * - signoff-16
+     - 2bc9022
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS on layout-7 (29 passed), on the ECO database (30) and on the metal-only database with the release bars (30, record compared); production test and own checks on the metal-only netlist passed
+     - +42.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - In-group bypass disable, made in metal only on release 1.3

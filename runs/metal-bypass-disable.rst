@@ -233,6 +233,26 @@ Excerpts of its verdicts:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fersmite_vp_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+signoff-16, make signoff in a fresh clone of commit 2bc9022 (the record
+commit) with an empty build folder, built the three databases again with the
+same DEF content and ran the three configurations one after the other, the
+metal-only one under the release bars, with the production test beside them
+and the own checks after them. The verdicts and the release run's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS fersmite_vp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fersmite_vp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fersmite_vp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   production test PASS
+   make signoff exit 0
+
+The metal-only run's setup and hold slack, power and drop equal signoff-15's
+(42.343 ps, 13.248 ps, 95.23 mW and 1.09%), and so do the production test's
+coverage, pattern counts and MBIST classes.
+
 Sign-off's random draw of 30 mutants held no mutant of the lane gate's new
 condition. make check-bypass-disable-timing therefore also plants three by
 hand in copies of the twice-patched source, the window flag left out, the

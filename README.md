@@ -14,9 +14,10 @@ macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 Release 1.3 added CTRL bit 2, store_disable, which stops the predictions
 whose producer is a store, as an ECO on layout-7 of release 1.2. Its ECO
 database (build/fersmite_vp_eco) is signed off and released as tag v1.3.
-Release 1.4 adds CTRL bit 3, bypass_disable, which stops the predictions
-whose producer is in the load's own rename group, as a metal-only ECO with
-the spare cells of release 1.3 (build/fersmite_vp_metal).
+Release 1.4, released as tag v1.4, adds CTRL bit 3, bypass_disable, which
+stops the predictions whose producer is in the load's own rename group, as a
+metal-only ECO with the spare cells of release 1.3
+(build/fersmite_vp_metal).
 
 ![Layout of release 1.4: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/metal_layout.png)
 
@@ -69,21 +70,25 @@ doc/images/metal_spares.png marks the 25 spare cells in use.
 Release 1.4's figures come from the metal-only database built from empty in
 a fresh clone of commit 2357931: sign-off's from signoff-15, the production
 test's from patterns-3 beside it, the own checks' from their run after it,
-and the views' from make metal-views on the same build. Release 1.3's come
-from the ECO database, sign-off's from signoff-11, the production test's from
-signoff-10 and the own checks' from their run after signoff-11. Commits after
-2357931 change documents and records, and add the condition mutants to make
-check-bypass-disable-timing; none changes a database.
+and the views' from make metal-views on the same build. signoff-16 (make
+signoff at commit 2bc9022, from empty again) built the same DEF content and
+gave the same sign-off, production test and own check figures. Release 1.3's
+come from the ECO database, sign-off's from signoff-11, the production
+test's from signoff-10 and the own checks' from their run after signoff-11.
+Commits after 2357931 change documents and records, and add the condition
+mutants to make check-bypass-disable-timing; none changes a database.
 
 ## Open
 
-The metal-only configuration of release 1.4 is signed off: signoff-15 ended
-SIGNOFF PASS with 29 checks passed, and the production test and own checks
-on its netlist pass. It meets every target of the block but release 1.3's S4
-target, which it keeps. Release 1.4 proper, make signoff on the three
-configurations from a clean checkout with the release bars on the metal-only
-one (signoff-16, commit 2bc9022), is running, and its verdict is not in
-yet.
+Release 1.4 is signed off and released, as tag v1.4. make signoff in a
+fresh clone of commit 2bc9022 with an empty build folder (signoff-16) built
+layout-7, the release 1.3 database and the metal-only database from empty
+and gave SIGNOFF PASS on all three configurations: layout-7 with 29 checks
+passed, the ECO database with 30, and the metal-only database under the
+release bars with 30, frozen, goals and the record among them. The
+production test and every own check of make signoff passed on the
+metal-only netlist. Release 1.4 meets every target of the block but release
+1.3's S4 target, which it keeps.
 
 signoff/pending lists nothing, and Fersmite-VP release 1.4 and release 1.3
 (doc/release.rst) list every unchecked item.
