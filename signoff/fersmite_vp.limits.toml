@@ -14,7 +14,8 @@ top_supply_layer = "M9"
 [power]
 corner = "SS"
 
-# test clocks: shift and stuck-at capture both run at 100 MHz on core_clk and apb_clk
+# test clocks: shift and stuck-at capture both run at 100 MHz on core_clk and apb_clk; the at-speed
+# capture pulses each clock at its functional period, and its held ports keep the functional budgets
 [[timing.clock]]
 name = "*"
 modes = ["shift", "capture"]
@@ -23,13 +24,13 @@ uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "core_clk"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 period_ns = 0.893
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "apb_clk"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -46,32 +47,32 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "rn_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "vf_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 input_ns = [0.0, 0.355]
 
 [[timing.port]]
 name = "tr_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 input_ns = [0.0, 0.355]
 
 [[timing.port]]
 name = "pd_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "mm_*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "apb_p*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
