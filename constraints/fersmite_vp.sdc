@@ -1,11 +1,12 @@
 # units: ps and fF
-# SIGNOFF_MODE picks func, shift, capture or mbist; the layout runs in mode flow, which is func with scan_en left free
+# SIGNOFF_MODE picks func, shift, capture, atspeed or mbist; the layout runs in mode flow, which is func with scan_en
+# left free
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {![info exists mode]} {
   set mode func
 }
-if {$mode ni {func shift capture mbist flow}} {
+if {$mode ni {func shift capture atspeed mbist flow}} {
   error "unknown mode $mode"
 }
 
@@ -42,6 +43,18 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
     # test mode stays on, so the reset pins drive the registers and the bypass registers stand in for the macros
     set_case_analysis 1 [get_ports scan_mode]
+  }
+  atspeed {
+    # at-speed capture: between the launch and the capture pulse every scan flop takes its functional input
+    set_case_analysis 0 [get_ports scan_en]
+    # test mode stays on through both pulses, with the reset synchronizers bypassed and the bypass registers
+    # standing in for the macros
+    set_case_analysis 1 [get_ports scan_mode]
+    # the protocol holds both reset pins inactive through the load, both pulses and the unload, so they launch
+    # nothing; the reset paths through the synchronizers' bypass are timed in capture, where the pins switch
+    set_case_analysis 1 [get_ports core_rst_n]
+    # as above, for the APB reset pin
+    set_case_analysis 1 [get_ports apb_rst_n]
   }
   mbist {
     # the BIST engine runs in functional mode
@@ -146,7 +159,8 @@ if {$mode eq "capture"} {
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
   set_input_delay {*}$apb_outside -max 4000 [get_ports apb_rst_n]
   set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
-} else {
+} elseif {$mode ne "atspeed"} {
+  # (atspeed holds both pins inactive by case analysis, so they have nothing to time there)
   # both resets are asserted asynchronously; the bound covers the wire to the synchronizers, and in shift the
   # test-mode bypass to every register, which is why it follows the shift period there
   if {$mode eq "shift"} {
@@ -169,11 +183,43 @@ if {$mode eq "capture"} {
 # clock crossings
 # core_clk and apb_clk are asynchronous; every crossing goes through a two-flop synchronizer or is held by a request
 # and acknowledge handshake, so the bound is one core_clk period, which keeps the held word ahead of its request.
-# In capture each pattern pulses one clock only, and the other clock's registers keep their loaded values, so the
-# same bound and the same missing hold relation hold there
+# In capture and atspeed each pattern pulses one clock only, and the other clock's registers keep their loaded
+# values, so the same bound and the same missing hold relation hold there
 set_max_delay 893 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 893 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # the receiving synchronizer resolves any hold miss in one cycle, so the asynchronous crossings have no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # as above, in the other direction
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# at-speed masks: a flop whose capture at the functional period is on a test-only path that fails is left out of
+# every at-speed comparison, by the pattern generator and the checks alike, and the atspeed mode stops timing the
+# paths into it. The list is constraints/atspeed_mask.txt, one flop and its reason a line; AT_SPEED_MASK names
+# another list, which the project's own check uses to show that a name not in the netlist stops the constraints
+if {$mode eq "atspeed"} {
+  if {[info exists ::env(AT_SPEED_MASK)]} {
+    set mask_path $::env(AT_SPEED_MASK)
+  } else {
+    set mask_path [file join [file dirname [file normalize [info script]]] atspeed_mask.txt]
+  }
+  set mask_handle [open $mask_path]
+  set mask_number 0
+  foreach mask_line [split [read $mask_handle] "\n"] {
+    incr mask_number
+    set mask_line [string trim $mask_line]
+    if {$mask_line eq "" || [string index $mask_line 0] eq "#"} {
+      continue
+    }
+    set mask_name [lindex [regexp -inline {^\S+} $mask_line] 0]
+    if {[string trim [string range $mask_line [string length $mask_name] end]] eq ""} {
+      error "at-speed mask list $mask_path line $mask_number: $mask_name has no reason"
+    }
+    set mask_cell [get_cells -quiet [list $mask_name]]
+    if {[llength $mask_cell] != 1} {
+      error "at-speed mask list $mask_path line $mask_number: $mask_name is not a cell of the netlist"
+    }
+    # the masked flop's capture is left out of every at-speed comparison, so no path into it is timed
+    set_false_path -to $mask_cell
+  }
+  close $mask_handle
+}
