@@ -40,13 +40,13 @@ fersmite_vp_metal,bench_uops_per_cycle,8
 fersmite_vp_metal,cell_area_um2,11707.4
 fersmite_vp_metal,core_area_um2,27980.5
 fersmite_vp_metal,die_area_um2,29505.3
-fersmite_vp_metal,excepted_endpoints,5116
-fersmite_vp_metal,exceptions,16
+fersmite_vp_metal,excepted_endpoints,5208
+fersmite_vp_metal,exceptions,20
 fersmite_vp_metal,hold_slack_ns,0.013248
 fersmite_vp_metal,max_delays_ns,5.293
 fersmite_vp_metal,period_ns,0.893
 fersmite_vp_metal,power_mw,95.2264
-fersmite_vp_metal,setup_slack_ns,0.042343
+fersmite_vp_metal,setup_slack_ns,0.034456
 fersmite_vp_metal,synth_cells,62501
-fersmite_vp_metal,timed_endpoints,99664
+fersmite_vp_metal,timed_endpoints,125305
 fersmite_vp_metal,wire_length_um,875078
