@@ -727,6 +727,9 @@ switch $check {
     note "netlist $views_dir/fersmite_vp.v at [join $corners {, }], each written constraint file read alone and"
     note "compared with [join $sources {, }] as read in its mode, both as the timer holds them"
     set modes {func shift capture mbist}
+    if {[info exists ::env(VIEW_MODES)]} {
+      set modes $::env(VIEW_MODES)
+    }
     if {[info exists ::env(VIEW_MODE)]} {
       set modes [list $::env(VIEW_MODE)]
     }
