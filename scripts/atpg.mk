@@ -58,3 +58,71 @@ patterns-check:
 	@coverage=$$(awk '$$1 == "test_coverage" && $$2 == "forced" {print $$3}' $(PATTERNS)/report.txt); \
 	awk -v value="$$coverage" -v limit=$(ATPG_MIN_TEST_COVERAGE) 'BEGIN {exit !(value != "" && value + 0 >= limit)}' \
 	  || { echo "patterns: test coverage forced $$coverage% below $(ATPG_MIN_TEST_COVERAGE)%"; exit 1; }
+
+# at-speed patterns: launch-on-capture transition faults, with the classes of the stuck-at run beside them
+ATSPEED_MIN_TEST_COVERAGE ?= 90
+ATSPEED_RANDOM_MIN_NEW ?= 128
+# the SAT budget holds the run to about 40 minutes on 8 threads; faults that it leaves stay undetected
+ATSPEED_SAT_BUDGET ?= 20000
+ATSPEED_MASK_LIST ?= constraints/atspeed_mask.txt
+ATSPEED_STUCK_FAULTS ?= $(PATTERNS)/faults.txt
+ATSPEED_FILES := report_atspeed.txt faults_atspeed.txt patterns_atspeed.txt patterns_atspeed.stil
+ATSPEED_SECTIONS := "^faults total " "^stuck_at_classes " "^mask_list flops " "^fault_coverage atspeed " \
+  "^test_coverage atspeed " "^patterns atspeed [0-9]" "^patterns atspeed core_clk " "^patterns atspeed apb_clk " \
+  $(foreach name,detected redundant tied unused spare blocked atpg_untestable aborted undetected,"^class atspeed $(name) ") \
+  "^== class rules" "^== classes, atspeed treatment" "^== at-speed classes against the stuck-at forced classes" \
+  "^== untested faults by cause" "^all untested "
+
+.PHONY: atspeed-model-check atspeed-patterns atspeed-patterns-check
+
+# the two-frame model against the netlist over two pulses, and against a model that takes four flops' loads into
+# the capture pulse, which it must reject; then a mask list that names a gate, which the generator must refuse
+atspeed-model-check: $(ATPG_SIMULATOR)
+	@mkdir -p $(PATTERNS)/cases
+	$(PYTHON) scripts/atpg/selfcheck.py --atspeed --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
+	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) > $(PATTERNS)/model_check_atspeed.log 2>&1 \
+	  || { cat $(PATTERNS)/model_check_atspeed.log; exit 1; }
+	@grep "^model check" $(PATTERNS)/model_check_atspeed.log
+	scripts/expect_fail.sh $(PATTERNS)/model_check_atspeed_stale.log "^  [^ ]+ after the capture pulse on core_clk: " \
+	  $(PYTHON) scripts/atpg/selfcheck.py --atspeed --netlist $(FINAL_NETLIST) --top $(TOP) \
+	  --simulator $(ATPG_SIMULATOR) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) --rounds 4 --faults 10 \
+	  --stale-launch tests/cases/atspeed_gen_stale_launch.txt
+	scripts/expect_fail.sh $(PATTERNS)/cases/unknown_mask.log \
+	  "atpg FAIL: at-speed mask list tests/cases/atspeed_gen_unknown_mask.txt line 2: _064543_ is not a scan flop of the netlist$$" \
+	  $(PYTHON) scripts/atpg/atpg.py --atspeed --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
+	  --mask tests/cases/atspeed_gen_unknown_mask.txt --stuck-faults $(ATSPEED_STUCK_FAULTS) \
+	  --out $(PATTERNS)/cases/unknown_mask
+
+atspeed-patterns: atpg-check atspeed-model-check
+	@test -s $(ATSPEED_STUCK_FAULTS) || { echo "atspeed-patterns: no stuck-at classes in $(ATSPEED_STUCK_FAULTS)"; exit 1; }
+	$(PYTHON) scripts/atpg/atpg.py --atspeed --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
+	  --out $(PATTERNS) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --conflicts $(ATPG_CONFLICTS) \
+	  --random-min-new $(ATSPEED_RANDOM_MIN_NEW) --sat-budget $(ATSPEED_SAT_BUDGET) --mask $(ATSPEED_MASK_LIST) \
+	  --stuck-faults $(ATSPEED_STUCK_FAULTS) > $(PATTERNS)/atspeed.out 2>&1 || { tail -20 $(PATTERNS)/atspeed.out; exit 1; }
+	scripts/expect_fail.sh $(PATTERNS)/cases/bad_fault_line.log \
+	  "atspeed detects FAIL: tests/cases/atspeed_gen_bad_fault_line.txt line 3: cannot parse '_064543_ Y slow'$$" \
+	  $(PYTHON) scripts/atpg/atspeed_detects.py --netlist $(FINAL_NETLIST) --top $(TOP) --simulator $(ATPG_SIMULATOR) \
+	  --patterns $(PATTERNS)/patterns_atspeed.txt --faults tests/cases/atspeed_gen_bad_fault_line.txt \
+	  --out $(PATTERNS)/cases/bad_fault_line.txt
+	@$(MAKE) --no-print-directory atspeed-patterns-check
+
+# files, report sections and the coverage target, also on their own for a finished run; a coverage below the target
+# is open, not failed, only while signoff/pending lists it under atspeed_test_coverage
+atspeed-patterns-check:
+	@for file in $(ATSPEED_FILES); do \
+	  test -s $(PATTERNS)/$$file || { echo "atspeed-patterns: no $(PATTERNS)/$$file"; exit 1; }; \
+	done
+	@for section in $(ATSPEED_SECTIONS); do \
+	  grep -q "$$section" $(PATTERNS)/report_atspeed.txt || { echo "atspeed-patterns: report section $$section missing"; exit 1; }; \
+	done
+	@grep -E "^(faults total|stuck_at_classes|mask_list flops|fault_coverage|test_coverage|patterns atspeed|class atspeed)" \
+	  $(PATTERNS)/report_atspeed.txt
+	@coverage=$$(awk '$$1 == "test_coverage" && $$2 == "atspeed" {print $$3}' $(PATTERNS)/report_atspeed.txt); \
+	test -n "$$coverage" || { echo "atspeed-patterns: no at-speed test coverage in the report"; exit 1; }; \
+	if awk -v value="$$coverage" -v limit=$(ATSPEED_MIN_TEST_COVERAGE) 'BEGIN {exit !(value + 0 >= limit)}'; then \
+	  echo "atspeed-patterns: test coverage $$coverage%, target $(ATSPEED_MIN_TEST_COVERAGE)%: PASS"; \
+	elif grep -q "^atspeed_test_coverage " signoff/pending 2> /dev/null; then \
+	  echo "atspeed-patterns: test coverage $$coverage% below $(ATSPEED_MIN_TEST_COVERAGE)%: OPEN, listed in signoff/pending"; \
+	else \
+	  echo "atspeed-patterns: test coverage $$coverage% below $(ATSPEED_MIN_TEST_COVERAGE)%: FAIL"; exit 1; \
+	fi

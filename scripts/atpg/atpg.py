@@ -10,6 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+import atspeed
 import chain
 import circuit
 import engine
@@ -39,11 +40,20 @@ def main():
     parser.add_argument("--treatments", default="forced,held")
     parser.add_argument("--sat-budget", type=int, default=0,
                         help="most SAT calls for targets in one treatment, 0 for no limit; faults left over stay undetected")
+    parser.add_argument("--atspeed", action="store_true",
+                        help="launch-on-capture transition patterns instead of the stuck-at patterns")
+    parser.add_argument("--mask", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..",
+                                                       "constraints", "atspeed_mask.txt"),
+                        help="at-speed mask list")
+    parser.add_argument("--stuck-faults", help="the stuck-at run's per-fault file, whose forced classes the at-speed "
+                                               "classes take")
     arguments = parser.parse_args()
+    if arguments.atspeed and not arguments.stuck_faults:
+        parser.error("--atspeed needs --stuck-faults")
 
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
-    log_file = open(os.path.join(arguments.out, "atpg.log"), "w")
+    log_file = open(os.path.join(arguments.out, "atspeed.log" if arguments.atspeed else "atpg.log"), "w")
 
     def log(text):
         line = f"[{time.time() - started:7.1f} s] {text}"
@@ -58,6 +68,8 @@ def main():
         return 1
     log(f"model: {len(model.kind)} nodes, {len(model.flops)} scan flops on {len(model.chains)} chains, "
         f"{len(model.xsources)} unknown sources")
+    if arguments.atspeed:
+        return atspeed.run(arguments, model, log)
 
     faults = fault_list.enumerate_faults(model)
     fault_list.mark_shift(model, faults)

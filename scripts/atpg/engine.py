@@ -293,13 +293,21 @@ class Capture:
                 loads[self.load_slot[node]] = value
         return inputs, loads, clock
 
+    solver = staticmethod(solve_task)
+
+    def task(self, fault, mode_name):
+        return (fault.index, fault.node, fault.inject, mode_name, self.conflicts)
+
+    def screen(self):
+        return Filter(self.model, self.treatment.mode)
+
     def deterministic_phase(self, remaining, mode_name):
         model = self.model
         self.set_nodes = [model.inputs[bit] for bit in self.treatment.set_inputs]
         self.load_slot = {flop["state"]: index for index, flop in enumerate(model.flops)}
         # a seeded shuffle spreads each batch over the block, since neighbouring faults tend to need conflicting values
         pending = [remaining[index] for index in self.rng.permutation(len(remaining))]
-        screen = Filter(self.model, self.treatment.mode)
+        screen = self.screen()
         self.screened = sum(1 for fault in pending if fault.index not in self.known_unsat and screen.blocked(fault))
         unsat = [fault for fault in pending if fault.index in self.known_unsat or screen.blocked(fault)]
         for fault in unsat:
@@ -321,8 +329,8 @@ class Capture:
                     self.tried.add(fault.index)
             if not chunk and not retry:
                 break
-            tasks = [(fault.index, fault.node, fault.inject, mode_name, self.conflicts) for fault in chunk]
-            results = dict(self.pool.map(solve_task, tasks, chunksize=1)) if tasks else {}
+            tasks = [self.task(fault, mode_name) for fault in chunk]
+            results = dict(self.pool.map(self.solver, tasks, chunksize=1)) if tasks else {}
             self.sat_calls += len(tasks)
 
             # compaction: each cube joins the first open pattern that agrees with it on clock and values

@@ -131,12 +131,13 @@ Value overlay_evaluate(const Model& model, Overlay& overlay, int node) {
     return evaluate(model.kind[node], sources, count, source_values);
 }
 
-Word fault_effect(const Model& model, Overlay& overlay, int site, int stuck, Word slots) {
+// the site is forced to the stuck value in the active slots and keeps its good value in the others
+Word fault_effect(const Model& model, Overlay& overlay, int site, int stuck, Word slots, Word active = ALL) {
     overlay.current += 1;
     const Value& good = model.good[site];
     Value forced;
-    forced.one = stuck ? ALL : 0;
-    forced.zero = stuck ? 0 : ALL;
+    forced.one = stuck ? (good.one | active) : (good.one & ~active);
+    forced.zero = stuck ? (good.zero & ~active) : (good.zero | active);
     if (((good.one ^ forced.one) | (good.zero ^ forced.zero)) == 0) return 0;
     overlay.value[site] = forced;
     overlay.stamp[site] = overlay.current;
@@ -287,6 +288,36 @@ void fs_detect(void* handle, int inputs, const int* input_nodes, const Word* inp
         }
         for (int index = first * block; index < std::min(faults, last * block); ++index)
             detected[index] = sites[index] < 0 ? 0 : fault_effect(*model, overlay, sites[index], stuck[index], slots);
+    });
+}
+
+// detection masks of transition faults on a two-frame model: a fault acts only in the slots where its launch
+// node, the site's copy in the first frame, holds the given launch value
+void fs_detect_launch(void* handle, int inputs, const int* input_nodes, const Word* input_one, const Word* input_zero,
+                      Word slots, int faults, const int* sites, const int* stuck, const int* launch,
+                      const int* launch_value, Word* detected) {
+    Model* model = static_cast<Model*>(handle);
+    good_pass(*model, input_nodes, inputs, input_one, input_zero);
+    const int block = 256;
+    int blocks = (faults + block - 1) / block;
+    std::vector<Overlay> scratch(std::max(1, model->threads));
+    run_threads(model->threads, blocks, [&](int thread, int first, int last) {
+        Overlay& overlay = scratch[thread];
+        if (overlay.value.empty()) {
+            overlay.value.assign(model->nodes, Value{0, 0});
+            overlay.stamp.assign(model->nodes, 0);
+            overlay.queued.assign(model->nodes, 0);
+            overlay.bucket.assign(model->levels, std::vector<int>());
+        }
+        for (int index = first * block; index < std::min(faults, last * block); ++index) {
+            if (sites[index] < 0 || launch[index] < 0) {
+                detected[index] = 0;
+                continue;
+            }
+            const Value& before = model->good[launch[index]];
+            Word active = (launch_value[index] ? before.one : before.zero) & slots;
+            detected[index] = active == 0 ? 0 : fault_effect(*model, overlay, sites[index], stuck[index], slots, active);
+        }
     });
 }
 

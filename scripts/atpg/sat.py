@@ -8,7 +8,7 @@ SOLVER = "cadical153"
 class Mode:
     """What a SAT instance may choose: the protocol's constraints, or every input free."""
 
-    def __init__(self, model, observed, fixed, unknown, clock_choice, open_inputs=False, reference=None):
+    def __init__(self, model, observed, fixed, unknown, clock_choice, open_inputs=False, reference=None, cut=()):
         self.reference = reference or {}      # preferred input values, so that tests of different faults agree
         self.open_inputs = open_inputs        # inputs may stay X, so that the cube holds only what is needed
         self.observed = set(observed)
@@ -16,6 +16,7 @@ class Mode:
         self.unknown = set(unknown)           # nodes that stay X
         self.clock_choice = clock_choice      # one clock pulses, chosen by the solver
         self.clocks = [model.inputs[clock] for clock in circuit.CLOCKS]
+        self.cut = set(cut)                   # nodes taken as free inputs, their fanin left out
 
 
 class Encoder:
@@ -119,20 +120,23 @@ def forward_cone(model, site, observed):
     return cone, [node for node in cone if node in observed]
 
 
-def solve(model, mode, site, stuck, conflicts, endpoints=False):
+def solve(model, mode, site, stuck, conflicts, endpoints=False, require=None):
     """Returns ("sat", cube, clock, full inputs), ("unsat",) or ("aborted",) for one stuck-at fault; with endpoints,
-    a test also gives the measured nodes that its difference reaches."""
+    a test also gives the measured nodes that its difference reaches. require maps nodes to the good values that
+    the test must also give them."""
+    require = require or {}
     cone, reached = forward_cone(model, site, mode.observed)
     if not reached:
         return ("unsat",)
     region = set()
-    pending = list(cone)
+    pending = list(cone) + list(require)
     while pending:
         node = pending.pop()
         if node in region:
             continue
         region.add(node)
-        pending.extend(model.fanin[node])
+        if node not in mode.cut:
+            pending.extend(model.fanin[node])
 
     encoder = Encoder()
     true = encoder.true
@@ -143,6 +147,9 @@ def solve(model, mode, site, stuck, conflicts, endpoints=False):
         kind = model.kind[node]
         if node in mode.unknown:
             good[node] = (-true, -true)
+        elif node in mode.cut:
+            variable = encoder.variable()
+            good[node] = (variable,)
         elif kind == circuit.INPUT:
             if node in mode.fixed:
                 good[node] = (true if mode.fixed[node] else -true,)
@@ -190,6 +197,9 @@ def solve(model, mode, site, stuck, conflicts, endpoints=False):
         if node not in mode.observed:
             encoder.add([-along[node]] + [along[target] for target in model.fanout[node] if target in cone])
     encoder.add([along[site]])
+    for node, wanted in require.items():
+        one, zero = ternary(good[node])
+        encoder.add([one if wanted else zero])
 
     with Solver(name=SOLVER, bootstrap_with=encoder.clauses) as solver:
         if mode.reference:
@@ -220,16 +230,16 @@ def solve(model, mode, site, stuck, conflicts, endpoints=False):
     path = {node for node in cone if along[node] in positive}
     if endpoints:
         return ("sat", None, clock, full, sorted(node for node in path if node in mode.observed))
-    cube = justify(model, good, known, inputs, full, cone, path, site)
+    cube = justify(model, good, known, inputs, full, cone, path, site, list(require))
     return ("sat", cube, clock, full)
 
 
-def justify(model, good, known, inputs, full, cone, path, site):
+def justify(model, good, known, inputs, full, cone, path, site, extra=()):
     """The inputs that the found test needs: the site's value, and the side inputs along the difference path,
     each traced back through one controlling input where a gate is controlled."""
     cube = {}
     seen = set()
-    pending = [site]
+    pending = [site] + list(extra)
     whole = []
     for node in path:
         sources = model.fanin[node]

@@ -10,8 +10,10 @@ import time
 
 import numpy as np
 
+import atspeed
 import circuit
 import liberty
+import sat
 import sim
 
 SAMPLES = 300
@@ -105,6 +107,13 @@ def check_cells(model, simulator_path, overrides, rng):
 
 def reference_next_states(model, state, inputs, clock, samples):
     """Capture values of sampled flops, evaluated over the netlist's cells and Liberty functions, not the model."""
+    return evaluate_frame(model, state, inputs, samples)[0]
+
+
+def evaluate_frame(model, state, inputs, samples, force=None, probes=()):
+    """Capture values of sampled flops and the values of probed pins, with forced pins reading their forced value
+    (an output pin forces its whole net)."""
+    force = force or {}
     connections = model.netlist
     cells = model.cells
     codes = {}
@@ -122,6 +131,8 @@ def reference_next_states(model, state, inputs, clock, samples):
         driver = connections.driver.get(net)
         if driver is None:
             value = None
+        elif driver in force:
+            value = force[driver]
         elif driver[0] == "port":
             value = inputs.get(driver[1])
         else:
@@ -134,21 +145,24 @@ def reference_next_states(model, state, inputs, clock, samples):
                 value = gate_output(instance, cell)
             else:
                 code, names = code_of(cell_name, pin, cell.functions[pin])
-                pins = connections.instance_pins[instance]
-                value = ternary(code, names, {name: net_value(pins[name]) for name in names})
+                value = ternary(code, names, {name: pin_value(instance, name) for name in names})
         memo[net] = value
         return value
 
+    def pin_value(instance, pin):
+        if (instance, pin) in force:
+            return force[(instance, pin)]
+        return net_value(connections.instance_pins[instance][pin])
+
     def gate_output(instance, cell):
         # a clock gate passes a pulse while the latch, read off the statetable's rows, holds 1
-        pins = connections.instance_pins[instance]
         names, _, rows = cell.statetable
-        clock_value = net_value(pins["CLK"])
+        clock_value = pin_value(instance, "CLK")
         latch = None
         for given, _, result in rows:
             if given[names.index("CLK")] != "L":
                 continue
-            if all(net_value(pins[name]) == (1 if level == "H" else 0)
+            if all(pin_value(instance, name) == (1 if level == "H" else 0)
                    for name, level in zip(names, given) if name != "CLK"):
                 latch = 1 if result[0] == "H" else 0
         if clock_value == 0 or latch == 0:
@@ -161,10 +175,9 @@ def reference_next_states(model, state, inputs, clock, samples):
     for instance in samples:
         cell_name = connections.cell_of[instance]
         cell = cells[cell_name]
-        pins = connections.instance_pins[instance]
         code, names = code_of(cell_name, "next_state", cell.flop["next_state"])
-        pulse = net_value(pins[cell.flop["clocked_on"]])
-        new = ternary(code, names, {name: net_value(pins[name]) for name in names})
+        pulse = pin_value(instance, cell.flop["clocked_on"])
+        new = ternary(code, names, {name: pin_value(instance, name) for name in names})
         old = state[instance]
         if pulse == 1:
             results[instance] = new
@@ -172,7 +185,7 @@ def reference_next_states(model, state, inputs, clock, samples):
             results[instance] = old
         else:
             results[instance] = old if old == new else None
-    return results
+    return results, {probe: pin_value(*probe) for probe in probes}
 
 
 def check_circuit(model, simulator, rng, samples, rounds):
@@ -253,6 +266,88 @@ def reference_output(model, state, inputs, bit):
     return ternary(code, names, values)
 
 
+def check_two_frames(model, simulator_path, threads, rng, rounds, fault_count, stale):
+    """Random loads over both pulses: the two-frame simulation against the netlist evaluated cell by cell, pulse by
+    pulse, and transition-fault detections against a direct run of the capture pulse with the site held."""
+    frames = atspeed.TwoFrames(model, stale)
+    simulator = sim.Simulator(simulator_path, frames, threads)
+    treatment = atspeed.Treatment(frames, [])
+    simulator.observe(treatment.observed)
+    capture = atspeed.Capture(frames, simulator, treatment, None, 0, None, 0, 0, print)
+    _, faults = atspeed.transition_faults(model)
+    candidates = [fault for fault in faults if fault.node is not None and not fault.clock]
+    capture_nodes = {flop["capture"] for flop in model.flops}
+    compared = unknown = fault_checks = transitions = detected = 0
+    failures = []
+    instances = [flop["instance"] for flop in model.flops]
+    for round_index in range(rounds):
+        clock = circuit.CLOCKS[round_index % 2]
+        bits = [rng.randrange(2) for _ in treatment.set_inputs]
+        loads = [rng.randrange(2) for _ in model.flops]
+        batch = [(np.array(bits, dtype=np.uint8), np.array(loads, dtype=np.uint8), clock)]
+        one, zero = capture.words_of(batch)
+        node_one, node_zero = simulator.good(one, zero)
+
+        def simulated(node):
+            return 1 if int(node_one[node]) & 1 else (0 if int(node_zero[node]) & 1 else None)
+
+        ports = dict(zip(treatment.set_inputs, bits))
+        ports.update(treatment.hold)
+        ports.update({"scan_mode": 1, "scan_en": 0})
+        for name in circuit.CLOCKS:
+            ports[name] = int(name == clock)
+        load = dict(zip(instances, loads))
+        sites = [(fault.instance, fault.pin) for fault in candidates]
+        first, before = evaluate_frame(model, load, ports, instances, probes=sites)
+        second, after = evaluate_frame(model, first, ports, instances, probes=sites)
+        for pulse, reference, key in (("launch", first, "launch"), ("capture", second, "capture")):
+            for flop in frames.flops:
+                got = simulated(flop[key])
+                want = reference[flop["instance"]]
+                if got is None and want is not None:
+                    unknown += 1
+                    continue
+                compared += 1
+                if got != want:
+                    failures.append(f"{flop['instance']} after the {pulse} pulse on {clock}: simulator {got}, "
+                                    f"netlist {want}")
+
+        # launched faults that the simulator detects and misses, and a few that the launch leaves, each against a
+        # run of the capture pulse with the site held at its value from before the launch
+        moved = [fault for fault in candidates if before[(fault.instance, fault.pin)] == fault.value
+                 and after[(fault.instance, fault.pin)] == 1 - fault.value]
+        moving = {fault.index for fault in moved}
+        seen = capture.simulate(batch, moved)
+        hits = [fault for fault, mask in zip(moved, seen) if mask]
+        misses = [fault for fault, mask in zip(moved, seen) if not mask]
+        still = [fault for fault in rng.sample(candidates, 4 * fault_count) if fault.index not in moving]
+        half = fault_count // 2
+        chosen = rng.sample(hits, min(half, len(hits))) + rng.sample(misses, min(half, len(misses))) \
+            + still[:fault_count // 4]
+        masks = capture.simulate(batch, chosen)
+        for fault, mask in zip(chosen, masks):
+            site = (fault.instance, fault.pin)
+            _, reached = sat.forward_cone(model, fault.launch, capture_nodes)
+            reached = set(reached)
+            watched = [flop["instance"] for flop in model.flops if flop["capture"] in reached]
+            held = before[site]
+            moves = fault.index in moving
+            found = False
+            if moves:
+                faulty, _ = evaluate_frame(model, first, ports, watched, force={site: held})
+                found = any(faulty[name] is not None and second[name] is not None and faulty[name] != second[name]
+                            for name in watched)
+            fault_checks += 1
+            transitions += moves
+            detected += found
+            if bool(int(mask) & 1) != found:
+                failures.append(f"{fault.instance} {fault.pin} {fault.direction} on {clock}: simulator "
+                                f"{'detects' if int(mask) & 1 else 'misses'} it, the direct run "
+                                f"{'detects' if found else 'misses'} it")
+    simulator.close()
+    return compared, unknown, fault_checks, transitions, detected, failures
+
+
 def read_overrides(path):
     overrides = {}
     if path:
@@ -277,7 +372,13 @@ def main():
     parser.add_argument("--samples", type=int, default=SAMPLES)
     parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--atspeed", action="store_true", help="check the two-frame model of the at-speed patterns")
+    parser.add_argument("--faults", type=int, default=40, help="transition faults checked per load")
+    parser.add_argument("--stale-launch", help="flops that the two-frame model is built to enter the capture frame "
+                                               "with their load, one instance a line, which the check must reject")
     arguments = parser.parse_args()
+    if arguments.atspeed:
+        return main_atspeed(arguments)
 
     rng = random.Random(arguments.seed)
     start = time.time()
@@ -302,6 +403,34 @@ def main():
     failed = bool(failures or circuit_failures)
     print(f"model check {'FAIL' if failed else 'PASS'} ({time.time() - start:.0f} s)")
     return 1 if failed else 0
+
+
+def main_atspeed(arguments):
+    rng = random.Random(arguments.seed)
+    start = time.time()
+    try:
+        stale = []
+        if arguments.stale_launch:
+            with open(arguments.stale_launch) as handle:
+                stale = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        model = circuit.build(arguments.netlist, arguments.top, arguments.flow_home, None)
+        known = {flop["instance"] for flop in model.flops}
+        for instance in stale:
+            if instance not in known:
+                raise ValueError(f"{instance} is not a scan flop of the netlist")
+    except (circuit.ModelError, liberty.LibertyError, OSError, ValueError) as error:
+        print(f"model check FAIL: {error}")
+        return 1
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 50000))
+    compared, unknown, checks, transitions, detected, failures = check_two_frames(
+        model, arguments.simulator, arguments.threads, rng, arguments.rounds, arguments.faults, stale)
+    print(f"model check two frames: {len(model.flops)} flops after each pulse over {arguments.rounds} random loads, "
+          f"{compared} values compared, {unknown} left unknown by the simulator only; {checks} transition faults "
+          f"({transitions} launched, {detected} detected by the direct run), {len(failures)} mismatches")
+    for failure in failures[:10]:
+        print(f"  {failure}")
+    print(f"model check {'FAIL' if failures else 'PASS'} ({time.time() - start:.0f} s)")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

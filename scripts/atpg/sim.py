@@ -18,6 +18,8 @@ def load(path):
     library.fs_good.argtypes = [ctypes.c_void_p, ctypes.c_int, INT, WORD, WORD, ctypes.c_void_p, ctypes.c_void_p]
     library.fs_detect.argtypes = [ctypes.c_void_p, ctypes.c_int, INT, WORD, WORD, ctypes.c_uint64, ctypes.c_int,
                                   INT, INT, WORD]
+    library.fs_detect_launch.argtypes = [ctypes.c_void_p, ctypes.c_int, INT, WORD, WORD, ctypes.c_uint64, ctypes.c_int,
+                                         INT, INT, INT, INT, WORD]
     library.fs_shift.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, INT, INT, ctypes.c_int, INT, INT, BYTE,
                                  ctypes.c_int, INT, INT, ctypes.c_int, ctypes.c_int, INT, INT, INT, INT, INT, INT, INT,
                                  ctypes.c_void_p, ctypes.c_void_p, BYTE, BYTE, WORD, ctypes.c_void_p, ctypes.c_void_p,
@@ -62,6 +64,19 @@ class Simulator:
         detected = np.zeros(len(sites), dtype=np.uint64)
         self.library.fs_detect(self.handle, len(self.input_nodes), self.input_nodes, one, zero, np.uint64(slots),
                                len(sites), sites, stuck, detected)
+        return detected
+
+    def detect_launch(self, one, zero, slots, sites, stuck, launch, launch_value):
+        """Transition faults on a two-frame model: stuck at the capture copy where the launch copy holds the launch
+        value."""
+        sites = np.ascontiguousarray(sites, dtype=np.int32)
+        stuck = np.ascontiguousarray(stuck, dtype=np.int32)
+        launch = np.ascontiguousarray(launch, dtype=np.int32)
+        launch_value = np.ascontiguousarray(launch_value, dtype=np.int32)
+        detected = np.zeros(len(sites), dtype=np.uint64)
+        self.library.fs_detect_launch(self.handle, len(self.input_nodes), self.input_nodes, one, zero,
+                                      np.uint64(slots), len(sites), sites, stuck, launch, launch_value,
+                                      detected)
         return detected
 
     def shift(self, flush, initial, groups, path=None, record=False):
