@@ -37,9 +37,10 @@ SPARE_CASE_GROUPS ?= 3
 SPARE_CASE_EXTEND ?= 16 16 3 11
 
 .PHONY: checks check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-script-cases check-store-disable-timing \
-  check-bypass-disable-timing check-spare-cases
+  check-bypass-disable-timing check-spare-cases check-scan-en-settling check-atspeed-mask
 
-checks: check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency
+checks: check-scan check-scan-capture check-reset check-mbist check-clock check-vt check-latency check-scan-en-settling \
+  check-atspeed-mask
 
 # kit cell models, with the LVT and SLVT names mapped onto them
 $(CHECKS)/cells/cells.f: $(FINAL_NETLIST) scripts/cell_models.py scripts/netlist.py
@@ -103,6 +104,48 @@ check-clock:
 	  > $(CHECKS)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(clock tree|$$mode $$corner)" $(CHECKS)/clock/$${mode}_$$corner.log || { status=1; tail -5 $(CHECKS)/clock/$${mode}_$$corner.log; }; \
 	done; done; exit $$status
+
+# Every timed mode holds scan_en constant, so its fall before the launch pulse and its rise after the capture pulse
+# are timed here: each scan-enable pin at SS with sign-off's parasitics, against one slow cycle. The check must fail
+# on a copy of the parasitics whose scan_en leaf nets carry SCAN_EN_CASE_SCALE times their resistance, and on a
+# parasitics file that is missing.
+SCAN_EN_CYCLE_PS ?= 10000
+SCAN_EN_CASE_SCALE ?= 200
+SCAN_EN_SETTLING = $(CHECKS)/scan_en_settling
+check-scan-en-settling:
+	@rm -rf $(SCAN_EN_SETTLING) && mkdir -p $(SCAN_EN_SETTLING)
+	SETTLING_DB=$(FINAL_DB) SETTLING_SPEF=$(SIGNOFF_PARASITICS)/SS.spef SETTLING_SDC="$(SDC)" \
+	  SETTLING_CYCLE_PS=$(SCAN_EN_CYCLE_PS) SETTLING_REPORT=$(SCAN_EN_SETTLING)/settling.rpt \
+	  $(PNR) -threads $(PNR_THREADS) scripts/scan_en_settling.tcl > $(SCAN_EN_SETTLING)/settling.log 2>&1; status=$$?; \
+	  grep "^scan_en settling" $(SCAN_EN_SETTLING)/settling.log || { status=1; tail -5 $(SCAN_EN_SETTLING)/settling.log; }; \
+	  exit $$status
+	$(PYTHON) tests/cases/scan_en_slow_tree.py $(SIGNOFF_PARASITICS)/SS.spef $(SCAN_EN_SETTLING)/slow_tree_SS.spef \
+	  --scale $(SCAN_EN_CASE_SCALE)
+	scripts/expect_fail.sh $(SCAN_EN_SETTLING)/slow_tree.log \
+	  "^scan_en settling: worst arrival .* against [0-9]+ ps, [0-9]+ pins .*: FAIL$$" \
+	  env SETTLING_DB=$(FINAL_DB) SETTLING_SPEF=$(SCAN_EN_SETTLING)/slow_tree_SS.spef SETTLING_SDC="$(SDC)" \
+	  SETTLING_CYCLE_PS=$(SCAN_EN_CYCLE_PS) SETTLING_REPORT=$(SCAN_EN_SETTLING)/slow_tree.rpt \
+	  $(PNR) -threads $(PNR_THREADS) scripts/scan_en_settling.tcl
+	@rm -f $(SCAN_EN_SETTLING)/slow_tree_SS.spef
+	scripts/expect_fail.sh $(SCAN_EN_SETTLING)/no_spef.log "^scan_en settling: no file $(SCAN_EN_SETTLING)/missing.spef$$" \
+	  env SETTLING_DB=$(FINAL_DB) SETTLING_SPEF=$(SCAN_EN_SETTLING)/missing.spef SETTLING_SDC="$(SDC)" \
+	  SETTLING_CYCLE_PS=$(SCAN_EN_CYCLE_PS) SETTLING_REPORT=$(SCAN_EN_SETTLING)/no_spef.rpt \
+	  $(PNR) -threads $(PNR_THREADS) scripts/scan_en_settling.tcl
+
+# The atspeed constraints read the at-speed mask list, and must stop on a list that names a flop not in the netlist.
+# The committed list must read cleanly, and the worst slacks of that reading at SS are printed beside it.
+ATSPEED_MASK_SDC ?= $(SDC) eco/spares_tied.sdc
+ATSPEED_MASK = $(CHECKS)/atspeed_mask
+check-atspeed-mask:
+	@rm -rf $(ATSPEED_MASK) && mkdir -p $(ATSPEED_MASK)
+	scripts/expect_fail.sh $(ATSPEED_MASK)/unknown_mask.log "atspeed_view_unknown_mask.txt line [0-9]+: .* is not a cell of the netlist" \
+	  env AT_SPEED_MASK=tests/cases/atspeed_view_unknown_mask.txt MASK_DB=$(FINAL_DB) MASK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	  MASK_SDC="$(ATSPEED_MASK_SDC)" $(PNR) -threads $(PNR_THREADS) tests/cases/atspeed_view_mask_read.tcl
+	MASK_DB=$(FINAL_DB) MASK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef MASK_SDC="$(ATSPEED_MASK_SDC)" \
+	  $(PNR) -threads $(PNR_THREADS) tests/cases/atspeed_view_mask_read.tcl > $(ATSPEED_MASK)/committed.log 2>&1 \
+	  || { tail -5 $(ATSPEED_MASK)/committed.log; exit 1; }
+	@test $$(grep -c "^atspeed mask: constraints/atspeed_mask.txt read with" $(ATSPEED_MASK)/committed.log) = 2
+	@grep "^atspeed mask" $(ATSPEED_MASK)/committed.log
 
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST) --top $(TOP) --max-slvt-pct $(SLVT_MAX_PCT)
