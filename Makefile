@@ -4,6 +4,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include scripts/atpg.mk
+include tools/atspeed.mk
 
 BUILD := build/fersmite_vp
 export BUILD_DIR := $(BUILD)
@@ -266,11 +267,19 @@ metal-alignments: $(METAL)/metal.gds
 # each corner; the read-back must also fail on a Liberty copy with one output slowed, on the abstract as written
 # (pins under obstructions), on a SPEF copy without one net, on func SDC copies with core_clk at 1000 ps and without
 # the rn_* input delays, and on GDS copies with an M9 shape 1 um past the east edge, with one pin label moved off its
-# pin and without M3
+# pin and without M3. Where VIEW_MODES holds atspeed, the read-back must also fail on an atspeed SDC copy with core_clk
+# at 1000 ps. Where VIEW_ATSPEED names a folder of at-speed patterns, the views also hold their STIL and the mask
+# list, each read back, and the read-back must fail on a STIL copy with one unload bit flipped and on a mask list with
+# one name added.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_CONSTRAINTS := $(SDC)
+VIEW_MODES ?= func shift capture mbist
+VIEW_ATSPEED ?=
 views: $(BUILD)/final.gds
+	@for file in $(if $(VIEW_ATSPEED),$(VIEW_ATSPEED)/patterns_atspeed.txt $(VIEW_ATSPEED)/patterns_atspeed.stil); do \
+	  test -s $$file || { echo "views: no $$file"; exit 1; }; \
+	done
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/check
 	cp $(BUILD)/final.gds $(VIEWS)/fersmite_vp.gds
@@ -280,13 +289,15 @@ views: $(BUILD)/final.gds
 	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/check/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/check/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_CORNERS="$(VIEW_CORNERS)" $(PNR) flow/view_sdc.tcl > $(VIEWS)/check/view_sdc.log 2>&1 \
+	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" $(PNR) flow/view_sdc.tcl > $(VIEWS)/check/view_sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS)/check/view_sdc.log; exit 1; }
+	$(if $(VIEW_ATSPEED),cp $(VIEW_ATSPEED)/patterns_atspeed.stil $(VIEWS)/fersmite_vp_atspeed.stil)
+	$(if $(VIEW_ATSPEED),cp constraints/atspeed_mask.txt $(VIEWS)/fersmite_vp_atspeed_mask.txt)
 	@status=0; \
 	$$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/fersmite_vp.gds $(VIEWS)/fersmite_vp.lef $(VIEWS)/readback_gds.rpt \
 	  --def $(BUILD)/final.def > $(VIEWS)/check/readback_gds.log 2>&1 || status=1; \
 	for check in lef sdc; do \
-	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" \
+	  VIEW_CHECK=$$check VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" VIEW_MODES="$(VIEW_MODES)" \
 	    $(PNR) scripts/read_views.tcl > $(VIEWS)/check/readback_$$check.log 2>&1 || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
@@ -295,6 +306,14 @@ views: $(BUILD)/final.gds
 	      > $(VIEWS)/check/readback_$${check}_$$corner.log 2>&1 || status=1; \
 	  done; \
 	done; \
+	if [ -n "$(VIEW_ATSPEED)" ]; then \
+	  $$PYTHON_EXE scripts/read_stil_view.py $(VIEWS)/fersmite_vp_atspeed.stil $(VIEW_ATSPEED)/patterns_atspeed.txt \
+	    $(VIEWS)/readback_stil.rpt --netlist $(VIEWS)/fersmite_vp.v --mask $(VIEWS)/fersmite_vp_atspeed_mask.txt \
+	    > $(VIEWS)/check/readback_stil.log 2>&1 || status=1; \
+	  python3 scripts/read_mask_view.py $(VIEWS)/fersmite_vp_atspeed_mask.txt constraints/atspeed_mask.txt \
+	    $(VIEWS)/readback_mask.rpt --netlist $(VIEWS)/fersmite_vp.v --patterns $(VIEW_ATSPEED)/patterns_atspeed.txt \
+	    > $(VIEWS)/check/readback_mask.log 2>&1 || status=1; \
+	fi; \
 	grep -h "^readback FAIL" $(VIEWS)/check/readback_*.log; \
 	echo "views: $$(cat $(VIEWS)/check/readback_*.log | grep -c "^readback PASS") read-back checks passed," \
 	  "$$(cat $(VIEWS)/check/readback_*.log | grep -c "^readback FAIL") failed"; \
@@ -347,6 +366,35 @@ views: $(BUILD)/final.gds
 	  $$PYTHON_EXE scripts/read_gds_view.py $(VIEWS)/check/no_m3.gds $(VIEWS)/fersmite_vp.lef \
 	  $(VIEWS)/check/no_m3.rpt --def $(BUILD)/final.def || status=1; \
 	rm -f $(VIEWS)/check/no_m3.gds; \
+	if [ -n "$(filter atspeed,$(VIEW_MODES))" ]; then \
+	  python3 tests/cases/sdc_clock_period.py $(VIEWS)/fersmite_vp_atspeed.sdc $(VIEWS)/check/relaxed_clock_atspeed.sdc \
+	    --clock core_clk --period 1000 || status=1; \
+	  scripts/expect_fail.sh $(VIEWS)/check/relaxed_clock_atspeed.log \
+	    "^readback FAIL atspeed clocks: .*, 1 changed, 0 extra: create_clock core_clk period 1000.0000 " \
+	    env VIEW_CHECK=sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CONSTRAINTS="$(VIEW_CONSTRAINTS)" VIEW_MODE=atspeed \
+	    VIEW_SDC=$(VIEWS)/check/relaxed_clock_atspeed.sdc VIEW_REPORT=$(VIEWS)/check/relaxed_clock_atspeed.rpt \
+	    $(PNR) scripts/read_views.tcl || status=1; \
+	  grep -q "^readback FAIL .*relaxed_clock_atspeed.sdc times as the project's constraints in mode atspeed$$" \
+	    $(VIEWS)/check/relaxed_clock_atspeed.log || { echo "relaxed atspeed clock: the slack comparison did not fail"; status=1; }; \
+	fi; \
+	if [ -n "$(VIEW_ATSPEED)" ]; then \
+	  python3 tests/cases/atspeed_view_flip_unload.py $(VIEWS)/fersmite_vp_atspeed.stil $(VIEWS)/check/flipped_unload.stil \
+	    --pattern 0 --chain 0 || status=1; \
+	  scripts/expect_fail.sh $(VIEWS)/check/flipped_unload.log \
+	    "^readback FAIL [0-9]+ unload bits compared, 1 differ: pattern 0 chain 0 flop " \
+	    $$PYTHON_EXE scripts/read_stil_view.py $(VIEWS)/check/flipped_unload.stil $(VIEW_ATSPEED)/patterns_atspeed.txt \
+	    $(VIEWS)/check/flipped_unload.rpt --netlist $(VIEWS)/fersmite_vp.v --mask $(VIEWS)/fersmite_vp_atspeed_mask.txt \
+	    || status=1; \
+	  rm -f $(VIEWS)/check/flipped_unload.stil; \
+	  { cat $(VIEWS)/fersmite_vp_atspeed_mask.txt; \
+	    sed -n "s/^flop 0 0 \(.*\)/\1 masked in the hand-off copy only/p" $(VIEW_ATSPEED)/patterns_atspeed.txt; \
+	  } > $(VIEWS)/check/extra_mask.txt; \
+	  scripts/expect_fail.sh $(VIEWS)/check/extra_mask.log \
+	    "^readback FAIL [0-9]+ masked flops in .*extra_mask.txt, [0-9]+ in constraints/atspeed_mask.txt, 1 extra " \
+	    python3 scripts/read_mask_view.py $(VIEWS)/check/extra_mask.txt constraints/atspeed_mask.txt \
+	    $(VIEWS)/check/extra_mask.rpt --netlist $(VIEWS)/fersmite_vp.v --patterns $(VIEW_ATSPEED)/patterns_atspeed.txt \
+	    || status=1; \
+	fi; \
 	exit $$status
 
 # hand-off views of the ECO database, release 1.3's hand-off, by the same recipe and read-backs as layout-7's,
@@ -358,13 +406,19 @@ eco-views: $(ECO)/eco.gds
 	$(MAKE) views BUILD=$(ECO_HANDOFF) -o $(ECO_HANDOFF)/final.gds
 
 # hand-off views of the metal-only database, release 1.4's hand-off, whose constraints also disable the spares
-# that are still tied
+# that are still tied; they add the atspeed mode and the at-speed patterns of PATTERNS, build/patterns-metal unless
+# make is given another folder
 METAL_HANDOFF := $(METAL)/handoff
+METAL_VIEW_PATTERNS = $(if $(filter command line environment override,$(origin PATTERNS)),$(PATTERNS),build/patterns-metal)
 metal-views: $(METAL)/metal.gds
+	@for file in $(METAL_VIEW_PATTERNS)/patterns_atspeed.txt $(METAL_VIEW_PATTERNS)/patterns_atspeed.stil; do \
+	  test -s $$file || { echo "metal-views: no $$file"; exit 1; }; \
+	done
 	@rm -rf $(METAL_HANDOFF) && mkdir -p $(METAL_HANDOFF)
 	@for kind in odb v def gds log; do ln -s ../metal.$$kind $(METAL_HANDOFF)/final.$$kind; done
 	$(MAKE) views BUILD=$(METAL_HANDOFF) -o $(METAL_HANDOFF)/final.gds VIEW_EXTRA_SDC=eco/spares_tied.sdc \
-	  VIEW_CONSTRAINTS="$(SDC) eco/spares_tied.sdc"
+	  VIEW_CONSTRAINTS="$(SDC) eco/spares_tied.sdc" VIEW_MODES="func shift capture mbist atspeed" \
+	  VIEW_ATSPEED=$(METAL_VIEW_PATTERNS)
 
 # the hold buffer audit of the ECO database, through the same folder
 eco-hold-audit: $(ECO)/eco.gds
@@ -502,24 +556,31 @@ ECO_CHECKS = FINAL_NETLIST=$(ECO)/eco.v FINAL_DB=$(ECO)/eco.odb CHECK_RTL="$(ECO
 METAL_CHECKS = FINAL_NETLIST=$(METAL)/metal.v FINAL_DB=$(METAL)/metal.odb CHECK_RTL="$(METAL_RTL)" \
   SIGNOFF_PARASITICS=$(METAL_SIGNOFF)/parasitics SIGNOFF_REPORT=$(METAL_SIGNOFF)/report.json \
   CHECKS=build/checks-metal PATTERNS=build/patterns-metal CHECK_DB=$(METAL)/metal.odb
+# the production test runs beside the three sign-off runs, which take most of the memory at their peaks; should
+# memory run out, the kernel is to stop the production test, not a sign-off check
 signoff: $(BUILD)/final.gds $(ECO)/eco.gds $(METAL)/metal.gds bumps
 	status=0; \
-	$(MAKE) production-test $(METAL_CHECKS) > $(METAL)/production_test.log 2>&1 & tests=$$!; \
+	sh -c 'echo 1000 > /proc/self/oom_score_adj; exec $(MAKE) production-test $(METAL_CHECKS)' \
+	  > $(METAL)/production_test.log 2>&1 & tests=$$!; \
 	signoff run $(CONFIG) || status=1; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	signoff run $(METAL_CONFIG) $(METAL_SIGNOFF_FLAGS) || status=1; \
 	wait $$tests || status=1; \
-	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|production test)" \
+	grep -E "^(patterns|pattern faults|faults|fault_coverage|test_coverage|mbist|MBIST|atspeed|at-speed|production test)" \
 	  $(METAL)/production_test.log; \
 	$(MAKE) check checks $(METAL_CHECKS) || status=1; \
 	$(MAKE) metal-check || status=1; \
 	exit $$status
 
-# stuck-at patterns with both checks, and the MBIST by fault class, all on the final netlist
+# stuck-at patterns with both checks, the MBIST by fault class, and the at-speed patterns with both checks, all
+# on the final netlist; the at-speed classes read the stuck-at run's, so they follow it, and the at-speed checks
+# run on whatever patterns the generator wrote, even below its coverage target
 production-test: $(FINAL_NETLIST)
 	status=0; \
 	{ $(MAKE) patterns && $(MAKE) check-patterns && $(MAKE) check-pattern-faults; } || status=1; \
 	$(MAKE) check-mbist-classes || status=1; \
+	$(MAKE) atspeed-patterns || status=1; \
+	{ $(MAKE) check-atspeed-patterns && $(MAKE) check-atspeed-faults; } || status=1; \
 	if [ $$status = 0 ]; then echo "production test PASS"; else echo "production test FAIL"; fi; \
 	exit $$status
 
