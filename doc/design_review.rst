@@ -399,3 +399,86 @@ change it confirmed that train_enable and store_disable come from one core
 copy word, that gating a lane ahead of the queue's take signal costs no
 queue place and no drop count, and that four spare groups lie within about
 34 um of the training inputs.
+
+Review of the at-speed test of release 1.4
+------------------------------------------
+
+The at-speed test of release 1.5 was reviewed against the requirements, the
+plan and the released metal-only database before the mode and the pattern
+generator were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A class rule that took every fault as blocked when only a held port
+       keeps it untested would move out of the count every fault that only
+       the held resets or inputs can launch: the synchronous reset pins of
+       about 12,000 registers, the slow-to-fall faults of the window's valid
+       bits and the cones of 1,047 held inputs. Each 1% so moved lifts a
+       90% result by about 0.9 points.
+     - serious
+     - A transition fault is redundant, tied, unused, spare or blocked only
+       where the stuck-at run with the ports forced puts the stuck-at fault
+       of the same pin and value in that class. Every other fault that the
+       protocol cannot test is ATPG-untestable and counts against the 90%
+       target.
+     - The at-speed pattern report (make atspeed-patterns), with its classes
+       beside the stuck-at classes and each cause's share of the untested
+       faults
+   * - 2
+     - Keeping the DEF of release 1.4 byte for byte and also fixing a
+       failing test-only path with spare cells cannot both hold: a fix
+       restitches chains and changes the netlist, so release 1.4's stuck-at
+       patterns and the unchanged configuration would no longer describe the
+       hand-off.
+     - serious
+     - Release 1.5 adds test content and constraints only. A failing
+       test-only path is masked, and a fix with spares is a later release
+       with its own configuration and patterns of both kinds.
+     - The netlist and DEF of make signoff's build compared with release
+       1.4's, and the stuck-at production test on that netlist
+   * - 3
+     - An injected delay element clocked by the site's clock also acts at
+       the launch edge, where a real delay fault has had the slow settle
+       cycle, so the pattern fails whether or not the generator's claim is
+       right. An unclocked delay element starts unknown.
+     - serious
+     - The injected site shows its value from before the launch pulse only
+       at the capture edge, and only after a launch transition in the
+       fault's direction. A pattern that the generator's fault simulation
+       says does not detect the fault must still pass.
+     - make check-atspeed-faults, with a passing non-detecting pattern for
+       each fault
+   * - 4
+     - With scan_mode at 1 the reset pins drive every register through the
+       synchronizers' bypass. Timed as ports at 893 ps they would fail every
+       core register, and masking them all would be a blanket exception.
+     - serious
+     - The atspeed mode holds both reset pins inactive by case analysis,
+       with the reason written, as the protocol holds them. The capture mode
+       keeps timing the reset paths at 10 ns.
+     - Sign-off's slack in the atspeed and capture modes at every corner
+   * - 5
+     - scan_en is a constant in shift, capture and atspeed, so its fall
+       before the launch pulse and its rise after the capture pulse are
+       timed in no mode.
+     - minor
+     - An own check reads the worst arrival of scan_en at every scan-enable
+       and clock-gate test-enable pin at SS on sign-off's parasitics, against
+       the protocol's slow settle cycle, and fails over it.
+     - make check-scan-en-settling in make signoff, and its failing bad
+       input
+   * - 6
+     - The mode table and the sign-off names listed only func, shift and
+       mbist.
+     - minor
+     - capture and atspeed are added to both, with their clocks and case
+       analysis.
+     - The modes of the metal-only sign-off configuration

@@ -352,8 +352,8 @@ repository. Each pattern is applied as follows:
 The patterns cover single stuck-at faults on the pins of the block's cells at
 the shift rate. They do not cover:
 
-- transition and other at-speed faults, because the block has no on-chip
-  clock controller and the capture pulse comes at 100 MHz;
+- transition and other at-speed faults, which the at-speed patterns below
+  cover;
 - the insides of the SRAM macros and their pins, which the bypass registers
   leave unobserved, and which are left to the MBIST;
 - the reset synchronizer flops, which are not scan flops, and the
@@ -362,6 +362,33 @@ the shift rate. They do not cover:
 
 The coverage and the faults left undetected, by unit, are given in
 Fersmite-VP plan, Scan.
+
+At-speed test
+~~~~~~~~~~~~~
+
+make atspeed-patterns writes the launch-on-capture transition patterns for
+the final netlist as build/patterns/patterns_atspeed.stil. The block has no
+clock controller of its own, so the chip's clock controller must give the
+launch and capture pulses, and the chip and tester must keep the following
+protocol for every pattern:
+
+1. Hold scan_mode at 1 and both reset pins at 1 (inactive) for the whole
+   pattern.
+2. With scan_en at 1, shift the load into all 17 chains at 100 MHz.
+3. Set scan_en to 0 and apply the pattern's inputs. Let scan_en settle for at
+   least one 100 MHz cycle (10 ns) before the launch pulse.
+4. Give two pulses on the pattern's clock at its functional period: 893 ps
+   apart on core_clk, or 10 ns apart on apb_clk. The other clock stays low.
+   Every input holds its value through both pulses, and the outputs are not
+   strobed.
+5. Set scan_en to 1 and shift the response out while the next load goes in.
+   The bits of the flops on the at-speed mask list are not compared.
+
+The mask list is handed off with the patterns. The atspeed constraints time
+step 4, and make check-scan-en-settling measures the settling of step 3 at the
+slow corner. The two pulses must reach the block with the duty cycle and
+uncertainty of the functional clock, since the atspeed mode times them with
+the functional clock's budgets.
 
 Spare cells
 ~~~~~~~~~~~

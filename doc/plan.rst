@@ -316,6 +316,10 @@ Modes
      - 10 ns
      - 10 ns
      - scan_en 0, scan_mode 1
+   * - atspeed
+     - 893 ps
+     - 10 ns
+     - scan_en 0, scan_mode 1, core_rst_n 1, apb_rst_n 1
    * - mbist
      - 893 ps
      - 10 ns
@@ -327,6 +331,20 @@ read logic, and the reset pins into every register through the synchronizers'
 bypass. In capture each reset pin is an input of its own clock with the test
 port budget. Each capture pulse is given on one clock only, so the crossings
 keep the func bound of one core_clk period and no hold relation.
+
+The atspeed mode times the launch and capture pulses of the at-speed test
+(see Scan) at each clock's functional period, with the func uncertainty,
+derates and port budgets. It covers every functional path, the clock-gate
+enables and the paths that exist only with scan_mode at 1. Both reset pins
+are held inactive, as the protocol holds them, so the reset paths through the
+synchronizers' bypass stay timed in capture at 10 ns, where the pins switch.
+A flop on the at-speed mask list (constraints/atspeed_mask.txt) is left out
+of every at-speed comparison, and the mode does not time the paths into it.
+The list names a flop only for a failing test-only path, with its reason,
+and is read by both the constraints and the pattern generator. It is empty,
+because no path fails in atspeed on the metal-only database. The mode is
+timed on the metal-only database only, since the at-speed test is part of
+release 1.5, whose layout is release 1.4's.
 
 In mbist mode the BIST engine owns the macro inputs, so only its address and
 data paths reach the macros and are timed there. The layout is timed in func
@@ -470,6 +488,47 @@ pin masks the other. The structure of the block costs the following:
   simulation cannot name its power-up value;
 - without a wrapper, about 17,000 more faults need a port set or measured and
   are blocked.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The at-speed test of release 1.5 is a launch-on-capture transition test of
+the metal-only netlist. The block adds no logic for it, since the launch and
+capture pulses come from the chip's clock controller. Each pattern is applied
+as follows:
+
+1. With scan_mode at 1 and scan_en at 1, the load is shifted in at 100 MHz.
+2. scan_en falls and settles for at least one slow cycle (10 ns).
+3. One clock gives two pulses at its functional period, the launch and the
+   capture: 893 ps apart on core_clk or 10 ns apart on apb_clk. The other
+   clock stays low, so no crossing launches and captures in one pattern.
+4. Through both pulses scan_mode stays at 1, both reset pins are held
+   inactive, every other input holds its load value, and the outputs are not
+   strobed.
+5. scan_en rises and the response is shifted out.
+
+The launch state is the circuit's response to the load, so a fault is
+launched only by a transition that the functional logic makes in the first
+pulse. Every signal pin of every cell carries a slow-to-rise and a
+slow-to-fall fault, on the stuck-at fault sites. A fault is detected when
+the site changes in the fault's direction at the launch pulse and its old
+value reaches an unmasked scan flop at the capture pulse.
+
+A transition fault is redundant, tied, unused, spare or blocked only where
+the stuck-at run with the ports forced puts the stuck-at fault of the same
+pin in that class (stuck-at-0 for slow-to-rise, stuck-at-1 for
+slow-to-fall). Every other fault that the protocol cannot test is
+ATPG-untestable and counts against the test coverage, which uses the
+stuck-at formula and must be at least 90%. The causes are the held reset
+pins, the held inputs (scan_en among them, so the scan paths are not tested
+at speed), the unstrobed outputs, the masked flops and the launch from the
+capture state. The slow shift tests no delay, so no transition fault is
+credited to the chain flush.
+
+make atspeed-patterns writes the patterns, their STIL and the report beside
+the stuck-at files. scan_en is a constant in every timed mode, so its
+settling before the launch pulse is measured by make check-scan-en-settling
+at SS on sign-off's parasitics.
 
 MBIST
 -----
@@ -1043,7 +1102,7 @@ Sign-off names
    * - clocks (SDC names and ports)
      - core_clk, apb_clk
    * - modes
-     - func, shift, capture, mbist
+     - func, shift, capture, mbist; atspeed in the metal-only configuration
    * - bench run of the power virus
      - +test=workload
 
