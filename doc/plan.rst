@@ -530,6 +530,14 @@ the stuck-at files. scan_en is a constant in every timed mode, so its
 settling before the launch pulse is measured by make check-scan-en-settling
 at SS on sign-off's parasitics.
 
+On the metal-only netlist the generator writes 11,004 patterns, 10,886 on
+core_clk and 118 on apb_clk, for a test coverage of 75.67% (fault coverage
+69.92%), which misses the 90% target. The scan-enable and scan-input pins of
+the 12,188 scan flops and the clock pins count against it and cannot be
+tested by any launch-on-capture pattern, so the protocol allows at most
+about 83.8%. The SAT budget of 20,000 calls leaves most of the rest (runs:
+At-speed test of release 1.4).
+
 MBIST
 -----
 

@@ -1,3 +1,145 @@
+Fersmite-VP release 1.5
+=======================
+
+Release 1.5 is release 1.4 with a launch-on-capture at-speed test. The
+metal-only database, its netlist and its scan chains are release 1.4's byte
+for byte, so the stuck-at patterns of release 1.4 stay valid, and the
+hand-off is the same database (build/fersmite_vp_metal). Release 1.5 adds
+the atspeed timing mode, the transition patterns with their STIL, the
+at-speed mask list, the checks of the patterns on the final netlist and the
+scan_en settling check (Fersmite-VP plan, Modes and Scan; Fersmite-VP
+integration notes, At-speed test).
+
+The atspeed mode was first timed on release 1.4's database by sign-off's
+timing and crossings checks with --record at commit 12aa85a (signoff-17).
+No path failed at any corner, so the mask list is empty, and the record of
+the metal-only configuration was renewed with the mode's figures (commit
+b364a47). make signoff in a fresh clone of commit 6d7ab1d with an empty build
+folder (signoff-18) built layout-7, the release 1.3 database and the
+metal-only database from empty (commits after 6d7ab1d change documents, records and
+signoff/pending only). The netlist and DEF of its metal-only database equal
+release 1.4's byte for byte (DEF md5 02154723...), and so do layout-7's and
+the release 1.3 database's DEF. It
+gave SIGNOFF PASS on the metal-only configuration under the release bars,
+with the atspeed mode at every corner: 30 checks passed, the record compared
+19 of 19, and release = true in the report. The stuck-at production test,
+the at-speed patterns with both their checks and every own check passed on
+the metal-only netlist, the at-speed coverage being open. Layout-7 (28
+checks passed) and the release 1.3 database (29 passed) ended SIGNOFF FAIL
+on sign-off's sdc check alone, whose locked atspeed entries bind no mode in
+those configurations. Both items and the at-speed coverage are listed in
+signoff/pending, so release 1.5 is signed off on its hand-off and not
+released, and no tag is set.
+
+What changed since release 1.4
+------------------------------
+
+rtl/, model/, tb/, eco/ and the layout stages of flow/ are those of release
+1.4, and make still builds the three databases with the same DEF content.
+
+- constraints/fersmite_vp.sdc has a fifth mode, atspeed: scan_mode 1,
+  scan_en 0 and both reset pins inactive by case analysis, core_clk at
+  893 ps and apb_clk at 10 ns, with the func uncertainty, derates and port
+  budgets. In atspeed it reads constraints/atspeed_mask.txt and stops on a
+  name that is not a cell of the netlist.
+- signoff/fersmite_vp_metal.toml times the atspeed mode. Its scan port
+  budgets and the test-mode reset crossing cover the mode. The database,
+  frozen table and goals are unchanged. The locked limits give the
+  functional clocks and port budgets to atspeed too.
+- The pattern generator writes launch-on-capture transition patterns (make
+  atspeed-patterns), with a two-frame model check and its bad input.
+- make check-atspeed-patterns and check-atspeed-faults run the patterns and
+  24 injected transition faults in the simulator, and make signoff runs both
+  after the stuck-at production test.
+- make check-scan-en-settling and check-atspeed-mask join the project's own
+  checks in make signoff.
+- make metal-views writes the atspeed constraints and holds the at-speed
+  STIL and the mask list, each read back with a failing bad input. The view
+  writer and reader take their modes from VIEW_MODES, whose default keeps the
+  views of layout-7 and of release 1.3.
+
+Figures
+-------
+
+Release 1.5's figures come from signoff-17 and signoff-18, the production
+test's from patterns-4 inside signoff-18, and the views' from views-5. Every
+figure that release 1.4 had, but those in this table, is unchanged, since the
+database is the same (Figures beside release 1.3, in release 1.4's section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+   * - setup slack in atspeed at SS, TT and FF
+     - +34.5, +196.7 and +247.0 ps
+   * - hold slack in atspeed at SS, TT and FF
+     - +32.2, +19.6 and +13.2 ps, as in every other mode
+   * - worst setup slack at SS over all modes (the record's figure)
+     - +34.5 ps, in atspeed at the bypass register of confidence bank 2,
+       against +42.3 ps in func
+   * - timed endpoints and exceptions (the record's figures)
+     - 125,305 and 20, against 99,664 and 16 without atspeed
+   * - at-speed mask list
+     - no flop
+   * - scan_en settling at SS (make check-scan-en-settling)
+     - worst need 470.0 ps against 9,973 ps (arrival 667.6 ps, setup 66.9 ps, less the clock latency of 264.4 ps), at the SE pin of u_train.u_update.write_valid[9], over 12,464 pins
+   * - at-speed test coverage and fault coverage
+     - 75.67% and 69.92%, against a target of 90%
+   * - at-speed patterns (core_clk, apb_clk)
+     - 11,004 (10,886, 118)
+   * - at-speed patterns on the metal-only netlist
+     - 11,004 pass in place with both pulses (134,116,752 bits at the launch and as many at the capture, 1,637 s), and 16 through the chains; a flipped bit and swapped flops fail
+   * - injected transition faults
+     - 24, 6 of each clock and direction over 10 units: each fails on its detecting pattern and passes a non-detecting one (14 of those with the transition at the site), and the clean netlist passes the 863 patterns used
+   * - hand-off views read back
+     - 215, with all 11 bad inputs failing
+
+Closed in release 1.5
+---------------------
+
+The atspeed mode is closed: sign-off times it on the metal-only database at
+every corner with no failing path, so no flop is masked and no path of the
+release needed a fix. The transition patterns pass the in-place check and
+the sample through the chains on the metal-only netlist, and every injected
+transition fault fails its detecting pattern and passes a non-detecting one.
+The scan_en settling check passes, and the hand-off views hold the atspeed
+constraints, the STIL and the mask list, each read back and each read-back
+seen to fail on a bad input. The stuck-at production test and the MBIST by
+fault class pass again on the same netlist.
+
+Not checked in release 1.5
+--------------------------
+
+Every item of release 1.4's list stands for release 1.5, the S4 miss of
+release 1.3 among them. In addition:
+
+- The at-speed test coverage is 75.67%, below the 90% target, and stays in
+  signoff/pending. Under the class rules the scan-enable and scan-input pins
+  of the scan flops, the reset-driven logic and the clock pins count against
+  it, and no launch-on-capture pattern can test them, so the protocol allows
+  at most about 83.8%. The SAT budget of 20,000 calls leaves 51,530 faults
+  (8.0% of the count) untargeted.
+- The locked limits give the functional clocks and port budgets to atspeed
+  in every configuration that includes them, so sign-off's sdc check fails
+  the configurations of layout-7 and release 1.3, which keep their four
+  modes. Both items stand in signoff/pending.
+- The patterns are checked in zero-delay simulation. Delay is judged by the
+  atspeed mode's timing alone.
+- The non-detecting pattern of each injected fault comes from the
+  generator's own fault simulation, and the STIL read-back compares the STIL
+  with the generator's own pattern file.
+- The scan_en settling check times the rise of scan_en after the capture
+  against the same 9,973 ps as its fall, while the STIL leaves it 5 ns before
+  the first shift pulse.
+- Masking was exercised only on development files, since the list is empty.
+- Two whole generations at one commit were not compared. Two runs at commit
+  6d7ab1d with the SAT budget cut to 1,500 calls wrote identical files, and
+  make signoff's whole run wrote the same patterns, STIL and per-fault file
+  as the first whole run of the previous code (runs: At-speed test of
+  release 1.4).
+
+
 Fersmite-VP release 1.4
 =======================
 

@@ -533,3 +533,53 @@ each run follow the table.
      - 0
      - 11,707
      - In-group bypass disable, made in metal only on release 1.3
+   * - atspeed-1
+     - 12aa85a
+     - OpenROAD's timer on signoff-16's metal-only database and parasitics with the committed SDC, atspeed and func at SS, TT and FF: no failing path in atspeed, 187 endpoints within 150 ps only in atspeed, all wrapper bypass registers
+     - +34.5
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4
+   * - signoff-17
+     - 12aa85a
+     - sign-off of the metal-only configuration with --only timing,crossings --record: 9 checks passed, 105 of 105 slack items, record of the timing figures written (commit b364a47)
+     - +34.5
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4
+   * - atspeed-gen-1
+     - 5cdcbaf (working tree)
+     - the pattern generator at speed on the metal-only netlist, 8 threads, 20,000 SAT calls: 11,004 patterns, test coverage 75.67% against 90%; the at-speed checks passed on its files (11,004 patterns in place, 16 shifted, 24 injected faults), and make metal-views read back 215 views with them (views-5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4
+   * - signoff-18
+     - 6d7ab1d
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS on the metal-only database with the atspeed mode and the release bars (30 passed, record compared); SIGNOFF FAIL on layout-7 (28 passed) and the ECO database (29 passed) on the locked limits' atspeed entries alone; stuck-at and at-speed production test (patterns-4, at-speed coverage 75.67%, open) and own checks passed; netlist and DEF equal release 1.4's
+     - +34.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - At-speed test of release 1.4
+   * - atspeed-rep
+     - 6d7ab1d
+     - two runs of the generator at speed in signoff-18's clone, 8 threads, SAT budget cut to 1,500 calls: identical pattern, STIL, per-fault and report files, 5,973 patterns each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4

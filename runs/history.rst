@@ -26,9 +26,10 @@ CI's time limit leaves the rest to make signoff, which runs it from a clean
 checkout: the whole sign-off of the three configurations, one after the
 other since one run takes most of the machine's memory (the metal-only
 configuration's coverage, mutants, netlist simulation, equivalence, layout,
-timing, power, drop, DRC and LVS, frozen and goals checks among them), the
-production test on the metal-only netlist, and the project's own checks on
-it. make metal-views, metal-paths, metal-alignments and metal-image run
+timing in five modes, power, drop, DRC and LVS, frozen and goals checks
+among them), the production test on the metal-only netlist with the stuck-at
+and at-speed patterns, and the project's own checks on it, the scan_en
+settling check and the atspeed mask check among them. make metal-views, metal-paths, metal-alignments and metal-image run
 outside both, as do their release 1.3 counterparts.
 
 The sign-off command refuses a run that asks for the release bars and
@@ -36,7 +37,7 @@ The sign-off command refuses a run that asks for the release bars and
 record is therefore written in a run of its own, and its release run, which
 compares the figures with the record, follows as another run. make signoff
 runs the ECO configuration without the release bars and the metal-only
-configuration, release 1.4's hand-off, with them alone.
+configuration, the hand-off of releases 1.4 and 1.5, with them alone.
 
 Stuck-at patterns
 -----------------
@@ -47,6 +48,21 @@ $(PATTERNS). It needs the python-sat package and g++, checks its own fault
 simulator against the kit's Liberty functions first, and fails when the test
 coverage with the ports forced falls below ATPG_MIN_TEST_COVERAGE (98). The
 generator and its figures are in the record "Stuck-at patterns".
+
+At-speed patterns
+-----------------
+
+make atspeed-patterns reads $(FINAL_NETLIST) and the stuck-at run's
+per-fault file, $(PATTERNS)/faults.txt, whose classes it inherits, so it
+follows make patterns. It writes patterns_atspeed.txt, its STIL view,
+faults_atspeed.txt and report_atspeed.txt into $(PATTERNS), after the
+two-frame model check and the generator's bad inputs. The run takes about
+half an hour on 8 threads (ATPG_THREADS) and about 11 GB, with the SAT calls
+held to ATSPEED_SAT_BUDGET (20,000). It is not part of CI. make
+check-atspeed-patterns and check-atspeed-faults then run the patterns and the
+injected faults in the simulator. A test coverage below
+ATSPEED_MIN_TEST_COVERAGE (90) fails unless signoff/pending lists it under
+atspeed_test_coverage, where it is printed as open.
 
 Surviving mutants
 -----------------

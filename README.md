@@ -11,103 +11,122 @@ request a flush on a mismatch, and a training queue writes the tables back.
 It is one flat ASAP7 block of about 62,000 synthesized cells and 20 SRAM
 macros at core_clk 893 ps (1.12 GHz), with an APB slave on a 10 ns clock.
 
-Release 1.3 added CTRL bit 2, store_disable, which stops the predictions
-whose producer is a store, as an ECO on layout-7 of release 1.2. Its ECO
-database (build/fersmite_vp_eco) is signed off and released as tag v1.3.
-Release 1.4, released as tag v1.4, adds CTRL bit 3, bypass_disable, which
-stops the predictions whose producer is in the load's own rename group, as a
-metal-only ECO with the spare cells of release 1.3
-(build/fersmite_vp_metal).
+Release 1.3 added CTRL bit 2, store_disable, as an ECO on layout-7 of release
+1.2, and release 1.4 added CTRL bit 3, bypass_disable, as a metal-only ECO
+with the spare cells of release 1.3 (build/fersmite_vp_metal). Release 1.5
+keeps release 1.4's metal-only database, netlist and scan chains byte for
+byte, and adds a launch-on-capture at-speed test: the atspeed timing mode,
+the transition patterns and their checks. Older releases' figures are in
+doc/release.rst.
 
-![Layout of release 1.4: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/metal_layout.png)
+![Layout of the metal-only database: the SRAM block of two macro rows at the west edge, the window and crossbar to the east](doc/images/metal_layout.png)
 
-The picture shows M1, M2 and M4 of release 1.4's metal-only database, drawn
-by make metal-image from the database that signoff-15 signed off; it equals
-release 1.3's picture but for the rewired spare cells.
-doc/images/metal_spares.png marks the 25 spare cells in use.
+The picture shows M1, M2 and M4 of the metal-only database, drawn by make
+metal-image from the database that signoff-15 signed off, whose DEF content
+release 1.5 keeps. doc/images/metal_spares.png marks the 25 spare cells in
+use.
 
 ## Targets and results
 
-| Target | Limit | Release 1.4, metal-only database | Release 1.3, ECO database | Status |
-|---|---|---|---|---|
-| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | +42.3 ps (func), +45.6 ps (mbist), +590 ps (shift and capture), signoff-15 | +42.3 ps (func), +45.6 ps (mbist), +590 ps (shift and capture), signoff-11 | met |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-15 | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-11 | met |
-| modes | func, shift, capture, mbist | all four at SS, TT and FF, 87 of 87 slack items, signoff-15 | all four at SS, TT and FF, 87 of 87 slack items, signoff-11 | met |
-| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps; 4,000 ps in shift and capture) | as listed | sdc and slack checks pass, signoff-15; timing models read back with +121.7 to +211.4 ps setup margin at SS, make metal-views | sdc and slack checks pass, signoff-11; timing models read back with +121.5 to +211.2 ps setup margin at SS, make eco-views | met |
-| insertion delay | 380 ps | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-15) | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-11) | met |
-| skew | 60 ps | 35.1 ps at SS (own check), 38 ps (signoff-15) | 35.1 ps at SS (own check), 37 ps (signoff-11) | met |
-| clock pin slew at TT | 60 ps | 27 ps, signoff-15 | 27 ps, signoff-11 | met |
-| SLVT share | 28% of cells | 17.03%, own check | 17.03%, own check | met |
-| starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, own check | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, eco-3 | met |
-| die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um), signoff-15 | 29,505 um2 (227.66 x 129.60 um), signoff-11 | met |
-| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-15 | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-11 | met |
-| power on the workload | below release 1.0.1's 97.9 mW | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-15 | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-11 | met |
-| standard-cell area | at most 11,900 um2 | 11,707 um2, no cell added, signoff-15 | 11,707 um2, 99 um2 of it the ECO's cells, signoff-11 | met |
-| hold buffers (make eco-hold-audit, make hold-audit) | at most 5,000, at most 1,500 on scan inputs | release 1.3's cells, none added or resized (signoff-15 goals); the audit was not run on the metal-only database | 4,004, 168 on scan inputs (4 of them the ECO's repair), make eco-hold-audit | met |
-| hold buffers on S2 paths within 50 ps of the worst setup slack | none | the same cells, none added or resized; the audit was not run on the metal-only database | none, make eco-hold-audit | met |
-| signal and supply layers | signals to M7, M8 and M9 power | pass, signoff-15 | pass, signoff-11 | met |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes, signoff-15 | no marker beyond the stock classes, signoff-11 | met |
-| LVS, equivalence, crossings, electrical | clean | pass, signoff-15; metal-only netlist equal to the twice-patched RTL, make metal-equivalence | pass, signoff-11; ECO netlist equal to the patched RTL, make eco-equivalence | met |
-| metal-only ECO: cells added, removed, moved, resized (goals committed before the stage's first run) | 0 each | 0 each, signoff-15 | not a target of release 1.3 | met |
-| metal-only ECO: nets rerouted | at most 264 | 78 (25 new, 47 with changed pins, 6 moved by the router within 7.2 um), signoff-15 | not a target of release 1.3 | met |
-| metal-only ECO: release 1.3 kept | ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7 and V8 | pass, the 6 used spare flops listed as tree sinks, signoff-15 | not a target of release 1.3 | met |
-| metal-only ECO: spare cells only, unused ones tied | the patch in spare cells; spares told by their tied pins | 25 spares used (6 flops, 19 gates) in 10 groups, 755 still tied, 55 groups whole; the floorplan and scan check fails on a used flop tied again, make metal-check | not a target of release 1.3 | met |
-| ECO of release 1.3: cells moved, cells added, nets rerouted | 0, at most 3,450, at most 1,200 (goals committed before the first ECO run) | release 1.3's ECO, kept | 0, 813 (28 patch, 5 repair, 780 spare), 394, signoff-11 | met |
-| ECO of release 1.3: layout-7 kept | ports, pins, pin order, outline, placement, clock tree | release 1.3's ECO, kept | pass, the 4 new registers and 65 spare flops listed as tree sinks, signoff-11 | met |
-| ECO of release 1.3: S4 endpoints lose no setup slack | no loss | not measured on the metal-only database | 45 of 168 lose up to 0.26 ps at SS (s5_window[1], 474.25 to 473.99 ps), 44 at TT (0.17 ps), 40 at FF (0.11 ps), worst S4 slack 66.04 to 66.02 ps at SS, make eco-s4 on signoff-10 and signoff-11; 101 lose up to 0.23 ps with the router's extraction | missed in release 1.3 |
-| ECO of release 1.3: spare cells | about 1% of the cells, every cell within about 20 um of a group | 780 placed, 755 of them still spare | 65 groups, 780 cells (1.0%), every cell within 17.9 um, eco-3 | met |
-| throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload, signoff-15 | 8.000 and 4.000 in +test=workload, signoff-11 | met |
-| rename-to-prediction latency | at most 6 cycles | 6 cycles, signoff-15 and own check | 6 cycles, signoff-11 | met |
-| window depth | 96 to 256 | 256 in the RTL | 256 in the RTL | met |
-| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20; a mutant of the new condition killed | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, signoff-15; the draw held no mutant of the new condition, and three made by hand are killed, make check-bypass-disable-timing | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, the new condition's mutant killed, signoff-11 | met |
-| stuck-at test coverage, ports forced and measured (make patterns) | 98% | 98.60% (97.83% with blocked faults counted), fault coverage 91.11%, 5,726 patterns, patterns-3 | 98.61% (97.84% with blocked faults counted), fault coverage 91.09%, 5,550 patterns, signoff-10 | met |
-| stuck-at coverage, inputs held and outputs masked | reported | 98.56% (95.23% with blocked faults counted), fault coverage 88.69%, 5,594 patterns, patterns-3 | 98.57% (95.24% with blocked faults counted), fault coverage 88.67%, 5,423 patterns, signoff-10 | reported |
-| patterns on the final netlist (make check-patterns, check-pattern-faults) | every pattern passes; 8 a clock shifted; 20 injected faults fail | 11,320 pass in place (139 million bits), 16 shifted; 20 of 20 faults fail, patterns-3 | 10,973 pass in place (134 million bits), 16 shifted; 20 of 20 faults fail, signoff-10 | met |
-| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift (0 and 1 at 759 flops, 16 at 65), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 59 spare flops on no chain, own checks | 17 chains shift (0 and 12 at 758 flops, 16 at 63), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 65 spare flops on no chain, own checks | met |
-| MBIST by fault class (make check-mbist-classes) | every class on both macro types | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, patterns-3 | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, signoff-10 | met |
-| hand-off views (make metal-views, make eco-views) | every view read back, each read-back failing on its bad input | 181 read-backs pass, all 8 bad inputs fail; the hand-off SDC disables the 755 tied spares and none in use, make metal-views | 181 read-backs pass, all 8 bad inputs fail, make eco-views | met |
+Every figure is release 1.5's, on the metal-only database, and names its
+run: sign-off's come from signoff-18 (make signoff from a clean checkout of
+commit 6d7ab1d), the production test's and the own checks' from patterns-4
+and the checks inside it, and the views' from views-5 (make metal-views on
+release 1.4's metal-only database with the at-speed files of atspeed-gen-1,
+which equal patterns-4's but for the netlist's path).
 
-Release 1.4's figures come from the metal-only database built from empty in
-a fresh clone of commit 2357931: sign-off's from signoff-15, the production
-test's from patterns-3 beside it, the own checks' from their run after it,
-and the views' from make metal-views on the same build. signoff-16 (make
-signoff at commit 2bc9022, from empty again) built the same DEF content and
-gave the same sign-off, production test and own check figures. Release 1.3's
-come from the ECO database, sign-off's from signoff-11, the production
-test's from signoff-10 and the own checks' from their run after signoff-11.
-Commits after 2357931 change documents and records, and add the condition
-mutants to make check-bypass-disable-timing; none changes a database.
+| Target | Limit | Release 1.5 | Status |
+|---|---|---|---|
+| core_clk setup, SS, 5% OCV, 27 ps uncertainty | 893 ps | +42.3 ps (func), +45.6 ps (mbist), +34.5 ps (atspeed), +590 ps (shift and capture), signoff-18 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +13.2 ps (FF), +19.6 ps (TT), +32.2 ps (SS) in every mode, signoff-18 | met |
+| atspeed mode: launch and capture at the functional period | setup and hold met at every corner | setup +34.5 ps (SS), +196.7 ps (TT), +247.0 ps (FF); hold +32.2 ps (SS), +19.6 ps (TT), +13.2 ps (FF), signoff-18 | met |
+| at-speed mask list | only failing test-only paths, each with its reason | 0 flops, since no path fails in atspeed, signoff-17 and signoff-18 | met |
+| scan_en settling before the launch pulse (make check-scan-en-settling) | one 10 ns cycle, less 27 ps uncertainty | worst need 470.0 ps against 9,973 ps (worst arrival 671.6 ps, at u_train.u_update.write_valid[9] SE), 12,464 pins, own check in signoff-18; fails on a slow scan_en tree | met |
+| modes | func, shift, capture, mbist, atspeed | all five at SS, TT and FF, 105 of 105 slack items, signoff-18 | met |
+| port budgets (rename 400, verify and training 355, prediction 445, mismatch 400, APB 4,000 ps; 4,000 ps in shift and capture; atspeed with the func budgets) | as listed | sdc and slack checks pass, signoff-18; timing models of the three corners read back, views-5 | met |
+| insertion delay | 380 ps | 328.6 ps at SS (own check), 286 ps mean arrival (signoff-18) | met |
+| skew | 60 ps | 35.1 ps at SS (own check), 38 ps (signoff-18) | met |
+| clock pin slew at TT | 60 ps | 27 ps, signoff-18 | met |
+| SLVT share | 28% of cells | 17.03%, own check | met |
+| starting utilization, aspect | 63%, about 1.8:1 | core 223.3 x 125.3 um (1.78:1), 68.9% with the ECO and spare cells, own check | met |
+| die area goal | 29,600 um2 | 29,505 um2 (227.66 x 129.60 um), signoff-18 | met |
+| static IR drop at virus power, 15 bumps | 2.4% per rail (3% at 1.25 times) | 0.93% VDD, 1.09% VSS, 1.16% and 1.36% at 1.25 times, signoff-18 | met |
+| power on the workload | below release 1.0.1's 97.9 mW | 95.2 mW at SS, 63.1 mW of it in the macros, signoff-18 | met |
+| standard-cell area | at most 11,900 um2 | 11,707 um2, no cell added, signoff-18 | met |
+| hold buffers (make eco-hold-audit, make hold-audit) | at most 5,000, at most 1,500 on scan inputs | release 1.3's cells, none added or resized (signoff-18 goals); the audit was not run on the metal-only database | met |
+| hold buffers on S2 paths within 50 ps of the worst setup slack | none | the same cells, none added or resized; the audit was not run on the metal-only database | met |
+| signal and supply layers | signals to M7, M8 and M9 power | pass, signoff-18 | met |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes, signoff-18 | met |
+| LVS, equivalence, crossings, electrical | clean | pass, signoff-18; metal-only netlist, equal byte for byte to release 1.4's, proved equal to the twice-patched RTL by release 1.4's make metal-equivalence | met |
+| metal-only ECO: cells added, removed, moved, resized (goals committed before the stage's first run) | 0 each | 0 each, signoff-18 | met |
+| metal-only ECO: nets rerouted | at most 264 | 78 (25 new, 47 with changed pins, 6 moved by the router within 7.2 um), signoff-18 | met |
+| metal-only ECO: release 1.3 kept | ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7 and V8 | pass, the 6 used spare flops listed as tree sinks, signoff-18 | met |
+| metal-only ECO: spare cells only, unused ones tied | the patch in spare cells; spares told by their tied pins | 25 spares used (6 flops, 19 gates) in 10 groups, 755 still tied, 55 groups whole; the floorplan and scan check fails on a used flop tied again, make metal-check | met |
+| ECO of release 1.3: cells moved, cells added, nets rerouted | 0, at most 3,450, at most 1,200 (goals committed before the first ECO run) | release 1.3's ECO, kept | met |
+| ECO of release 1.3: layout-7 kept | ports, pins, pin order, outline, placement, clock tree | release 1.3's ECO, kept | met |
+| ECO of release 1.3: S4 endpoints lose no setup slack | no loss | not measured on the metal-only database | missed in release 1.3 |
+| ECO of release 1.3: spare cells | about 1% of the cells, every cell within about 20 um of a group | 780 placed, 755 of them still spare | met |
+| release 1.4 kept | netlist and DEF byte for byte | the metal-only netlist and DEF of signoff-18's build equal release 1.4's (DEF md5 02154723...), and layout-7's and release 1.3's DEF too | met |
+| throughput | 8 uops and 4 predictions a cycle | 8.000 and 4.000 in +test=workload, signoff-18 | met |
+| rename-to-prediction latency | at most 6 cycles | 6 cycles, signoff-18 and own check | met |
+| window depth | 96 to 256 | 256 in the RTL | met |
+| testbench, coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20; a mutant of the new condition killed | 12 runs pass; 99.3% lines, 98.1% branches; 28 of 30 and 20 of 20, signoff-18; the draw held no mutant of the new condition, and three made by hand are killed, make check-bypass-disable-timing in release 1.4 | met |
+| stuck-at test coverage, ports forced and measured (make patterns) | 98% | 98.60% (97.83% with blocked faults counted), fault coverage 91.11%, 5,726 patterns, patterns-4 | met |
+| stuck-at coverage, inputs held and outputs masked | reported | 98.56% (95.23% with blocked faults counted), fault coverage 88.69%, 5,594 patterns, patterns-4 | reported |
+| patterns on the final netlist (make check-patterns, check-pattern-faults) | every pattern passes; 8 a clock shifted; 20 injected faults fail | 11,320 pass in place (139 million bits), 16 shifted; 20 of 20 faults fail, patterns-4 | met |
+| scan and MBIST on the final netlist | every chain shifts; all 20 macros tested | 17 chains shift (0 and 1 at 759 flops, 16 at 65), capture through all 20 bypass registers, MBIST clean with both stuck bits found, every macro reached by all 14 passes, 59 spare flops on no chain, own checks | met |
+| MBIST by fault class (make check-mbist-classes) | every class on both macro types | 154 runs: 134 detected, 20 not detected as expected, no other macro's bit set, patterns-4 | met |
+| at-speed test coverage, launch on capture (make atspeed-patterns) | 90% | 75.67% (fault coverage 69.92%), 11,004 patterns (10,886 on core_clk, 118 on apb_clk), patterns-4; the protocol allows at most about 83.8% under the class rules | missed, in signoff/pending |
+| at-speed patterns on the final netlist (make check-atspeed-patterns, check-atspeed-faults) | every pattern passes in place, 8 a clock through the chains; 20 injected faults fail on their pattern and pass a non-detecting one | 11,004 pass in place with both pulses (268 million bits, launch and capture), 16 through the chains; 24 injected faults (6 of each clock and direction, 10 units) each fail on their detecting pattern and pass a non-detecting one, 14 of those with the transition at the site, patterns-4 | met |
+| hand-off views (make metal-views) | every view read back, each read-back failing on its bad input | 215 read-backs pass (181 as in release 1.4, and 9 for the atspeed constraints, 21 for the at-speed STIL, 4 for the mask list), all 11 bad inputs fail, views-5 | met |
 
 ## Open
 
-Release 1.4 is signed off and released, as tag v1.4. make signoff in a
-fresh clone of commit 2bc9022 with an empty build folder (signoff-16) built
-layout-7, the release 1.3 database and the metal-only database from empty
-and gave SIGNOFF PASS on all three configurations: layout-7 with 29 checks
-passed, the ECO database with 30, and the metal-only database under the
-release bars with 30, frozen, goals and the record among them. The
-production test and every own check of make signoff passed on the
-metal-only netlist. Release 1.4 meets every target of the block but release
-1.3's S4 target, which it keeps.
+Release 1.5 is signed off on its hand-off, the metal-only configuration, and not released, since two targets are missed and listed in signoff/pending. make signoff in a fresh clone of commit 6d7ab1d
+with an empty build folder (signoff-18) built layout-7, the release 1.3
+database and the metal-only database from empty, with the netlist and DEF of
+the metal-only database byte for byte those of release 1.4, and gave SIGNOFF PASS on the metal-only database under the release bars with
+the atspeed mode (30 checks passed, the record compared 19 of 19, release =
+true in the report). The stuck-at and at-speed production tests and every
+own check passed on the metal-only netlist, with the at-speed coverage open.
+Layout-7 (28 passed) and the release 1.3 database (29 passed) ended SIGNOFF
+FAIL on one item each: the locked limits' atspeed clock and port entries
+bind no mode there, since those configurations keep their four modes.
 
-signoff/pending lists nothing, and Fersmite-VP release 1.4 and release 1.3
-(doc/release.rst) list every unchecked item.
+signoff/pending lists the at-speed test coverage and the sdc item of the two older configurations. Fersmite-VP
+release 1.5 and the releases before it (doc/release.rst) list every
+unchecked item.
 
+- The at-speed test coverage is 75.67% against the 90% target. Under
+  the class rules the scan-enable and scan-input pins of the 12,188 scan
+  flops, which need scan_en to move, and the clock pins of the flops and
+  clock gates count against it, and no launch-on-capture pattern can test
+  them, so the protocol allows at most about 83.8%. The SAT budget of
+  20,000 calls leaves about 8% of the counted faults untargeted (runs:
+  At-speed test of release 1.4).
+- Sign-off's sdc check fails the configurations of layout-7 and release 1.3
+  on the locked limits' atspeed entries, which bind no mode there. The
+  requirements give the atspeed mode to the metal-only configuration alone
+  and have the other two read the limits as before, so the lock misstates
+  them for those two. Both configurations passed every other check in
+  signoff-18.
 - The S4 target of release 1.3 stays missed: no S4 endpoint was to lose
   setup slack against layout-7. In sign-off's timing tables of release 1.3,
   45 of the 168 lose up to 0.26 ps at SS (40 to 44, up to 0.17 ps, at TT and
   FF), on paths through no new cell, whose nets gained coupling from new
   cells and wires beside them. The metal-only database keeps that ECO, and
   its S4 endpoints were not measured again.
-- Counted with the blocked faults against it, as release 1.2 counted, test
-  coverage with the ports forced is 97.83%, below 98%.
+- Counted with the blocked faults against it, as release 1.2 counted, the
+  stuck-at test coverage with the ports forced is 97.83%, below 98%.
 - The spare groups use AO22x1 where a MUX2 was planned.
 - Sign-off's mutants are drawn at random. The two timing mutants of
   store_disable, and the two timing mutants and three condition mutants of
   bypass_disable, are made by hand.
 - The MBIST does not detect some memory fault classes at this word width.
-- The macros are black boxes to the pattern generator, and the patterns
-  cover no at-speed fault.
+- The macros are black boxes to both pattern generators.
+- The at-speed patterns are checked in zero-delay simulation, and the
+  non-detecting pattern of each injected fault comes from the generator's
+  own fault simulation.
 - Only the signed-off bump alignment meets the drop limit.
 - Four units lie outside their planned regions, with no cost found.
 - The fakeram pin spacing must be checked at chip assembly.
@@ -129,7 +148,7 @@ versions and which tool runs each step.
     make metal-layout                # the metal-only ECO stage eco/metal.tcl on the release 1.3 database
     make metal-equivalence           # the metal-only netlist against the twice-patched RTL
     make metal-check                 # floorplan and scan check on the metal-only database, and on a copy with a used spare flop's scan input tied again, which it must fail
-    make signoff                     # sign-off of layout-7, the ECO database and the metal-only database (release bars), production test and own checks on the metal-only netlist
+    make signoff                     # sign-off of layout-7, the ECO database and the metal-only database (release bars, atspeed mode), stuck-at and at-speed production test and own checks on the metal-only netlist
     make metal-views metal-paths     # metal-only database's views, read back; the change's own paths at SS and FF
     make metal-alignments metal-image # drop at other bump alignments; pictures of the metal-only database and its spares
     make check-bypass-disable-timing # the bypass_disable test on copies with the bit early or late and with its condition changed
@@ -147,6 +166,10 @@ versions and which tool runs each step.
     make patterns                    # stuck-at patterns for the final netlist, in build/patterns
     make check-patterns              # those patterns on the final netlist, in place and shifted
     make check-pattern-faults        # faulty netlist copies, each on the pattern said to detect it
+    make atspeed-patterns            # after make patterns: launch-on-capture transition patterns, in build/patterns
+    make check-atspeed-patterns      # those patterns on the final netlist, in place with both pulses and shifted
+    make check-atspeed-faults        # copies with one transition fault each, on a detecting and a non-detecting pattern
+    make checks                      # own checks on the final netlist, scan_en settling and the atspeed mask list among them
 
 Each stage is redone only when the content of its inputs changes. The test
 command, which CI runs first, is
@@ -164,7 +187,7 @@ HOME naming no folder, and ended `ci: 17 passed, 0 failed`.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file (fersmite_vp.sv is the top), frozen at commit cf04b70 |
 | tb/, model/, tests/ | testbench, Python reference model, generated and own test cases, check benches and proofs |
-| constraints/ | SDC of the func, shift, capture and mbist modes |
+| constraints/ | SDC of the func, shift, capture, atspeed and mbist modes, and the at-speed mask list |
 | flow/ | layout stages from floorplan to GDS, and the hand-off views |
 | eco/ | patches of releases 1.3 and 1.4 with their ECO stages, and the spare cells' constraints |
 | designs/ | design descriptions of the patched copies |
