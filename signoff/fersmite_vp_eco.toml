@@ -25,6 +25,11 @@ sdc = ["constraints/fersmite_vp.sdc", "eco/spares.sdc"]
 name = "mbist"
 sdc = ["constraints/fersmite_vp.sdc", "eco/spares.sdc"]
 
+# the launch and capture pulses of the at-speed test, at each clock's functional period
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/fersmite_vp.sdc", "eco/spares.sdc"]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["build/fersmite_vp_eco/src/tb/models/fakeram7_256x34.sv"]
@@ -33,15 +38,16 @@ model = ["build/fersmite_vp_eco/src/tb/models/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["build/fersmite_vp_eco/src/tb/models/fakeram7_256x32.sv"]
 
-# the scan ports keep a budget at the functional clock, where the chains are idle
+# the scan ports keep a budget at the functional clock, where the chains are idle; in atspeed they hold their
+# values from the load through both pulses, as every other input does
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "atspeed"]
 output_ns = [0.0, 0.400]
 
 [[inserted]]
@@ -53,8 +59,8 @@ reason = "flops are swapped to scan flops and stitched by placement after synthe
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronizers, so the pins drive every register directly in test"
+modes = ["shift", "capture", "atspeed"]
+reason = "scan_mode bypasses the reset synchronizers, so the pins drive every register directly in test; atspeed holds both pins inactive by case analysis, as the at-speed protocol does"
 
 [[crossing]]
 scheme = "reset"
