@@ -342,9 +342,11 @@ A flop on the at-speed mask list (constraints/atspeed_mask.txt) is left out
 of every at-speed comparison, and the mode does not time the paths into it.
 The list names a flop only for a failing test-only path, with its reason,
 and is read by both the constraints and the pattern generator. It is empty,
-because no path fails in atspeed on the metal-only database. The mode is
-timed on the metal-only database only, since the at-speed test is part of
-release 1.5, whose layout is release 1.4's.
+because no path fails in atspeed on the metal-only database. The at-speed
+test is part of release 1.5, whose layout is release 1.4's, on the metal-only
+netlist. The locked limits give both clocks and the functional port budgets
+to atspeed in every configuration that reads them, so sign-off times the
+mode on layout-7 and on the release 1.3 database as well.
 
 In mbist mode the BIST engine owns the macro inputs, so only its address and
 data paths reach the macros and are timed there. The layout is timed in func
@@ -1110,7 +1112,7 @@ Sign-off names
    * - clocks (SDC names and ports)
      - core_clk, apb_clk
    * - modes
-     - func, shift, capture, mbist; atspeed in the metal-only configuration
+     - func, shift, capture, atspeed, mbist
    * - bench run of the power virus
      - +test=workload
 

@@ -1,6 +1,6 @@
 include = ["signoff/fersmite_vp.limits.toml", "signoff/fersmite_vp.bumps.toml"]
 name = "fersmite_vp_eco"
-# the timing audits of the four modes take close to an hour each when the machine is shared
+# the timing audits of the five modes take close to an hour each when the machine is shared
 patience = 3
 design = "designs/fersmite_vp_eco.json"
 
