@@ -14,22 +14,28 @@ The atspeed mode was first timed on release 1.4's database by sign-off's
 timing and crossings checks with --record at commit 12aa85a (signoff-17).
 No path failed at any corner, so the mask list is empty, and the record of
 the metal-only configuration was renewed with the mode's figures (commit
-b364a47). make signoff in a fresh clone of commit 6d7ab1d with an empty build
-folder (signoff-18) built layout-7, the release 1.3 database and the
-metal-only database from empty (commits after 6d7ab1d change documents, records and
-signoff/pending only). The netlist and DEF of its metal-only database equal
-release 1.4's byte for byte (DEF md5 02154723...), and so do layout-7's and
-the release 1.3 database's DEF. It
-gave SIGNOFF PASS on the metal-only configuration under the release bars,
-with the atspeed mode at every corner: 30 checks passed, the record compared
-19 of 19, and release = true in the report. The stuck-at production test,
-the at-speed patterns with both their checks and every own check passed on
-the metal-only netlist, the at-speed coverage being open. Layout-7 (28
-checks passed) and the release 1.3 database (29 passed) ended SIGNOFF FAIL
-on sign-off's sdc check alone, whose locked atspeed entries bind no mode in
-those configurations. Both items and the at-speed coverage are listed in
-signoff/pending, so release 1.5 is signed off on its hand-off and not
-released, and no tag is set.
+b364a47). make signoff in a fresh clone of commit 6d7ab1d (signoff-18) gave
+SIGNOFF PASS on the metal-only configuration and failed layout-7's and
+release 1.3's on sign-off's sdc check alone: the locked limits give both
+clocks and the functional port budgets to atspeed in every configuration
+that reads them, and those two did not time the mode. CI at commit 72f8cc2
+failed on the same item in sign-off's early checks. Commit 0fa8701 gives
+both configurations the atspeed mode, and signoff-19 and signoff-20 renewed
+their timing records.
+
+make signoff in a fresh clone of commit 555c697 with an empty build folder
+(signoff-21) built layout-7, the release 1.3 database and the metal-only
+database from empty (commits after 555c697 change documents only). The
+netlist and DEF of its metal-only database equal release 1.4's byte for
+byte (DEF md5 02154723...), and so do layout-7's and the release 1.3
+database's DEF. It gave SIGNOFF PASS on all three configurations, each
+timing the atspeed mode at every corner: layout-7 with 29 checks passed, the
+release 1.3 database with 30, and the metal-only database under the release
+bars with 30, release = true in its report, the record compared 19 of 19 in
+each. The stuck-at production test, the at-speed patterns with both their
+checks and every own check passed on the metal-only netlist. The at-speed
+test coverage, 75.67% against 90%, is listed in signoff/pending, so release
+1.5 is signed off and not released, and no tag is set.
 
 What changed since release 1.4
 ------------------------------
@@ -45,7 +51,10 @@ rtl/, model/, tb/, eco/ and the layout stages of flow/ are those of release
 - signoff/fersmite_vp_metal.toml times the atspeed mode. Its scan port
   budgets and the test-mode reset crossing cover the mode. The database,
   frozen table and goals are unchanged. The locked limits give the
-  functional clocks and port budgets to atspeed too.
+  functional clocks and port budgets to atspeed too, in every configuration
+  that reads them, so the configurations of layout-7 and release 1.3 time
+  the mode as well, with the same entries, and their timing records are
+  renewed.
 - The pattern generator writes launch-on-capture transition patterns (make
   atspeed-patterns), with a two-frame model check and its bad input.
 - make check-atspeed-patterns and check-atspeed-faults run the patterns and
@@ -61,8 +70,9 @@ rtl/, model/, tb/, eco/ and the layout stages of flow/ are those of release
 Figures
 -------
 
-Release 1.5's figures come from signoff-17 and signoff-18, the production
-test's from patterns-4 inside signoff-18, and the views' from views-5. Every
+Release 1.5's figures come from signoff-17 and signoff-21, the production
+test's from patterns-5 inside signoff-21, and the views' from views-5. The
+timed endpoints and exceptions are the metal-only configuration's. Every
 figure that release 1.4 had, but those in this table, is unchanged, since the
 database is the same (Figures beside release 1.3, in release 1.4's section).
 
@@ -89,7 +99,7 @@ database is the same (Figures beside release 1.3, in release 1.4's section).
    * - at-speed patterns (core_clk, apb_clk)
      - 11,004 (10,886, 118)
    * - at-speed patterns on the metal-only netlist
-     - 11,004 pass in place with both pulses (134,116,752 bits at the launch and as many at the capture, 1,637 s), and 16 through the chains; a flipped bit and swapped flops fail
+     - 11,004 pass in place with both pulses (134,116,752 bits at the launch and as many at the capture, 1,911 s), and 16 through the chains; a flipped bit and swapped flops fail
    * - injected transition faults
      - 24, 6 of each clock and direction over 10 units: each fails on its detecting pattern and passes a non-detecting one (14 of those with the transition at the site), and the clean netlist passes the 863 patterns used
    * - hand-off views read back
@@ -98,8 +108,8 @@ database is the same (Figures beside release 1.3, in release 1.4's section).
 Closed in release 1.5
 ---------------------
 
-The atspeed mode is closed: sign-off times it on the metal-only database at
-every corner with no failing path, so no flop is masked and no path of the
+The atspeed mode is closed: sign-off times it on all three databases at
+every corner, and signs each of them off, with no failing path, so no flop is masked and no path of the
 release needed a fix. The transition patterns pass the in-place check and
 the sample through the chains on the metal-only netlist, and every injected
 transition fault fails its detecting pattern and passes a non-detecting one.
@@ -120,10 +130,6 @@ release 1.3 among them. In addition:
   it, and no launch-on-capture pattern can test them, so the protocol allows
   at most about 83.8%. The SAT budget of 20,000 calls leaves 51,530 faults
   (8.0% of the count) untargeted.
-- The locked limits give the functional clocks and port budgets to atspeed
-  in every configuration that includes them, so sign-off's sdc check fails
-  the configurations of layout-7 and release 1.3, which keep their four
-  modes. Both items stand in signoff/pending.
 - The patterns are checked in zero-delay simulation. Delay is judged by the
   atspeed mode's timing alone.
 - The non-detecting pattern of each injected fault comes from the
@@ -135,9 +141,9 @@ release 1.3 among them. In addition:
 - Masking was exercised only on development files, since the list is empty.
 - Two whole generations at one commit were not compared. Two runs at commit
   6d7ab1d with the SAT budget cut to 1,500 calls wrote identical files, and
-  make signoff's whole run wrote the same patterns, STIL and per-fault file
-  as the first whole run of the previous code (runs: At-speed test of
-  release 1.4).
+  the whole runs of signoff-18 and signoff-21, at commits whose generator,
+  constraints and netlist are the same, wrote identical files but for paths
+  and run times (runs: At-speed test of release 1.4).
 
 
 Fersmite-VP release 1.4

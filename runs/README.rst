@@ -583,3 +583,43 @@ each run follow the table.
      - n/a
      - n/a
      - At-speed test of release 1.4
+   * - signoff-19
+     - 0fa8701
+     - sign-off's timing and crossings checks with --record on layout-7 with the atspeed mode, in signoff-18's clone: 105 of 105 slack items, crossings, exceptions, clocks and constrained passed; sdc failed only on the pending row that no longer failed (removed); record written: setup 34.482 ps (atspeed), hold 13.248 ps, 125,205 timed endpoints, 19 exceptions
+     - +34.5
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4
+   * - signoff-20
+     - 0fa8701
+     - the same checks with --record on the release 1.3 database with the atspeed mode, in a clone whose build holds release 1.4's: 105 of 105 slack items passed, sdc as in signoff-19; record written: setup 34.373 ps (atspeed), hold 13.248 ps, 125,245 timed endpoints, 20 exceptions
+     - +34.4
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4
+   * - signoff-21
+     - 555c697
+     - make signoff from a clean checkout with an empty build folder, all three configurations timing the atspeed mode: SIGNOFF PASS on layout-7 (29 passed), on the ECO database (30 passed) and on the metal-only database with the release bars (30 passed), each record compared 19 of 19; stuck-at and at-speed production test (patterns-5, at-speed coverage 75.67%, open) and own checks passed; netlist and DEF equal release 1.4's
+     - +34.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,707
+     - At-speed test of release 1.4
+   * - patterns-5
+     - 555c697
+     - the production test inside signoff-21: stuck-at and at-speed pattern, STIL and per-fault files identical to patterns-4's but for paths and run times; 11,004 at-speed patterns pass in place (1,911 s) and 16 through the chains, 24 injected transition faults behave as required, stuck-at checks and MBIST classes as in patterns-4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - At-speed test of release 1.4

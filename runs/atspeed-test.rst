@@ -241,17 +241,32 @@ What failed on the way
   machine and would have overlapped the production test's own generation in
   memory, and the second after 14 minutes, when the machine's memory was
   all in use beside the metal-only sign-off run.
+- signoff-18 failed the configurations of layout-7 and release 1.3 on
+  sign-off's sdc check, because the locked atspeed clock and port entries
+  bound no mode there (see Sign-off). CI at commit 72f8cc2 failed on the same
+  item in sign-off's early checks on layout-7's placed design (make early).
+  Commit 0fa8701 gives both configurations the atspeed mode, with the scan
+  port budgets and the test-mode reset crossing covering it as in the
+  metal-only configuration. signoff-19 and signoff-20 renewed their timing
+  records, and commit 555c697 removed the two pending rows.
 
 Repeatability
 -------------
 
 Two runs at commit 6d7ab1d in the clone of signoff-18, with the SAT budget
 cut to 1,500 calls and 8 threads (atspeed-rep), wrote identical pattern,
-STIL, per-fault and report files (5,973 patterns each). Whole runs were
-compared only across commits: patterns-4 wrote the same pattern, STIL and
-per-fault files as atspeed-gen-1 but for the netlist's path, since the cause
-fix changes only the report. The stuck-at files of patterns-4 equal release
-1.4's but for the same path.
+STIL, per-fault and report files (5,973 patterns each). patterns-4 wrote the
+same pattern, STIL and per-fault files as atspeed-gen-1 but for the
+netlist's path, since the cause fix changes only the report. The stuck-at
+files of patterns-4 equal release 1.4's but for the same path.
+
+Two whole runs were compared at commits 6d7ab1d (patterns-4) and 555c697
+(patterns-5, inside signoff-21), between which nothing under scripts/,
+tools/ or constraints/ and nothing in the Makefile changed, on byte-equal
+metal-only netlists. Their at-speed pattern, STIL, per-fault and report
+files and their stuck-at files are identical but for the clone's path in
+the header lines and the report's run times. Two whole runs at one commit
+were not compared.
 
 Not checked
 -----------
@@ -294,9 +309,39 @@ Both failures are the same item:
             fail unmatched: 2 tighter limits bind nothing (optional = true where only some variants have it): [[timing.clock]] atspeed matches no mode, [[timing.port]] atspeed matches no mode
 
 The locked limits give the functional clocks and port budgets to the mode
-atspeed, and layout-7's and release 1.3's configurations keep their four
-modes, so those entries bind nothing there. Both rows stand in
-signoff/pending. The production test ended "production test PASS", with
+atspeed, and at commit 6d7ab1d layout-7's and release 1.3's configurations
+kept their four modes, so those entries bound nothing there. Both rows stood
+in signoff/pending until commit 555c697. The production test ended "production test PASS", with
 "atspeed-patterns: test coverage 75.67% below 90%: OPEN, listed in
 signoff/pending", and make signoff exited 1 because of the two sign-off
 failures.
+
+Commit 0fa8701 gives the configurations of layout-7 and release 1.3 the
+atspeed mode, with their scan port budgets and the test-mode reset crossing
+covering it, as in the metal-only configuration. Sign-off's timing and
+crossings checks with --record renewed their records at that commit, each
+in a clone whose build holds the three databases: signoff-19 on layout-7
+(setup +34.48 ps and hold +13.25 ps, 125,205 timed endpoints, 19
+exceptions) and signoff-20 on the release 1.3 database (+34.37 ps and
++13.25 ps, 125,245, 20). Both passed 105 of 105 slack items and failed sdc
+only on the pending row that no longer failed ("nothing fails under the
+pending row ...: remove the row"), so commit 555c697 removed both rows.
+
+make signoff in a fresh clone of commit 555c697 with an empty build folder
+(signoff-21) built the three databases from empty, again with the
+metal-only netlist and the DEF of each database equal to release 1.4's. Its
+verdicts:
+
+::
+
+    SIGNOFF PASS fersmite_vp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fersmite_vp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fersmite_vp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record compared 19 of 19, sdc passed 48 of 48 in each, and the
+metal-only report carries release = true. The metal-only configuration's
+figures and check results equal signoff-18's but for paths and run times.
+The production test ended "production test PASS", with the at-speed
+coverage open as before, and every own check passed; make signoff exited 0.
+patterns-5, its generation, wrote the same files as patterns-4 (see
+Repeatability).
