@@ -11,13 +11,19 @@ store_disable timing cases, and does the same for the twice-patched copy of
 release 1.4 with the metal-only configuration and the bypass_disable timing
 cases. It takes the flow at full size through detailed routing and the
 flow's ECO stage to layout-7's GDS, runs the ECO stage on it and the
-metal-only stage on the ECO database, each with its slack and router checks,
-and proves layout-7's netlist equal to the RTL, the ECO netlist equal to the
-patched RTL and the metal-only netlist equal to the twice-patched RTL. It
-runs sign-off's early checks on the placed design and the project's
-floorplan and scan check with its bad inputs on layout-7 and on the
-metal-only database, and fails on any miss that signoff/pending does not
-list.
+metal-only stage on the ECO database, and proves layout-7's netlist equal to
+the RTL, the ECO netlist equal to the patched RTL and the metal-only netlist
+equal to the twice-patched RTL. It runs sign-off's early checks on the placed
+design and the project's floorplan and scan check with its bad inputs on
+layout-7 and on the metal-only database, and fails on any miss that
+signoff/pending does not list.
+
+The slack checks read the worst setup and hold slack of the last flow
+stage's log, the ECO log and the metal-only log. Placement reports setup
+only, so hold is read from clock tree synthesis on. A figure that is missing
+or not a number fails, as does a negative one that signoff/pending does not
+list under layout_slack, eco_slack or metal_slack. The router's DRC reports
+of each layout are read in the same way, under router_drc.
 
 Whole sign-off
 --------------
