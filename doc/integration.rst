@@ -62,9 +62,11 @@ Clocks
      - 10 ns (100 MHz)
      - the APB slave
 
-The two clocks are asynchronous, and no phase or frequency relation between
-them is assumed. Every crossing is a four-phase handshake or a level through a
-two-flop synchronizer. In scan shift both clocks run at 100 MHz.
+The two clocks are asynchronous. Outside scan, core_clk must run at least
+five times as fast as apb_clk, so that the core side takes a control word
+within one apb_clk cycle of its request. Every crossing is a four-phase
+handshake or a level through a two-flop synchronizer. In scan shift both
+clocks run at 100 MHz.
 
 The clock insertion delay of core_clk is at most 380 ps, with a plan of 300 ps,
 and skew is at most 60 ps. The rename and load-pipe blocks balance their own
@@ -80,23 +82,26 @@ between the blocks.
      - Skew
      - apb_clk insertion
    * - SS
-     - 280.8 to 314.9 ps
-     - 297.1 ps
-     - 34.1 ps
-     - 95.1 ps
+     - 293.5 to 328.6 ps
+     - 307.5 ps
+     - 35.1 ps
+     - 94.9 ps
    * - TT
-     - 204.5 to 231.0 ps
-     - 217.3 ps
-     - 26.5 ps
-     - 67.5 ps
+     - 212.2 to 240.8 ps
+     - 225.2 ps
+     - 28.7 ps
+     - 67.4 ps
    * - FF
-     - 160.8 to 183.3 ps
-     - 171.8 ps
-     - 22.5 ps
-     - 52.1 ps
+     - 166.6 to 192.1 ps
+     - 178.8 ps
+     - 25.5 ps
+     - 52.2 ps
 
-These are the project's own clock check in func mode on the final layout
-(make checks). The shift and mbist modes give the same figures within 0.2 ps.
+These are the project's own clock check, as make signoff runs it on the
+delivered metal-only database, in func mode (run clocks-1). The apb_clk
+column is the mean insertion. The mbist mode gives the same figures. In the
+shift and capture modes the latest core_clk sink is up to 4.9 ps later at TT
+and FF, so skew is up to 5.0 ps larger, and the mean is up to 0.4 ps later.
 Port budgets count from the mean arrival at the block's registers.
 
 Resets
@@ -112,10 +117,10 @@ released inside the block through a two-flop synchronizer on its own clock.
      - Minimum length
      - Clocks that must run
    * - core_rst_n
-     - 30 ns, three apb_clk cycles
+     - as in Fersmite-VP interface, Resets
      - core_clk and apb_clk
    * - apb_rst_n
-     - 30 ns, three apb_clk cycles
+     - as in Fersmite-VP interface, Resets
      - core_clk and apb_clk
 
 No order between the resets is needed. Resets of any length above the
@@ -126,9 +131,9 @@ Resets.
 While the core side is in reset the rename, verify and training ports accept
 nothing, and pd_* and mm_* are 0. After a core reset the block writes zeros to
 its tables for 256 core_clk cycles, sets STATUS.core_ready, and receives the
-control word again from the APB side. Rename groups are recorded from the
-second cycle after the synchronized release, but no lookup or training takes
-place until the fill ends.
+control word again from the APB side. Rename groups are recorded, and verify
+lanes taken, from the cycle that Fersmite-VP interface, Resets, gives, during
+the fill too, but no lookup or training takes place until the fill ends.
 
 CTRL resets to 0x00000020 (threshold 2, prediction and training disabled).
 Software enables the predictor by a write to CTRL once STATUS.core_ready is

@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      - 
-     - register clock, 10 ns, asynchronous to core_clk
+     - register clock, 10 ns (see Fersmite-VP integration notes, Clocks)
    * - apb_rst_n
      - in
      - 1
@@ -208,7 +208,9 @@ A load is predicted when every condition below holds:
 
 A group presented in cycle t is judged by the CTRL.threshold,
 CTRL.store_disable and CTRL.bypass_disable that the core copy of CTRL holds in
-cycle t+2, so all three come from one CTRL word. Because the producer's kind
+cycle t+2, so all three come from one CTRL word. CTRL.predict_enable applies
+to a group presented in cycle t as the core copy holds it in cycle t+1, a
+cycle before the other three fields. Because the producer's kind
 must equal the stored kind, store_disable stops exactly the predictions whose
 producer is a store, from the window and from the group alike, and predictions
 from loads go on. bypass_disable stops exactly the predictions whose producer
@@ -245,9 +247,11 @@ Flush retry
 When mm_flush is asserted, the block holds mm_flush_rob as the retry index. If
 an index is already held, it keeps the older of the two by ROB age. The first
 rename group with a valid slot whose rn_rob equals the held index clears the
-hold, and if that slot is a looked-up load, it gets no prediction. A mispredicted
-load therefore always makes progress on its retry, whatever the state of
-training.
+hold, and if that slot is a looked-up load, it gets no prediction. The index
+is held from the cycle in which mm_flush is asserted, so a group presented in
+that cycle already meets it, after the older of the two indices has been kept.
+A mispredicted load therefore always makes progress on its retry, whatever the
+state of training.
 
 Tables
 ------
@@ -308,7 +312,8 @@ this order:
    the same word.
 
 A lane that loses its distance bank or its confidence bank gets no prediction
-and is counted once as a bank conflict.
+and is counted once as a bank conflict. While CTRL.predict_enable is 0 no
+lookup uses a bank.
 
 Training
 --------
@@ -334,7 +339,8 @@ only if every older record of the four issues, and if:
   cycle (a bank is busy from the cycle after the read until its own word is
   written or its write is skipped);
 - each of its banks is free of lookups, or a lookup reads the same word in that
-  bank, or the record is aged.
+  bank, or the record is aged, or, for its confidence bank, an aged record of
+  the same cycle reads the same word.
 
 The oldest record is aged once it has waited 16 cycles at the head of a
 non-empty queue without issuing.
@@ -353,7 +359,9 @@ the old distance word W and the record's tag, distance d and kind k:
 A word whose new value equals the old is not written. Each changed word waits
 in its bank's write buffer and is written in the first cycle in which no
 lookup uses the bank, or, once it has waited 16 cycles, in the next cycle,
-taking the bank from the lookups. A record therefore updates both its words or
+taking the bank from the lookups. A changed word is written at the earliest
+in the second cycle after its read, and a bank whose word does not change is
+free again in that cycle. A record therefore updates both its words or
 neither, and is never dropped after it leaves the queue.
 
 Verify lanes
@@ -374,9 +382,9 @@ Registers
 The APB3 slave runs on apb_clk. Registers are 32 bits at word-aligned byte
 addresses, and paddr[1:0] is ignored. A core-side register is one whose value
 crosses to or from core_clk. An access to a core-side register while the core
-side is in reset or initializing completes with PSLVERR and, for a read,
-PRDATA of 0. An access to an address not listed completes with PSLVERR, as does
-a write to a read-only register.
+side is in reset or initializing, or while STATUS.core_ready is 0, completes
+with PSLVERR and, for a read, PRDATA of 0. An access to an address not listed
+completes with PSLVERR, as does a write to a read-only register.
 
 .. list-table::
    :header-rows: 1
@@ -462,24 +470,29 @@ a write to a read-only register.
      - 0
      - counter increments lost at saturation
 
+Bits that the table does not name read as 0 and are ignored on write.
+
 Counters wrap at 2^32 and are not cleared by a read. MBIST fail bit i is
 distance bank i for i below 16, and confidence bank i - 16 above.
 
-CTRL is held on both sides. While the core side is ready, a read returns the
-APB side's copy with no wait state, and otherwise it completes with PSLVERR
-like any core-side register. A
-write completes only when the core side acknowledges the whole word, some
+CTRL is held on both sides. While STATUS.core_ready is set, a read returns
+the APB side's copy with no wait state, and otherwise it completes with
+PSLVERR like any core-side register. A CTRL read whose setup falls in the
+first two apb_clk cycles after core_rst_n falls may still return the APB copy.
+A write completes only when the core side acknowledges the whole word, some
 cycles of both clocks later. A write that meets a core side in reset or
 initializing, or sees the core side enter reset before the acknowledge,
 completes with PSLVERR and changes neither copy. The APB side sends its copy
 again whenever the core side finishes its initialization and after every APB
 reset, so the two copies never disagree for longer than one handshake.
-STATUS.ctrl_busy is set while a write or a resend is under way.
+STATUS.ctrl_busy is set from the start of a write or resend until the core
+side's acknowledge has been withdrawn, a few cycles after the write completes.
 
 A read of a core-side register takes a snapshot of all of them on the core
 side and returns the addressed one. The snapshot is not cleared by a core
-reset, so a read whose snapshot has been taken returns it even when the core
-side enters reset in the last cycles of the read.
+reset, and a read that meets a core reset completes either with PSLVERR and
+PRDATA 0 or, if its acknowledge crossed first, with the snapshot, never with
+other data.
 
 Writes and reads complete in order, one at a time, and the block never inserts
 a wait state into an access to an APB-side register, except that an access in
@@ -499,8 +512,9 @@ read a wrong value. Lookups and training resume after it. MBIST.done stays set
 until CTRL.mbist_run is cleared, so a new run needs a write of 0 and then 1.
 A core reset clears MBIST.done, so if the control word still has mbist_run set,
 the resend after initialization starts a new run. Fail bits are cleared at the
-start of a run and by a core reset.
-A run makes 5,376 cycles of macro accesses.
+start of a run and by a core reset. Clearing mbist_run during a run does not
+stop it: the run completes, with its fail bits and final zeros, and MBIST.done
+stays clear. A run makes 5,376 cycles of macro accesses.
 
 Resets
 ------
@@ -515,26 +529,33 @@ synchronizer of its own clock. In scan_mode the synchronizers are bypassed.
      - Minimum length
      - Clears
    * - core_rst_n
-     - 30 ns (three apb_clk cycles)
+     - three apb_clk cycles and 33 core_clk cycles, whichever is longer (30 ns
+       at the rated clocks)
      - the window and pointer, the pipeline, the training queue and write
        buffers, the event counters, the core copy of CTRL (to its reset
        value), MBIST state and results, the verify lanes, the retry index
    * - apb_rst_n
-     - 30 ns (three apb_clk cycles)
+     - three apb_clk cycles and 33 core_clk cycles, whichever is longer (30 ns
+       at the rated clocks)
      - the APB copy of CTRL, the handshakes and the APB state machine
 
 A core reset alone ends in initialization: the BIST engine writes zeros to
 every word of the 20 macros, which takes 256 cycles, and no lookup or training
 takes place until it ends. STATUS.core_ready is set a few apb_clk cycles after
 that, and the APB side then sends its copy of CTRL, so the core side runs with
-the last written control word again. Rename groups are recorded in the window
-from the second cycle after the synchronized release, during initialization
-too. The outputs pd_* and mm_* are 0 in reset.
+the last written control word again. Rename groups are recorded in the
+window, and verify lanes taken, from the group presented in the second
+core_clk cycle after the one in which core_rst_n rises (the third if the
+release resolves late in its synchronizer), during initialization too. pd_*
+and mm_* are 0 from the first core_clk edge after core_rst_n falls.
 
 An APB reset alone clears the APB copy of CTRL to its reset value and sends it
 to the core side, which changes the core's behaviour accordingly. An access
 that is in progress at the APB reset is abandoned. Core-side state other than
-the control word is untouched.
+the control word is untouched. STATUS.core_ready reads 0 for an access whose
+setup phase is at one of the first four apb_clk edges after apb_rst_n rises
+(five if the release resolves late in its synchronizer), so a core-side
+access then completes with PSLVERR.
 
 The minimum lengths cover the synchronizers of both clocks, the six-stage
 pipeline and one handshake. Resets of any length above the minimum, in any

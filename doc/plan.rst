@@ -266,7 +266,10 @@ taken it.
 - Control word. The APB side holds the whole word and raises its request. The
   core side loads its copy and acknowledges. The APB side completes the write
   on the acknowledge, then drops the request. A resend after core
-  initialization and after APB reset uses the same handshake.
+  initialization and after APB reset uses the same handshake. An APB reset
+  clears the APB side's word at the next apb_clk edge, whatever the handshake
+  is doing, so the clock ratio of Fersmite-VP integration notes, Clocks, is
+  what lets the core side's load finish first.
 - Snapshot. A read of a core-side register raises a snapshot request. The core
   side copies every counter and the MBIST results into the snapshot register
   and acknowledges, and the APB side returns the addressed word from it.
@@ -287,12 +290,12 @@ Each reset is asserted asynchronously into its two-flop synchronizer
 resets synchronously from the synchronizer's output, so all registers except the
 reset synchronizers can be scan flops. Both clocks must run during either reset.
 
-The minimum length of each reset is 30 ns, three apb_clk cycles, as given in
-Fersmite-VP interface, Resets. For core_rst_n this lets the APB side's
-synchronizer see the reset and abort a pending handshake, and it spans about 33
-core_clk cycles, more than the synchronizer and the six pipeline stages
-need. For apb_rst_n it covers the APB synchronizer and the core side's drop of
-a pending acknowledge.
+The minimum length of each reset is given in Fersmite-VP interface, Resets.
+For core_rst_n its apb_clk cycles let the APB side's synchronizer see the
+reset and abort a pending handshake, and its core_clk cycles are more than
+the synchronizer and the six pipeline stages need. For apb_rst_n it covers the
+APB synchronizer and the core side's drop of a pending acknowledge, which
+counts in core_clk cycles.
 
 Modes
 -----
@@ -1000,9 +1003,9 @@ exactly for an in-group producer when s6_valid is set. Both are register
 outputs. The core copy of the bit passes three delay registers, so that a
 group's S3 threshold, S4 store_disable and S6 bypass_disable come from the
 CTRL word that the core copy holds in cycle t+2. The delay registers have no
-reset and take the core copy's reset value within three of the 33 core
-cycles of the minimum reset. The CTRL word that crosses to the core side
-grows from 8 to 9 bits and keeps its qualified crossing. Training, the
+reset and take the core copy's reset value within three core_clk cycles,
+well inside the minimum reset. The CTRL word that crosses to the core
+side grows from 8 to 9 bits and keeps its qualified crossing. Training, the
 verify lanes, the retry hold and the counters are unchanged.
 
 Patch. The RTL, model and testbench changes are a second patch,

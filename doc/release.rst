@@ -25,11 +25,11 @@ their timing records.
 
 make signoff in a fresh clone of commit 555c697 with an empty build folder
 (signoff-21) built layout-7, the release 1.3 database and the metal-only
-database from empty (commits after 555c697 change documents only). The
-netlist and DEF of its metal-only database equal release 1.4's byte for
-byte (DEF md5 02154723...), and so do layout-7's and the release 1.3
-database's DEF. It gave SIGNOFF PASS on all three configurations, each
-timing the atspeed mode at every corner: layout-7 with 29 checks passed, the
+database from empty (commits after 555c697 change documents and the CI
+script only). The netlist and DEF of its metal-only database equal release
+1.4's byte for byte (DEF md5 02154723...), and so do layout-7's and the
+release 1.3 database's DEF. It gave SIGNOFF PASS on all three
+configurations, each timing the atspeed mode at every corner: layout-7 with 29 checks passed, the
 release 1.3 database with 30, and the metal-only database under the release
 bars with 30, release = true in its report, the record compared 19 of 19 in
 each. The stuck-at production test, the at-speed patterns with both their

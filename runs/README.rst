@@ -623,3 +623,13 @@ each run follow the table.
      - n/a
      - n/a
      - At-speed test of release 1.4
+   * - clocks-1
+     - 0008f40
+     - the project's clock check (make check-clock) on the metal-only database built from empty, whose DEF equals release 1.4's, with the parasitics of sign-off's parasitics group in a run of its own: func at SS 293.5 to 328.6 ps, mean 307.5 ps, skew 35.1 ps; TT 212.2 to 240.8 ps, FF 166.6 to 192.1 ps; mbist equal to func, shift and capture up to 4.9 ps later at the latest sink; the figures of the clock table in the integration notes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
