@@ -633,3 +633,13 @@ each run follow the table.
      - n/a
      - n/a
      - n/a
+   * - ci-slack
+     - 860dbdd
+     - CI's script in a fresh clone with an empty build folder and no HOME, with the slack checks reading hold as well as setup: the flow to GDS, the ECO and metal-only stages, equivalence, early and floorplan checks passed, ending "ci: 17 passed, 0 failed" after 53 minutes; final log worst slack max 27.06 and min 13.75, ECO and metal-only logs setup 27.0 and hold 13.8, no router DRC violation; the three DEFs equal release 1.4's
+     - +27.1
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -178,10 +178,9 @@ command, which CI runs first, is
     signoff run signoff/fersmite_vp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 .ci/run then builds and checks the three databases, and `make signoff`
-runs the rest from a clean checkout (runs/history.rst). CI's script took 51
-minutes in a fresh clone of commit 0fa8701 with an empty build folder and
-HOME naming no folder, beside two sign-off timing runs, and ended `ci: 17
-passed, 0 failed`.
+runs the rest from a clean checkout (runs/history.rst). CI's script took 53
+minutes in a fresh clone of commit 860dbdd with an empty build folder and no
+HOME, and ended `ci: 17 passed, 0 failed` (run ci-slack).
 
 ## Repository layout
 
